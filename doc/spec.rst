@@ -1,0 +1,362 @@
+==========================
+Kilauea-DET specification
+==========================
+
+Kilauea-DET detects the uplink of 32 receive antennas and up to 8 users
+(layers) on one quarter of a 100 MHz carrier with 30 kHz tone spacing. For each
+tone it forms the matched-filter output ``y_MF = H^H y``, refines the estimate
+``x`` with up to three Richardson steps against the regularised Gram matrix
+``A = H^H H + N0 I``, and turns ``x`` into bias-corrected max-log LLRs of 6
+bits. The chip carries four of these detectors.
+
+The block is one top level, ``kdet_top``, and one hardened partition,
+``kdet_part``, placed four times. The top takes the antenna samples and the
+channel estimates, computes each tone group's Gram matrix and reciprocals, and
+restores the output order. Each partition detects the tones of its own slots.
+
+This document is the specification of the design. ``doc/interface.rst`` gives
+what is seen at the ports, and the bit-exact reference model in
+``model/kdet_model.py`` implements the arithmetic defined here.
+
+Throughput and organisation
+===========================
+
+A tone group is 4 PRBs (48 tones). The block holds 24 group slots. Slot ``s``
+lives in partition ``s mod 4`` as local slot ``s div 4`` (0 to 5). Each
+partition detects one tone every 128 core cycles, so the block detects one
+tone every 32 cycles, or 31.25 Mtone/s at 1.0 GHz.
+
+A quarter carrier has 69 PRBs, which is 17 full groups and one group of 12
+tones. The 18 groups are split 5/5/4/4 over the partitions, so partition 0
+carries 240 tones a symbol and needs 30,720 of the 35,714 core cycles of a
+symbol (33.33 us plus the cyclic prefix share, 35.7 us at 30 kHz). The margin
+is 14%.
+
+The size parameter ``LANES`` (``kdet_pkg``) sets the complex MAC lanes of the
+matched filter and of the Richardson unit. It is 2. With 1 the tone slot of a
+partition doubles to 256 cycles and a chip needs eight detectors.
+
+Number formats
+==============
+
+All arithmetic is on two's-complement integers. A complex value has its real
+and imaginary parts in separate fields of the same format, real part in the
+lower bits. ``Qm.n`` has ``m`` integer bits including the sign and ``n``
+fraction bits; ``UQm.n`` is unsigned. Three helper functions define every
+rounding and saturation:
+
+* ``rnd(v, s)`` is ``(v + 2^(s-1)) >> s`` for ``s > 0``, with an arithmetic
+  shift (round half up).
+* ``sat(v, n)`` clamps ``v`` to the signed range of ``n`` bits.
+* ``usat(v, n)`` clamps ``v`` to ``0 .. 2^n - 1``.
+
+Complex operations apply them to each part.
+
+.. list-table:: Formats
+   :header-rows: 1
+
+   * - quantity
+     - format
+     - bits
+     - note
+   * - sample ``y[a]``
+     - Q1.11
+     - 12 + 12
+     - antenna ``a`` = 0 to 31
+   * - channel ``H[a][u]``
+     - Q1.11
+     - 12 + 12
+     - antenna ``a``, user ``u``
+   * - noise ``N0``
+     - UQ4.12
+     - 16
+     - from the H packet header
+   * - Gram ``A[u][v]``
+     - Q4.12
+     - 16 + 16
+     - diagonal real
+   * - matched filter ``yMF[u]``
+     - Q4.12
+     - 16 + 16
+     - same scale as ``A``
+   * - reciprocal ``d[u]``
+     - UQ4.12
+     - 16
+     - 4.0 is ``0x4000``
+   * - SINR ``s[u]``
+     - UQ8.8
+     - 16
+     - slot constant from the Gram engine
+   * - step ``w``
+     - UQ1.7
+     - 8
+     - ``0x80`` is 1.0
+   * - estimate ``x[u]``
+     - Q4.12
+     - 16 + 16
+     - 1.0 is one unit of symbol amplitude
+   * - LLR
+     - integer
+     - 6
+     - -32 to 31
+
+Gram engine (top)
+-----------------
+
+For ``u <= v``, with exact integer sums over the 32 antennas::
+
+    P[u][v] = sum_a conj(H[a][u]) * H[a][v]
+    A[u][v] = sat(rnd(P[u][v], 10), 16)              for u < v
+    A[v][u] = conj(A[u][v])
+    A[u][u] = sat(rnd(Re P[u][u], 10) + N0, 16)      imaginary part 0
+
+The products are Q2.22, so ``rnd(., 10)`` gives Q4.12. The sums fit in 30
+bits and the accumulator has 40.
+
+Reciprocal and SINR of each user, both by restoring division that returns the
+floor of the quotient::
+
+    d[u] = 0xFFFF, d_sat = 1                        if A[u][u] <= 0
+    d[u] = min(0xFFFF, floor(2^24 / A[u][u]))       otherwise, d_sat = 1 if clipped
+
+    s[u] = 0xFFFF, s_sat = 1                        if N0 = 0
+    s[u] = 0                                        if A[u][u] <= 0
+    s[u] = usat(floor(A[u][u] * 2^8 / N0) - 2^8, 16) otherwise, s_sat = 1 if clipped
+
+``s[u]`` is the post-detection SINR ``mu / (1 - mu)`` with
+``mu = 1 - N0 / A[u][u]``, which reduces to ``A[u][u] / N0 - 1``. It is a
+constant of the slot, so we compute it once per group at the top instead of
+once per tone in each partition.
+
+Matched filter (partition)
+--------------------------
+
+::
+
+    Y[u]   = sum_a conj(H[a][u]) * y[a]              exact, under 2^28
+    yMF[u] = sat(rnd(Y[u], 10), 16)
+
+Richardson refinement (partition)
+---------------------------------
+
+The slot's configuration gives ``K`` (1 to 3 iterations) and the step ``w``.
+The step applied to user ``u`` is ``w[u] = w`` in the base revision.
+``x(0) = 0``, and for ``k = 0 .. K-1``::
+
+    z[u]  = rnd(sum_v A[u][v] * x[v], 12)        exact 40-bit sum; 0 when k = 0
+    r[u]  = sat(yMF[u] - z[u], 16)
+    p[u]  = sat(rnd(d[u] * r[u], 12), 20)
+    q[u]  = rnd(w[u] * p[u], 7)
+    x[u]  = sat(x[u] + q[u], 16)
+
+All eight users are updated from the same ``x(k)``. The first step needs no
+MAC pass, because ``x(0) = 0``.
+
+Post-detection and LLRs (partition)
+-----------------------------------
+
+For each active user (``u`` below the slot's user count) with ``m`` bits per
+dimension (QPSK 1, 16-QAM 2, 64-QAM 3, 256-QAM 4)::
+
+    mu[u] = min(4096, max(0, 4096 - rnd(N0 * d[u], 12)))             UQ1.12
+    t     = 128 - w[u]                                                Q2.7
+    gw[u] = rnd((2^(7K) - t^K) * 2^12, 7K)                           (1 - (1 - w)^K), Q.12
+    g[u]  = rnd(gw[u] * mu[u], 12)                                    gain, Q.12
+    den   = rnd(g[u] * AMP[m], 16)                                    Q.12
+    inv   = 0xFFFF                                 if den = 0
+    inv   = min(0xFFFF, floor(2^22 / den))         otherwise           UQ6.10
+    zr    = sat(rnd(Re x[u] * inv, 10), 18)                           Q.12, PAM level units
+    zi    = sat(rnd(Im x[u] * inv, 10), 18)
+    kk    = usat(rnd(s[u] * SCALE[m], 14), 16)                        UQ8.8
+
+The gain ``g`` is ``(1 - (1 - w)^K) mu``, the mean of ``x[u]`` for a unit
+symbol when the Gram matrix is diagonal. ``AMP[m]`` is the PAM amplitude of a
+unit-power constellation, ``sqrt(3 / (2 (M - 1)))`` with ``M = 4^m``, in
+UQ0.16, and ``SCALE[m]`` is ``4 AMP^2`` in UQ2.14:
+
+.. list-table:: Modulation constants
+   :header-rows: 1
+
+   * - ``m``
+     - constellation
+     - ``AMP[m]``
+     - ``SCALE[m]``
+   * - 1
+     - QPSK
+     - 46341
+     - 32768
+   * - 2
+     - 16-QAM
+     - 20724
+     - 6554
+   * - 3
+     - 64-QAM
+     - 10112
+     - 1560
+   * - 4
+     - 256-QAM
+     - 5026
+     - 386
+
+Each dimension ``z`` (``zr`` for the in-phase bits, ``zi`` for the quadrature
+bits) gives ``m`` soft bits, with ``L = 4096`` as one PAM level::
+
+    f0 = z
+    h1 = |z|                      f1 = 2^(m-1) L - h1        (m >= 2)
+    h2 = |h1 - 2^(m-1) L|         f2 = 2^(m-2) L - h2        (m >= 3)
+    h3 = |h2 - 2^(m-2) L|         f3 = 2^(m-3) L - h3        (m = 4)
+    LLR_b = sat(rnd(kk * f_b, 20), 6)
+
+This is the usual piecewise-linear max-log LLR of Gray-coded PAM, with levels
+at the odd integers and a positive LLR for a bit of 0. Bit 0 of each dimension
+is 0 for positive levels. For example, a 16-QAM in-phase level of +3 carries
+bits (0, 1) and -1 carries (1, 0).
+
+LLR ``8u + b`` of a tone record is the in-phase bit ``b`` (``b < m``), and LLR
+``8u + m + b`` the quadrature bit ``b``. LLRs of inactive users and unused bits
+are 0.
+
+Table layout
+============
+
+A partition holds six local slots.
+
+.. list-table:: Partition memories
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - content
+   * - H tables
+     - three ``fakeram_256x64``
+     - local slot ``l`` in macro ``l div 2`` at base ``128 (l mod 2)``
+   * - G table
+     - one ``fakeram_256x64``
+     - local slot ``l`` at base ``40 l``
+   * - staging
+     - one ``fakeregfile_128x64``
+     - 8 tones of 16 words, tag in bits 63:48 of word 0
+
+H word ``32 u + a`` of a slot (``u`` = 0 to 3) is ``{H[a][u+4], H[a][u]}``,
+each entry 24 bits (``{Q, I}``), entry ``u`` in bits 23:0 and ``u+4`` in bits
+47:24. Bits 63:48 are 0.
+
+G word ``8 u + v`` (``u`` = 0 to 3) is ``{A[u+4][v], A[u][v]}`` with each
+entry as ``{Im, Re}`` of 16 bits, ``A[u][v]`` in bits 31:0. G word ``32 + u``
+(``u`` = 0 to 7) holds ``d[u]`` in bits 15:0, ``s[u]`` in bits 31:16, ``N0``
+in bits 47:32, ``d_sat`` in bit 48 and ``s_sat`` in bit 49.
+
+The configuration of a local slot is a register written through the table
+write bus, in the layout of the configuration packet (``doc/interface.rst``).
+
+Staging word ``j`` (0 to 15) of a tone holds samples ``2j`` and ``2j+1``,
+``y[2j]`` in bits 23:0 and ``y[2j+1]`` in bits 47:24. Word 0 carries the
+tone's 16-bit tag in bits 63:48.
+
+Partition boundary
+==================
+
+Every pin of ``kdet_part`` is registered on both sides, so the wire between a
+top register and a partition register gets a whole cycle less the two
+registers' own delays. The sample and table-write buses are broadcast to the
+four partitions, each with its own valid.
+
+.. list-table:: ``kdet_part`` ports
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk_core``
+     - in
+     - 1
+     - core clock
+   * - ``rst_core_n``
+     - in
+     - 1
+     - synchronous reset from the top's reset tree, active low
+   * - ``reset_done``
+     - out
+     - 1
+     - registered; 1 once every register of the partition is out of reset
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - four scan chains
+   * - ``smp_valid``
+     - in
+     - 1
+     - a staging word for this partition
+   * - ``smp_first``
+     - in
+     - 1
+     - word 0 of a tone
+   * - ``smp_data``
+     - in
+     - 48
+     - two samples
+   * - ``smp_tag``
+     - in
+     - 16
+     - with word 0: bits 2:0 local slot, bit 3 no usable tables, bits 15:4
+       returned unchanged
+   * - ``smp_credit``
+     - out
+     - 1
+     - one pulse for each tone whose staging space is free again
+   * - ``tw_valid``
+     - in
+     - 1
+     - a table write for this partition
+   * - ``tw_target``
+     - in
+     - 2
+     - 0 H, 1 G, 2 configuration
+   * - ``tw_addr``
+     - in
+     - 10
+     - H: ``128 l + word``; G: macro address; configuration: local slot
+   * - ``tw_data``
+     - in
+     - 64
+     - word
+   * - ``llr_valid``, ``llr_last``
+     - out
+     - 1
+     - beat of an LLR record; the sixth beat has ``llr_last``
+   * - ``llr_data``
+     - out
+     - 64
+     - LLRs, beat ``j`` holds bits ``64j+63 .. 64j`` of the 384-bit record
+   * - ``llr_tag``
+     - out
+     - 16
+     - the tone's ``smp_tag``, on every beat
+   * - ``llr_sat``
+     - out
+     - 1
+     - an active user's ``d_sat`` or ``s_sat`` was set
+   * - ``llr_ready``
+     - in
+     - 1
+     - the partition sends a beat only in a cycle in which its registered
+       copy of ``llr_ready`` is 1
+   * - ``slot_release_valid``, ``slot_release_slot``
+     - out
+     - 1, 3
+     - the partition has made its last read of this local slot's tables and
+       configuration for a tone
+
+The dispatcher starts with 8 staging credits for each partition and sends a
+tone only against a credit. The top asserts ``llr_ready`` while its skid
+buffer for that partition has room for 4 more beats. A table write is always
+accepted. When it meets a lane's read on the same single-port macro, the write
+goes first and the lane stalls for that cycle with its accumulators held.
+
+A tone whose tag has bit 3 set is detected as usual and its LLRs are output as
+0.
