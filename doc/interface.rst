@@ -212,8 +212,9 @@ bits, LLR ``i`` in bits ``6i+5 .. 6i``. LLR ``8u + b`` belongs to user ``u``
      - all 0
    * - 2
      - saturation
-     - an active user's reciprocal or SINR was clipped (a zero diagonal, or
-       ``N0`` of 0)
+     - an active user's reciprocal or SINR was clipped (a zero diagonal,
+       ``N0`` of 0, or an SINR beyond the range of its format); never set
+       together with the table flag
      - detected with the clipped values
    * - 3
      - order
@@ -237,7 +238,9 @@ stand, and the new group starts a new round with rank 0. Every tone of the
 breaking group carries the order flag. A group that is closed without its end
 of group tone is output without an end-of-group beat.
 
-A tone with end of symbol also closes every group of its round. End of group
+Slots 24 to 31 count as partition ``slot mod 4`` in this rule. A later tone
+of a group that a rule break has closed opens a new group. A tone with end of
+symbol also closes every group of its round. End of group
 is set on the output of each tone that carried it. End of symbol is set on the
 last tone output of the round in which a tone carried it.
 
@@ -246,8 +249,8 @@ Slots and table rewrites
 
 A tone is detected with the slot's tables and configuration as they stood
 when the dispatcher sent it. The top counts the tones of each slot that are in
-flight. A configuration packet for slot ``s`` waits at the port while the
-count of ``s`` is not zero, and dispatch of ``s`` is held while it is written.
+flight. A configuration packet for slot ``s`` waits at the port while
+dispatch of ``s`` is held and its count drains to zero, and is then written.
 An H packet is accepted into the top's staging memory whenever a staging half
 is free. When the Gram engine has finished it, dispatch of ``s`` is held, the
 copy into the partition waits until the count of ``s`` is zero, and dispatch
@@ -292,4 +295,160 @@ None of these can hang the block.
 Resets
 ======
 
-To be completed with the reset lengths of the implementation.
+``rst_core_n`` and ``rst_smp_n`` are asynchronous at the pins and active low.
+Each is synchronized in its own clock domain and passed down a pipelined reset
+tree, so the logic sees it as a synchronous reset a few cycles after the pin.
+Both clocks must run during either reset, because the synchronizers and the
+FIFO handshake below need edges of both. At power-up both resets are asserted
+together. Either can also be asserted alone while the other domain runs.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - reset
+     - counted in
+     - minimum length
+   * - ``rst_core_n``
+     - ``clk_core`` cycles
+     - 32
+   * - ``rst_smp_n``
+     - ``clk_smp`` cycles
+     - 24
+
+A shorter reset is not supported.
+
+What each reset does
+--------------------
+
+A core reset clears the whole core domain, the four partitions included.
+Every slot becomes invalid and must be loaded again with an H packet and a
+configuration packet before its tones are detected, and tones of an invalid
+slot get the table flag as usual. Tones in the detector, in the LLR merge and
+in the sample FIFO are dropped without output. The sample side stops, drops
+the tone it is receiving and holds ``s_smp_tready`` at 0 until the core is out
+of reset. If the core reset interrupts a tone at the sample port, the ingress
+drops the rest of that tone, up to and including its ``s_smp_tlast``, once it
+runs again. The next tone is received normally.
+
+A sample reset clears the sample ingress. The tone being received and the
+tones waiting in the FIFO are dropped. A tone that the core had already
+started to read from the FIFO is completed. The core keeps its slots and the
+tones it has already dispatched, whose LLRs are output as usual. Groups that
+the dropped tones leave open are closed without end of group, as described in
+Output order, and the next tone starts a new round. After the reset the first
+beat accepted is the first beat of a tone.
+
+When both are asserted together the outcome is that of a core reset, and the
+sample ingress also starts afresh.
+
+The FIFO is emptied from both sides through a two-way handshake. The side in
+reset raises a request. The other side finishes a tone that it is reading,
+stops, clears its pointer and acknowledges, and only then does the side in
+reset leave reset with its own pointer at 0. So neither side ever sees a
+pointer of the other that belongs to the time before the reset.
+
+Minimum length
+--------------
+
+Every stage between the pin and a register is itself a register: the two
+synchronizer stages, the two stages of the reset tree, and the top's and the
+partition's registers on the partition's reset pin. A reset therefore reaches
+each register as long as it was at the pin, only later, and these stages add
+to the latency of the release but not to the length. A register behind a
+clock gate sees the reset at the same edge as the others, because the reset is
+ORed into the gate's enable and the gate's latch is open in the second half of
+the cycle before that edge.
+
+What the length has to cover is the FIFO handshake, which does not follow the
+pin. We choose the length so that the acknowledge has arrived before the
+release reaches the handshake, which then releases at once. With a sample
+period of 2.03 ns and a wire delay of at most one core period on every
+crossing (1 ns), the round trip of a core reset is:
+
+.. list-table:: Handshake of a core reset
+   :header-rows: 1
+
+   * - step
+     - time (ns)
+   * - core request register
+     - 1.0
+   * - wire
+     - 1.0
+   * - sample synchronizer, with one period for a late capture
+     - 6.1
+   * - sample side stops, clears its pointer after 2 cycles and acknowledges
+       after 6
+     - 14.2
+   * - wire
+     - 1.0
+   * - core synchronizer, with one period for a late capture
+     - 3.0
+   * - total
+     - 26.3
+
+That is 27 core cycles, plus one for the synchronizer's uncertainty at each
+end of the reset, or 29. The minimum of 32 leaves 3 cycles in hand. The round
+trip of a sample reset is longer in sample cycles, because the core first
+completes a tone that it has popped:
+
+.. list-table:: Handshake of a sample reset
+   :header-rows: 1
+
+   * - step
+     - time (ns)
+   * - sample request register
+     - 2.0
+   * - wire
+     - 1.0
+   * - core synchronizer, with one period for a late capture
+     - 3.0
+   * - core completes a popped tone (pop and 13 word reads)
+     - 14.0
+   * - core stops, clears its pointer after 7 cycles and acknowledges after
+       15
+     - 16.0
+   * - wire
+     - 1.0
+   * - sample synchronizer, with one period for a late capture
+     - 6.1
+   * - total
+     - 43.1
+
+That is 22 sample cycles, and 24 with the synchronizer's uncertainty at each
+end. The spacing of 2 sample cycles (7 core cycles) between request, pointer
+clear and acknowledge makes sure that the receiving side captures them in that
+order even with the full wire skew between the bits.
+
+Ports during and after a reset
+------------------------------
+
+Edges below are counted from the first edge of the named clock after the pin
+changes. A late capture in a synchronizer adds one edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - ``s_smp_tready``
+     - ``s_chest_tready``
+     - ``m_llr_tvalid``
+   * - ``rst_core_n`` falls
+     - 0 from ``clk_smp`` edge 8 at the latest
+     - 0 from ``clk_core`` edge 5
+     - 0 from ``clk_core`` edge 5
+   * - ``rst_core_n`` rises
+     - 1 from ``clk_smp`` edge 7 at the latest
+     - 1 once the partitions are out of reset
+     - 0 until LLRs are output
+   * - ``rst_smp_n`` falls
+     - 0 from ``clk_smp`` edge 5
+     - unchanged
+     - unchanged
+   * - ``rst_smp_n`` rises
+     - 1 from ``clk_smp`` edge 6
+     - unchanged
+     - unchanged
+
+A sample beat that is accepted after a reset pin falls and before
+``s_smp_tready`` goes to 0 belongs to the dropped tone. No port accepts a
+transfer while the logic behind it is in reset.

@@ -107,7 +107,7 @@ For ``u <= v``, with exact integer sums over the 32 antennas::
 
     P[u][v] = sum_a conj(H[a][u]) * H[a][v]
     A[u][v] = sat(rnd(P[u][v], 10), 16)              for u < v
-    A[v][u] = conj(A[u][v])
+    A[v][u] = (Re A[u][v], sat(-Im A[u][v], 16))
     A[u][u] = sat(rnd(Re P[u][u], 10) + N0, 16)      imaginary part 0
 
 The products are Q2.22, so ``rnd(., 10)`` gives Q4.12. The sums fit in 30
@@ -120,8 +120,7 @@ floor of the quotient::
     d[u] = min(0xFFFF, floor(2^24 / A[u][u]))       otherwise, d_sat = 1 if clipped
 
     s[u] = 0xFFFF, s_sat = 1                        if N0 = 0
-    s[u] = 0                                        if A[u][u] <= 0
-    s[u] = usat(floor(A[u][u] * 2^8 / N0) - 2^8, 16) otherwise, s_sat = 1 if clipped
+    s[u] = usat(floor(A[u][u] * 2^8 / N0) - 2^8, 16) otherwise, s_sat = 1 if clipped at either end
 
 ``s[u]`` is the post-detection SINR ``mu / (1 - mu)`` with
 ``mu = 1 - N0 / A[u][u]``, which reduces to ``A[u][u] / N0 - 1``. It is a
@@ -149,8 +148,14 @@ The step applied to user ``u`` is ``w[u] = w`` in the base revision.
     q[u]  = rnd(w[u] * p[u], 7)
     x[u]  = sat(x[u] + q[u], 16)
 
-All eight users are updated from the same ``x(k)``. The first step needs no
-MAC pass, because ``x(0) = 0``.
+All eight users are updated from the same ``x(k)``, whatever the user count,
+so the H columns of inactive users still couple into the active ones. The
+upstream sends zero columns for users it does not schedule. The first step
+needs no MAC pass, because ``x(0) = 0``.
+
+In the ECO revision a user whose reciprocal is 4.0 or more updates with half
+the step: ``w[u] = w >> 1`` when ``d[u] >= 0x4000``, else ``w``. The same
+``w[u]`` goes into the gain of post-detection.
 
 Post-detection and LLRs (partition)
 -----------------------------------
@@ -360,3 +365,48 @@ goes first and the lane stalls for that cycle with its accumulators held.
 
 A tone whose tag has bit 3 set is detected as usual and its LLRs are output as
 0.
+
+Tone timeline in a partition
+============================
+
+A partition works on three tones at once, one in each stage of 128 cycles:
+the matched filter of tone n+2, the Richardson refinement of tone n+1 and the
+post-detection of tone n. The matched filter reads one H word and one sample
+a cycle for 128 cycles. The Richardson unit needs ``6 + (K - 1) (32 + M + 6)``
+cycles with an ``M``-stage multiplier, about 90 for ``K = 3``. Post-detection
+takes 16 cycles a user. So a tone leaves its partition about 3 x 128 cycles
+after its staging is complete, plus the boundary registers.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func`` period
+     - ``shift`` period
+     - setup / hold uncertainty
+     - domain
+   * - ``clk_core``
+     - 1.000 ns
+     - 10 ns
+     - 30 / 8 ps
+     - everything but the sample ingress
+   * - ``clk_smp``
+     - 2.0345 ns
+     - 10 ns
+     - 60 / 8 ps
+     - sample ingress and the FIFO's write side
+
+The clocks are asynchronous. The only data crossing is the sample FIFO, whose
+Gray pointers and reset handshake pass through two-stage synchronizers and are
+bounded by ``set_max_delay`` of one core period. In ``func`` the test inputs
+are held at 0. In ``shift`` ``scan_en`` and ``test_mode`` are 1 and both
+clocks run at 10 ns.
+
+Every flip-flop is a scan flip-flop of the kit. Scan chains stay in one clock
+domain: four chains in each partition and three at the top (two on
+``clk_core``, one on ``clk_smp``). No chain ends on the first stage of a
+synchronizer. Clock gates are the kit's ICG cell behind ``kdet_clock_gate``,
+whose test enable is ``scan_en``, so every register shifts in ``shift``.

@@ -1,0 +1,26 @@
+{
+  "top": "kdet_top",
+  "files": ["rtl/common/kdet_pkg.sv", "rtl/common/kdet_[!p]*.sv", "rtl/part/*.sv", "rtl/top/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "clk_smp", "period_ns": 2.0345, "target_ns": 2.0345}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "rst_smp_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "kdet_top_tb",
+    "files": ["tb/kdet_tb_*.sv", "tb/kdet_top_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/kdet_model.py",
+  "macros": ["kdet_part", "fakeram_256x64", "fakeram_256x128", "fakeregfile_64x64", "fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/top/config.mk", "sdc": ["constraints/kdet_top.sdc"]},
+  "goal": {"figure": "bench_tone_interval_cycles", "claimed": 32},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,179 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had no part in it
+and were given only the requirements and the plan. They worked concrete cases
+through it and recomputed its budgets. A second review of the plan added cases
+C1 to C5 later. The table keeps each finding, its severity, the fix that went
+into the specification, and the test or run that covers it. Run names are the
+testbench's ``+test=`` runs of ``kdet_top``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 33 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - The merge sorted by slot number and partition 0 had no ring. A symbol
+       whose first round is slots 20, 1, 2, 3 (group 0 moved into the free
+       slot of partition 0) stalled partition 0 on a tone that sorts late,
+       filled its staging and hung the block.
+     - serious
+     - The output order is the order of the groups' first tones, taken from a
+       log at the top. The upstream sends rounds of up to four groups, one a
+       partition, in PRB order. A round that breaks the rule is cut and
+       flagged, never waited for.
+     - ``symbol24`` (rounds in every partition order, a group in a free slot)
+   * - R2
+     - Without a ring for partition 0 it stalled about 740 cycles while the
+       other three groups of a round drained, so 16 full groups took 35.2
+       cycles a tone instead of 32.
+     - serious
+     - Every record passes through the reorder memory, in rings by rank in
+       the round: 8 records for rank 0 and 54 for each other rank (510 of 512
+       words).
+     - ``workload`` (``FIGURE tone_interval_cycles``, goal at most 32), peak
+       ring occupancy from the merge's ``ring_peak`` registers
+   * - R3
+     - A sample-domain reset alone with write pointer 39 and read pointer 26
+       set the write pointer to 0, so the core saw 102 words in a 64-word
+       FIFO and dispatched stale words. A half-written tone was already
+       visible to the core.
+     - serious
+     - Two-way reset handshake between the domains; the write pointer is
+       published only at a tone's end; the minimum reset lengths include the
+       round trip.
+     - ``reset_smp``, ``reset_core``, ``reset_both`` (mid-traffic, minimum
+       length, swept over a tone's crossing, first access after release)
+   * - R4
+     - A tone of slot 5 dispatched in cycle d and an H header for slot 5
+       accepted in cycles d to d+3 gave a tone detected with new H and old A,
+       with no flag. A header and a dispatch in one cycle had no outcome.
+     - serious
+     - In-flight count for each slot at the top, raised at dispatch and
+       lowered by the partition's ``slot_release``; one arbiter between
+       dispatch and table writes of a slot, dispatch first.
+     - ``rewrite`` (rewrites racing dispatches, old or new tables per tone,
+       never mixed)
+   * - R5
+     - Registers behind a closed clock gate saw no edge during a synchronous
+       reset, so a busy bit stayed set and later packets waited forever.
+     - serious
+     - The clock-gate wrapper ORs the synchronised reset into its enable, and
+       the reset length counts the gate's latch.
+     - four-state reset simulation in Icarus; ``scan_reset`` (scan shift,
+       then functional reset and traffic)
+   * - R6
+     - After a core reset the first configuration beat reached a partition
+       still held in reset by its own reset tree, and the write was lost.
+     - serious
+     - Each partition returns a registered ``reset_done``; the top keeps
+       ``s_chest_tready`` low and the dispatcher stopped until all four have
+       returned it.
+     - ``reset_core``, ``reset_both`` (access in the first cycle after each
+       reset ends, on every port)
+   * - R7
+     - A 69-PRB quarter ends with a 12-tone group, so end of symbol arrived on
+       slot 16 tone 47 while the last output was slot 17 tone 11, and the
+       merge could not tell that slot 17 had ended.
+     - serious
+     - ``s_smp_tuser`` carries end of group; the log marks each group's end
+       and the symbol's last round; end of symbol goes on the last tone output
+       of that round.
+     - ``workload`` (quarter-carrier symbols), ``symbol24`` (a one-slot
+       symbol)
+   * - R8
+     - With one step at w = 0.5 the estimate has gain 0.5 mu, but the LLRs
+       were divided by mu, so a 16-QAM outer level of 3 came out as 1.5.
+     - serious
+     - The LLRs divide by g = (1 - (1 - w)^K) mu, with w read from the
+       turnaround's per-user step register.
+     - ``corners`` (every K and step size at 16-QAM and above, bit-exact
+       against the model)
+   * - R9
+     - An in-place H reload held a slot's tones for about 1,700 cycles, so a
+       reload of 18 groups idled all four partitions for most of a symbol.
+     - serious
+     - H goes first into the top's staging macro; only the copy of about 170
+       cycles into the partition holds the slot's tones.
+     - ``rewrite`` (every slot reloaded during traffic)
+   * - R10
+     - A ring record of 3 x 128 bits is exactly 64 LLRs of 6 bits, so the tag
+       had nowhere to go, and a fourth word cut the rings to 42 records.
+     - serious
+     - Flags and group and symbol ends sit in flops beside the rings; slot and
+       tone follow from the log and ring order.
+     - every run checks ``m_llr_tuser`` on every beat
+   * - R11
+     - The top's port registers sit about 400 ps down the clock tree, which
+       would leave little of the 450 ps LLR output budget.
+     - minor
+     - No change: port budgets count from the mean clock arrival at the port
+       registers, and each port register must lie within 30 ps of that mean.
+     - sign-off ``clocks`` check of ``kdet_top``
+   * - R12
+     - The Richardson budget of 3 x (32 + 6) cycles left out the multiplier
+       latency, so a G reload ran past 128 cycles.
+     - minor
+     - x(0) = 0, so the first step needs no MAC pass: 6 + 2 (32 + M + 6)
+       cycles, about 90.
+     - ``corners`` (three iterations), ``rewrite`` (G copy into a busy
+       partition)
+   * - R13
+     - (3,500 + 3,090) / 12,960 um2 is 50.8%, not 52%, and partition 0
+       carries 5 of 18 groups (30,720 of 35,714 cycles).
+     - minor
+     - Arithmetic corrected; the margin, the longest back-pressure and the
+       latency are in the specification.
+     - floorplan check in CI; ``workload``
+   * - R14
+     - The channel-estimate port cannot take a beat every cycle, and several
+       malformed inputs had no outcome.
+     - minor
+     - Port rate of 3 beats in 4 cycles; one outcome for each malformed
+       input.
+     - ``malformed``
+   * - C1
+     - The gain g ignores coupling between users. With A = [[1, 0.5], [0.5,
+       1]], negligible N0, w = 1 and K = 2, x = 0.75 s while g = 1, so a
+       64-QAM level of 7 arrives as 5.25 and is decided as 5. The SINR has the
+       same fault.
+     - serious
+     - Open. The fix is to run the Richardson lanes on each column of A - N0 I
+       after a table load and take g and the residual interference from the
+       results. The model shows the error (``model/test_model.py``).
+     - listed in ``signoff/pending``
+   * - C2
+     - The table copy overwrote H and G while tones dispatched during the Gram
+       computation still read them.
+     - serious
+     - When the Gram engine finishes, dispatch of the slot is held, and the
+       copy waits until its in-flight count is zero.
+     - ``rewrite``
+   * - C3
+     - Ring choice by dispatch order mod 4 gave group 20 of the second symbol
+       the 8-record ring and deadlocked the block after a round of two
+       groups.
+     - serious
+     - The rank is set to 0 at the first group of every round, including
+       after a short round.
+     - ``workload`` (two or more quarter-carrier symbols)
+   * - C4
+     - A sample-domain reset dropped the end-of-group tones in the FIFO, and
+       the merge waited for an end that never came.
+     - serious
+     - The FIFO signals the flush to the dispatcher, which closes the open
+       groups without end of group and starts a new round with the next tone.
+     - ``reset_smp``
+   * - C5
+     - Post-detection read the step w after the next tone had overwritten
+       it, so mixed step sizes doubled some LLRs.
+     - serious
+     - The applied steps, K and the other per-tone values are captured with x
+       when a tone passes to post-detection.
+     - ``corners`` (slots with different steps interleaved)

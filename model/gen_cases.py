@@ -1,0 +1,619 @@
+#!/usr/bin/env python3
+"""Writes the test cases of tests/cases from the reference model."""
+
+import argparse
+import itertools
+import math
+import os
+import random
+import sys
+
+import kdet_model as km
+
+STEPS = (0x40, 0x60, 0x80, 0xA0, 0xC0)
+NO_CHEST2 = 0xFFFFFFFF
+
+SMP_DIGITS = 22
+CHEST_DIGITS = 19
+LLR_DIGITS = 21
+
+
+def quantize(value):
+    return max(-2048, min(2047, round(value)))
+
+
+def noise_code(n0):
+    return round(n0 * 4096)
+
+
+class Case:
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.chest = []
+        self.chest2 = []
+        self.smp = []
+        self.chest2_start = None
+        self.channels = {}
+        self.users = {}
+
+    # channel estimates
+
+    def channel(self, users=8, scale=256.0):
+        rng = self.rng
+        return [[(quantize(rng.gauss(0, scale)), quantize(rng.gauss(0, scale)))
+                 if u < users else (0, 0) for u in range(km.USERS)]
+                for a in range(km.ANTENNAS)]
+
+    def random_n0(self, low=0.005, high=0.2):
+        return noise_code(math.exp(self.rng.uniform(math.log(low), math.log(high))))
+
+    def _add(self, beats, gap, second):
+        target = self.chest2 if second else self.chest
+        for index, (data, last) in enumerate(beats):
+            target.append((data, last, gap if index == 0 else 0))
+
+    def load(self, slot, N0, H, gap=0, second=False):
+        self._add(km.h_packet(slot, N0, H), gap, second)
+        if not second:
+            self.channels[slot] = (H, N0)
+
+    def configure(self, slot, users, K, w, mods, gap=0, second=False):
+        self._add(km.config_packet(slot, users, K, w, mods), gap, second)
+        if not second:
+            self.users[slot] = (users, mods)
+
+    def raw_chest(self, beats, gap=0):
+        self._add(beats, gap, False)
+
+    def start_chest2(self):
+        self.chest2_start = len(self.smp)
+
+    # samples
+
+    def tone_words(self, slot):
+        rng = self.rng
+        H, N0 = self.channels.get(slot % km.SLOTS, (None, 0))
+        if H is None:
+            return [rng.getrandbits(64) for _ in range(km.TONE_BEATS)]
+        users, mods = self.users.get(slot % km.SLOTS, (km.USERS, [1] * km.USERS))
+        users = max(1, min(km.USERS, users))
+        symbols = []
+        for u in range(users):
+            m = mods[u] if 1 <= mods[u] <= 4 else 1
+            levels = [2 * rng.randrange(1 << m) - (1 << m) + 1 for _ in range(2)]
+            symbols.append(complex(*levels) * km.AMP[m] / 65536)
+        sigma = math.sqrt(N0 / 4096 / 2) * 2048
+        y = []
+        for a in range(km.ANTENNAS):
+            total = complex(rng.gauss(0, sigma), rng.gauss(0, sigma))
+            for u, symbol in enumerate(symbols):
+                total += complex(*H[a][u]) * symbol
+            y.append((quantize(total.real), quantize(total.imag)))
+        return km.sample_beats(y)
+
+    def tone(self, slot, tone, eog=False, eos=False, gap=0):
+        tuser = km.smp_tuser(slot, tone, eog, eos)
+        for j, word in enumerate(self.tone_words(slot)):
+            self.smp.append((word, tuser, int(j == km.TONE_BEATS - 1),
+                             gap if j == 0 else 0))
+
+    def raw_tone(self, words, tuser, lasts, later_tuser=None):
+        for j, word in enumerate(words):
+            user = tuser if j == 0 or later_tuser is None else later_tuser
+            self.smp.append((word, user, lasts[j], 0))
+
+    def symbol(self, rounds, shuffle=False, gap=None):
+        """rounds: lists of (slot, tones) in PRB order; the last tone ends the symbol."""
+        schedule = []
+        for groups in rounds:
+            schedule += interleave(groups, self.rng if shuffle else None)
+        for index, (slot, tone, eog) in enumerate(schedule):
+            pause = gap() if gap else 0
+            self.tone(slot, tone, eog, index == len(schedule) - 1, pause)
+        return len(schedule)
+
+
+def interleave(groups, rng):
+    """Tones of one round: round robin, or a random merge with the first tones
+    kept in PRB order and the round kept open until its last group starts."""
+    left = [count for _, count in groups]
+    sent = [0] * len(groups)
+    started = 0
+    order = []
+    while any(left):
+        if rng is None:
+            choices = [i for i in range(len(groups)) if left[i]]
+            for i in choices:
+                order.append(i)
+                left[i] -= 1
+            continue
+        choices = [i for i in range(started) if left[i]]
+        if started < len(groups):
+            if len(choices) == 1 and left[choices[0]] == 1:
+                choices = []
+            choices.append(started)
+        i = rng.choice(choices)
+        started = max(started, i + 1)
+        order.append(i)
+        left[i] -= 1
+
+    schedule = []
+    for i in order:
+        slot, count = groups[i]
+        schedule.append((slot, sent[i], sent[i] == count - 1))
+        sent[i] += 1
+    return schedule
+
+
+def random_config(rng, users=None):
+    users = users or rng.choice((8, 8, 8, 6, 4, 2))
+    mods = [rng.randint(1, 4) for _ in range(km.USERS)]
+    return users, rng.randint(1, 3), rng.choice(STEPS + (rng.randint(0x40, 0xC0),)), mods
+
+
+# cases
+
+def workload():
+    case = Case("workload", 101)
+    for slot in range(km.SLOTS):
+        case.load(slot, case.random_n0(), case.channel())
+        case.configure(slot, *random_config(case.rng))
+
+    # quarter carrier: 17 groups of 48 tones, one of 12
+    sizes = [48] * 17 + [12]
+    for first_slot in (0, 4):
+        slots = [first_slot + g for g in range(18)]
+        rounds = [list(zip(slots[r:r + 4], sizes[r:r + 4])) for r in range(0, 18, 4)]
+        case.symbol(rounds)
+    return case
+
+
+def corners():
+    case = Case("corners", 202)
+    rng = case.rng
+    plan = []
+    for K in (1, 2, 3):
+        for w in STEPS:
+            mods = [2, 3, 4, 1, 4, 3, 2, 4]
+            plan.append(dict(users=8, K=K, w=w, mods=mods))
+    plan += [
+        dict(users=1, K=1, w=0x80, mods=[4] + [0] * 7),
+        dict(users=1, K=3, w=0xFF, mods=[1] + [0] * 7),
+        dict(users=8, K=3, w=0x08, mods=[3] * 8),
+        dict(users=4, K=2, w=0x80, mods=[1, 2, 3, 4], n0=0),
+        dict(users=4, K=2, w=0x60, mods=[2, 2, 3, 3], n0=100, zero=2),
+        dict(users=4, K=3, w=0xA0, mods=[4, 3, 2, 1], inactive=True),
+        dict(users=8, K=2, w=0x80, mods=[1, 2, 3, 4] * 2, strong=True),
+        dict(users=3, K=1, w=0x80, mods=[2, 3, 4], n0=0, zero=1),
+        dict(users=2, K=2, w=0x80, mods=[3, 4], n0=0xA000),
+    ]
+    for slot, item in enumerate(plan):
+        users = item["users"]
+        if item.get("strong"):
+            H = case.channel(8, 1024.0)
+            for a in range(km.ANTENNAS):
+                # column 1 is -j times column 0, so Im A[0][1] saturates low
+                re, im = H[a][0]
+                re, im = max(-2047, re), max(-2047, im)
+                H[a][0] = (re, im)
+                H[a][1] = (im, -re)
+        else:
+            H = case.channel(8 if item.get("inactive") else users)
+        if "zero" in item:
+            for a in range(km.ANTENNAS):
+                H[a][item["zero"]] = (0, 0)
+        n0 = item.get("n0", case.random_n0(0.01, 0.2))
+        mods = (item["mods"] + [0] * 8)[:8]
+        case.load(slot, n0, H)
+        case.configure(slot, users, item["K"], item["w"], mods)
+
+    slots = list(range(len(plan)))
+    rounds = [[(s, 6) for s in slots[r:r + 4]] for r in range(0, len(slots), 4)]
+    case.symbol(rounds[:3])
+    case.symbol(rounds[3:], shuffle=True)
+    return case
+
+
+def symbol24():
+    case = Case("symbol24", 303)
+    rng = case.rng
+    for slot in range(km.SLOTS):
+        case.load(slot, case.random_n0(), case.channel())
+        case.configure(slot, *random_config(rng))
+
+    orders = list(itertools.permutations(range(4)))
+    rng.shuffle(orders)
+    orders.remove((0, 1, 2, 3))
+    orders.remove((1, 2, 3, 0))
+    orders = [(0, 1, 2, 3)] + orders[:5] + [(1, 2, 3, 0)] + orders[5:]
+
+    # four symbols of 6 rounds, every partition order once
+    for index in range(4):
+        local = [rng.sample(range(6), 6) for _ in range(4)]
+        if index == 0:
+            local = [[5, 0, 1, 2, 3, 4], [0, 1, 2, 3, 4, 5], [0, 1, 2, 3, 4, 5], [0, 1, 2, 3, 4, 5]]
+        if index == 1:
+            local = [[1, 0, 2, 3, 4, 5], [0, 1, 2, 3, 4, 5], [0, 1, 2, 3, 4, 5], [0, 1, 2, 3, 4, 5]]
+        rounds = []
+        for r in range(6):
+            order = orders[6 * index + r]
+            tones = 6 if index == 0 else None
+            rounds.append([(4 * local[p][r] + p, tones or rng.randint(2, 5)) for p in order])
+        case.symbol(rounds, shuffle=index > 0)
+
+        if index == 0:
+            case.symbol([[(9, 12)]])
+
+    # partial rounds, then a short last group that ends before the symbol
+    case.symbol([[(14, 3), (4, 2), (23, 4)], [(7, 2), (13, 3)], [(17, 2)],
+                 [(8, 6), (21, 2)]])
+    return case
+
+
+def malformed():
+    case = Case("malformed", 404)
+    rng = case.rng
+    good = [1, 2, 3, 4, 0, 0, 0, 0]
+
+    def load(slot, **kwargs):
+        n0 = kwargs.pop("n0", case.random_n0(0.01, 0.1))
+        H = kwargs.pop("H", None) or case.channel(8)
+        case.load(slot, n0, H, gap=rng.randint(0, 5))
+        return H
+
+    def configure(slot, users=4, K=2, w=0x80, mods=good):
+        case.configure(slot, users, K, w, mods, gap=rng.randint(0, 5))
+
+    def h_beats(slot, data_beats):
+        H = case.channel(8)
+        words = km.h_data_beats(H) + [rng.getrandbits(64) for _ in range(8)]
+        beats = [(km.h_header(slot, 200), int(data_beats == 0))]
+        beats += [(word, int(j == data_beats - 1)) for j, word in enumerate(words[:data_beats])]
+        return beats
+
+    # slot tables: control, ignored long config, bad configs
+    load(0)
+    configure(0)
+    load(1)
+    configure(1, 8, 3, 0x60, [1, 2, 3, 4, 4, 3, 2, 1])
+    case.raw_chest([(km.config_beat(1, 2, 1, 0xC0, [4, 4]), 0),
+                    (km.config_beat(1, 3, 1, 0xC0, [4, 4, 4]), 1)])
+    for slot, users, K, mods in ((2, 0, 2, good), (3, 9, 2, [1] * 8), (4, 4, 0, good),
+                                 (5, 4, 2, [1, 2, 0, 4]), (6, 4, 2, [5, 2, 3, 4])):
+        load(slot)
+        configure(slot, users, K, 0x80, mods)
+    load(7)
+    configure(7, 2, 2, 0x80, [1, 2, 7, 0, 5, 6, 7, 0])
+
+    # H packets of the wrong length
+    configure(8)
+    case.raw_chest(h_beats(8, 95))
+    configure(9)
+    case.raw_chest(h_beats(9, 98))
+    load(10)
+    configure(10)
+    case.raw_chest(h_beats(10, 50))
+    configure(11)
+    case.raw_chest(h_beats(11, 1))
+    load(11)
+    configure(12)
+    case.raw_chest(h_beats(12, 0))
+
+    # clipped reciprocal and SINR
+    load(13, n0=0)
+    configure(13)
+    H = case.channel(8)
+    for a in range(km.ANTENNAS):
+        H[a][2] = (0, 0)
+    load(14, n0=100, H=H)
+    configure(14)
+
+    # packets that must be dropped whole
+    load(15)
+    configure(15, 3, 1, 0x80, [2, 2, 2])
+    load(16)
+    configure(16)
+    for kind in (0, 3, 0xF):
+        beats = [((kind << 60) | 15, 0), (km.config_beat(15, 8, 3, 0x40, [4] * 8), 0),
+                 (km.h_header(16, 0), 0), (km.config_beat(0, 1, 1, 0x40, [1]), 1)]
+        case.raw_chest(beats, gap=rng.randint(0, 3))
+    case.raw_chest(km.config_packet(24, 8, 3, 0x40, [4] * 8))
+    case.raw_chest(km.config_packet(28, 4, 2, 0x80, good))
+    case.raw_chest(km.h_packet(31, 100, case.channel(8)))
+
+    # one group a slot
+    for slot in range(17):
+        count = 3
+        for tone in range(count):
+            case.tone(slot, tone, tone == count - 1, gap=rng.randint(0, 3))
+
+    # tone lengths and tone numbers, in groups of slot 0
+    def tone_of_length(slot, tone, length, last_at, eog=False):
+        words = case.tone_words(slot) + [rng.getrandbits(64) for _ in range(4)]
+        tuser = km.smp_tuser(slot, tone, eog)
+        lasts = [int(j == last_at) for j in range(length)]
+        case.raw_tone(words[:length], tuser, lasts)
+
+    case.tone(0, 0)
+    tone_of_length(0, 1, 7, 6)
+    case.tone(0, 2)
+    case.tone(0, 3, eog=True)
+
+    tone_of_length(0, 0, 15, 14)
+    tone_of_length(0, 1, 1, 0)
+    tone_of_length(0, 2, 12, 99)
+    case.raw_tone([rng.getrandbits(64) for _ in range(3)], 0, [0, 0, 1])
+    case.tone(0, 3, eog=True)
+
+    case.tone(0, 47)
+    case.tone(0, 50)
+    case.tone(0, 63, eog=True)
+
+    # tuser of later beats is not read
+    words = case.tone_words(7)
+    case.raw_tone(words, km.smp_tuser(7, 0), [0] * 11 + [1], later_tuser=km.smp_tuser(9, 5, True, True))
+    case.tone(7, 1, eog=True)
+
+    # slot numbers out of range
+    for slot in (26, 31):
+        for tone in range(3):
+            case.tone(slot, tone, tone == 2)
+
+    # round rule: slot 13 meets the closed group of slot 1 in partition 1
+    for slot, tone, eog in ((0, 0, 0), (1, 0, 0), (0, 1, 0), (1, 1, 1), (13, 0, 0),
+                            (0, 2, 0), (13, 1, 0), (0, 3, 1), (13, 2, 1)):
+        case.tone(slot, tone, eog)
+
+    # end of symbol inside a round closes its groups
+    case.tone(16, 0)
+    case.tone(13, 0)
+    case.tone(16, 1, eos=True)
+    case.tone(13, 1)
+    case.tone(13, 2, eog=True, eos=True)
+    return case
+
+
+def rewrite():
+    case = Case("rewrite", 505)
+    rng = case.rng
+    for slot in range(12):
+        case.load(slot, case.random_n0(), case.channel())
+        case.configure(slot, *random_config(rng, 8))
+
+    sets = [list(range(4 * r, 4 * r + 4)) for r in range(3)]
+    tones = 20
+    case.symbol([[(s, tones) for s in sets[0]]])
+    case.start_chest2()
+    for slot in range(8, 12):
+        users, K, w, mods = random_config(rng, 8)
+        case.configure(slot, users, K % 3 + 1, w ^ 0x20, [m % 4 + 1 for m in mods],
+                       gap=rng.randint(1, 40), second=True)
+    for slot in rng.sample(range(8), 8):
+        case.load(slot, case.random_n0(), case.channel(), gap=rng.randint(1, 200), second=True)
+    for index in range(5):
+        case.symbol([[(s, tones) for s in sets[(index + 1) % 3]]])
+    return case
+
+
+def reset():
+    case = Case("reset", 606)
+    for slot in range(4):
+        case.load(slot, case.random_n0(), case.channel())
+        case.configure(slot, *random_config(case.rng))
+    for _ in range(2):
+        case.symbol([[(slot, 12) for slot in range(4)]])
+    return case
+
+
+def sparse():
+    case = Case("sparse", 707)
+    rng = case.rng
+    for slot in (0, 5, 10, 15):
+        case.load(slot, case.random_n0(), case.channel(), gap=rng.randint(0, 300))
+        case.configure(slot, *random_config(rng), gap=rng.randint(0, 300))
+    for _ in range(2):
+        case.symbol([[(0, 10), (5, 10), (10, 10), (15, 10)]], shuffle=True,
+                    gap=lambda: rng.choice((0, 0, 1, 2, 7, 40, 300)))
+    return case
+
+
+CASES = (workload, corners, symbol24, malformed, rewrite, reset, sparse)
+
+
+# files
+
+def wait_cycles(chest):
+    headers = 0
+    first = True
+    for data, last, _ in chest:
+        if first and data >> 60 == km.PKT_H:
+            headers += 1
+        first = bool(last)
+    return 2000 * headers + 1000
+
+
+def expected(chest, smp, chest2=None):
+    detector = km.Detector()
+    detector.chest([(data, last) for data, last, _ in chest])
+    touched = set()
+    if chest2:
+        detector.touched = set()
+        detector.chest([(data, last) for data, last, _ in chest2])
+        touched = detector.touched
+    detector.samples([(data, tuser, last) for data, tuser, last, _ in smp])
+    return detector.output(), touched
+
+
+def llr_lines(beats):
+    return [(tuser << 65) | (last << 64) | data for data, tuser, last in beats]
+
+
+def build(case):
+    """Returns the file contents of a case as {name: [int, ...]}."""
+    llr, _ = expected(case.chest, case.smp)
+    files = {
+        "smp.hex": [(gap << 78) | (tuser << 65) | (last << 64) | data
+                    for data, tuser, last, gap in case.smp],
+        "chest.hex": [(gap << 65) | (last << 64) | data for data, last, gap in case.chest],
+        "llr.hex": llr_lines(llr),
+    }
+    alt = []
+    if case.chest2:
+        alt, touched = expected(case.chest, case.smp, case.chest2)
+        files["chest2.hex"] = [(gap << 65) | (last << 64) | data
+                               for data, last, gap in case.chest2]
+        files["llr_alt.hex"] = llr_lines(alt)
+        check_alternative(llr, alt, touched)
+
+    assert all(beat[-1] < 1 << 9 for beat in case.smp), "sample gap over 9 bits"
+    assert all(beat[-1] < 1 << 11 for beat in case.chest + case.chest2), "chest gap over 11 bits"
+
+    files["counts.hex"] = [
+        len(files["smp.hex"]),
+        len(files["chest.hex"]),
+        len(files["llr.hex"]),
+        wait_cycles(case.chest),
+        NO_CHEST2 if case.chest2_start is None else case.chest2_start,
+        len(files.get("chest2.hex", [])),
+        len(files.get("llr_alt.hex", [])),
+        len(files["llr.hex"]) // km.RECORD_BEATS,
+    ]
+    return files
+
+
+def check_alternative(llr, alt, touched):
+    assert len(llr) == len(alt), "llr_alt differs in length"
+    for old, new in zip(llr, alt):
+        assert old[1] & 0x1FFF == new[1] & 0x1FFF, "llr_alt differs in tag or order"
+        slot = old[1] & 0x1F
+        if slot not in touched:
+            assert old == new, f"slot {slot} is not rewritten but its output differs"
+
+
+DIGITS = {"smp.hex": SMP_DIGITS, "chest.hex": CHEST_DIGITS, "chest2.hex": CHEST_DIGITS,
+          "llr.hex": LLR_DIGITS, "llr_alt.hex": LLR_DIGITS, "counts.hex": 8}
+
+
+def write(root, name, files):
+    folder = os.path.join(root, name)
+    os.makedirs(folder, exist_ok=True)
+    for stale in ("chest2.hex", "llr_alt.hex"):
+        if stale not in files and os.path.exists(os.path.join(folder, stale)):
+            os.remove(os.path.join(folder, stale))
+    for file_name, values in files.items():
+        digits = DIGITS[file_name]
+        with open(os.path.join(folder, file_name), "w") as handle:
+            for value in values:
+                assert 0 <= value < 1 << (4 * digits)
+                handle.write(f"{value:0{digits}x}\n")
+
+
+def read(folder, file_name):
+    path = os.path.join(folder, file_name)
+    with open(path) as handle:
+        lines = handle.read().split("\n")
+    if lines[-1] != "":
+        raise ValueError(f"{path}: no newline at the end")
+    lines = lines[:-1]
+    digits = DIGITS[file_name]
+    for number, line in enumerate(lines, 1):
+        if len(line) != digits or any(c not in "0123456789abcdef" for c in line):
+            raise ValueError(f"{path}:{number}: not {digits} hex digits")
+    return [int(line, 16) for line in lines]
+
+
+def check(root, name):
+    """Rebuilds the expected output from the files of a case alone."""
+    folder = os.path.join(root, name)
+    counts = read(folder, "counts.hex")
+    if len(counts) != 8:
+        raise ValueError(f"{name}: counts.hex has {len(counts)} lines")
+    mask = (1 << 64) - 1
+    smp = [(v & mask, (v >> 65) & 0x1FFF, (v >> 64) & 1, v >> 78) for v in read(folder, "smp.hex")]
+    chest = [(v & mask, (v >> 64) & 1, v >> 65) for v in read(folder, "chest.hex")]
+    llr = read(folder, "llr.hex")
+    chest2 = []
+    if counts[5]:
+        chest2 = [(v & mask, (v >> 64) & 1, v >> 65) for v in read(folder, "chest2.hex")]
+    alt_lines = read(folder, "llr_alt.hex") if counts[6] else []
+
+    problems = []
+    sizes = [len(smp), len(chest), len(llr), wait_cycles(chest), counts[4],
+             len(chest2), len(alt_lines), len(llr) // km.RECORD_BEATS]
+    if counts[4] == NO_CHEST2:
+        if chest2 or alt_lines:
+            problems.append("chest2.hex without a start beat")
+    elif not counts[4] < len(smp):
+        problems.append("chest2 start beyond smp.hex")
+    if sizes != counts:
+        problems.append(f"counts.hex {counts} against files {sizes}")
+    if any(v >> 82 for v in llr):
+        problems.append("llr.hex bits 83:82 not 0")
+
+    model, _ = expected(chest, smp)
+    if llr_lines(model) != llr:
+        first = next((i for i, (a, b) in enumerate(zip(llr_lines(model), llr)) if a != b),
+                     min(len(model), len(llr)))
+        problems.append(f"llr.hex differs from the model from line {first + 1}")
+    if chest2:
+        alt, touched = expected(chest, smp, chest2)
+        if llr_lines(alt) != alt_lines:
+            problems.append("llr_alt.hex differs from the model")
+        try:
+            check_alternative(model, alt, touched)
+        except AssertionError as error:
+            problems.append(str(error))
+    return problems, counts
+
+
+def summary(name, counts, llr):
+    tuples = [llr_line >> 65 for llr_line in llr[::km.RECORD_BEATS]]
+    flags = [0, 0, 0, 0]
+    for tuser in tuples:
+        for bit in range(4):
+            flags[bit] += (tuser >> (13 + bit)) & 1
+    symbols = sum((tuser >> 12) & 1 for tuser in tuples)
+    return (f"{name:10s} tones {counts[7]:5d}  smp {counts[0]:6d}  chest {counts[1]:5d}  "
+            f"llr {counts[2]:6d}  wait {counts[3]:6d}  chest2 {counts[5]:4d}  "
+            f"symbols {symbols:2d}  flags sample/table/sat/order {flags}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    here = os.path.dirname(os.path.abspath(__file__))
+    parser.add_argument("--out", default=os.path.join(here, "..", "tests", "cases"))
+    parser.add_argument("--check", action="store_true",
+                        help="check the written files against the model instead of writing")
+    parser.add_argument("cases", nargs="*", help="case names (default: all)")
+    args = parser.parse_args()
+
+    names = [maker.__name__ for maker in CASES]
+    chosen = args.cases or names
+    unknown = set(chosen) - set(names)
+    if unknown:
+        parser.error(f"unknown case {sorted(unknown)}")
+
+    failed = 0
+    for maker in CASES:
+        if maker.__name__ not in chosen:
+            continue
+        if not args.check:
+            write(args.out, maker.__name__, build(maker()))
+        try:
+            problems, counts = check(args.out, maker.__name__)
+        except (OSError, ValueError) as error:
+            problems, counts = [str(error)], None
+        if problems:
+            failed += 1
+            for problem in problems:
+                print(f"{maker.__name__}: {problem}")
+        else:
+            print(summary(maker.__name__, counts,
+                          read(os.path.join(args.out, maker.__name__), "llr.hex")))
+    print(f"{len(chosen) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,138 @@
+"""Checks of the reference model against the conventions of the specification."""
+
+import math
+import random
+import sys
+
+import kdet_model as km
+
+
+def walsh(index):
+    """Column of the 32 x 32 Sylvester Hadamard matrix, entries +1 and -1."""
+    return [1 - 2 * (bin(a & index).count("1") & 1) for a in range(km.ANTENNAS)]
+
+
+def pam_level(bits):
+    """Odd PAM level of a Gray-coded dimension, bit 0 the sign.
+
+    Same per-dimension mapping as 3GPP TS 38.211, section 5.1."""
+    m = len(bits)
+    magnitude = 1
+    for i in range(m - 1, 0, -1):
+        magnitude = (1 << (m - i)) - (1 - 2 * bits[i]) * magnitude
+    return (1 - 2 * bits[0]) * magnitude
+
+
+def quantize(value):
+    return max(-2048, min(2047, round(value)))
+
+
+def transmit(H, symbols, noise, rng):
+    y = []
+    for a in range(km.ANTENNAS):
+        total = complex(noise * rng.gauss(0, 1), noise * rng.gauss(0, 1))
+        for u, symbol in enumerate(symbols):
+            total += complex(*H[a][u]) * symbol
+        y.append((quantize(total.real), quantize(total.imag)))
+    return y
+
+
+def test_constants():
+    for m in range(1, 5):
+        amplitude = math.sqrt(3 / (2 * (4 ** m - 1)))
+        assert km.AMP[m] == round(amplitude * 65536)
+        assert abs(km.SCALE[m] - 4 * amplitude ** 2 * 16384) <= 0.5
+
+
+def test_record_round_trip():
+    rng = random.Random(3)
+    llrs = [rng.randint(-32, 31) for _ in range(64)]
+    words = km.record_words(llrs)
+    assert len(words) == 6 and all(0 <= word < 1 << 64 for word in words)
+    assert km.record_llrs(words) == llrs
+
+
+def test_spec_bit_example():
+    # 16-QAM in-phase +3 carries bits (0, 1), and -1 carries (1, 0)
+    assert [llr > 0 for llr in km.soft_bits(3 * km.LEVEL, 2, 256)] == [True, False]
+    assert [llr > 0 for llr in km.soft_bits(-1 * km.LEVEL, 2, 256)] == [False, True]
+    assert pam_level([0, 1]) == 3 and pam_level([1, 0]) == -1
+
+
+def test_high_snr_decodes_every_modulation():
+    rng = random.Random(11)
+
+    # near-orthogonal columns: Walsh columns plus a little noise
+    H = [[(quantize(256 * walsh(u)[a] + rng.gauss(0, 4)),
+           quantize(256 * walsh(u + 8)[a] + rng.gauss(0, 4)))
+          for u in range(km.USERS)] for a in range(km.ANTENNAS)]
+    N0 = 20
+    w = 0x80
+    K = 3
+    mods = [1, 2, 3, 4, 4, 3, 2, 1]
+    A, d, s, d_sat, s_sat = km.gram(H, N0)
+    assert not any(d_sat) and not any(s_sat)
+
+    errors = 0
+    checked = 0
+    for _ in range(40):
+        bits = [[rng.randint(0, 1) for _ in range(2 * m)] for m in mods]
+        symbols = []
+        for u, m in enumerate(mods):
+            amplitude = km.AMP[m] / 65536 * 2048
+            symbols.append(complex(pam_level(bits[u][:m]), pam_level(bits[u][m:]))
+                           * amplitude / 2048)
+        y = transmit(H, symbols, 8.0, rng)
+        x = km.richardson(A, d, km.matched_filter(H, y), [w] * 8, K)
+        llrs = km.postdet(x, d, s, N0, [w] * 8, K, mods, km.USERS)
+        for u, m in enumerate(mods):
+            for b in range(2 * m):
+                checked += 1
+                llr = llrs[8 * u + b]
+                errors += int(llr == 0 or (llr < 0) != bool(bits[u][b]))
+            assert all(llr == 0 for llr in llrs[8 * u + 2 * m:8 * u + 8])
+    assert checked == 40 * 2 * sum(mods)
+    assert errors == 0, f"{errors} of {checked} bits wrong"
+
+
+def test_coupled_users_gain():
+    # G = [[1, 0.5], [0.5, 1]] exactly in Q4.12, users 2 to 7 absent
+    H = [[(0, 0)] * km.USERS for _ in range(km.ANTENNAS)]
+    for a in range(km.ANTENNAS):
+        H[a][0] = (256 * walsh(1)[a], 256 * walsh(2)[a])
+        H[a][1] = (128 * sum(walsh(i)[a] for i in (1, 3, 5, 7)),
+                   128 * sum(walsh(i)[a] for i in (2, 4, 6, 8)))
+    N0 = 1
+    A, d, s, d_sat, s_sat = km.gram(H, N0)
+    assert A[0][0] == (4097, 0) and A[1][1] == (4097, 0)
+    assert A[0][1] == (2048, 0)
+
+    # 64-QAM level +7 on both users, no noise
+    amplitude = km.AMP[3] / 65536 * 2048
+    symbol = 7 * amplitude / 2048
+    y = transmit(H, [symbol, symbol], 0.0, random.Random(0))
+    w = [0x80] * 8
+    x = km.richardson(A, d, km.matched_filter(H, y), w, 2)
+    zr, zi, _ = km.equalize(x[0], d[0], s[0], N0, 0x80, 2, 3)
+    _, g = km.gain(d[0], N0, 0x80, 2)
+    assert abs(g - 4096) <= 1
+
+    # x is 0.75 s, and the gain does not see it, so 7 arrives as 5.25
+    assert abs(zr / km.LEVEL - 5.25) < 0.05, zr / km.LEVEL
+    llrs = km.postdet(x, d, s, N0, w, 2, [3, 3], 2)
+    decided = [int(llr < 0) for llr in llrs[0:3]]
+    assert pam_level(decided) == 5
+
+
+if __name__ == "__main__":
+    failed = 0
+    tests = [name for name in dir() if name.startswith("test_")]
+    for name in tests:
+        try:
+            globals()[name]()
+            print(f"PASSED {name}")
+        except AssertionError as error:
+            failed += 1
+            print(f"FAILED {name}: {error}")
+    print(f"{len(tests) - failed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)

@@ -1,0 +1,45 @@
+include = "signoff/kdet_top.limits.toml"
+design = "designs/kdet_top.json"
+
+[files]
+synth = "build/flow/top/results/asap7/kdet_top/base/1_2_yosys.v"
+odb = "build/flow/top/results/asap7/kdet_top/base/6_final.odb"
+gds = "build/flow/top/results/asap7/kdet_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kdet_top.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kdet_top.sdc"]
+vars = { MODE = "shift" }
+
+[[macro]]
+name = "kdet_part"
+lef = "build/flow/part/abstract/kdet_part.lef"
+gds = "build/flow/part/results/asap7/kdet_part/base/6_final.gds"
+lib = { slow = "build/flow/part/abstract/kdet_part_slow.lib", fast = "build/flow/part/abstract/kdet_part_fast.lib", typical = "build/flow/part/abstract/kdet_part_typical.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after synthesis"
