@@ -422,32 +422,43 @@ order even with the full wire skew between the bits.
 Ports during and after a reset
 ------------------------------
 
-Edges below are counted from the first edge of the named clock after the pin
-changes. A late capture in a synchronizer adds one edge.
+Edges below are counted from the first rising edge of the named clock after
+the pin changes, as edge 1. A late capture in the synchronizer of the pin adds
+one edge to each single figure. The figures for ``s_smp_tready`` after a core
+reset cross both synchronizers and already cover it. The table gives the
+last edge at which a transfer can still take place after the pin falls, and
+the first edge at which one can take place again after it rises. A port is 0
+between the two.
 
 .. list-table::
    :header-rows: 1
 
    * - event
-     - ``s_smp_tready``
-     - ``s_chest_tready``
-     - ``m_llr_tvalid``
+     - ``s_smp_tready`` (``clk_smp``)
+     - ``s_chest_tready`` (``clk_core``)
+     - ``m_llr_tvalid`` (``clk_core``)
    * - ``rst_core_n`` falls
-     - 0 from ``clk_smp`` edge 8 at the latest
-     - 0 from ``clk_core`` edge 5
-     - 0 from ``clk_core`` edge 5
+     - last transfer at edge 7 at the latest
+     - last transfer at edge 5
+     - last beat at edge 5
    * - ``rst_core_n`` rises
-     - 1 from ``clk_smp`` edge 7 at the latest
-     - 1 once the partitions are out of reset
-     - 0 until LLRs are output
+     - first transfer at edge 6 to 8
+     - first transfer at edge 13
+     - no beat until a tone has been detected
    * - ``rst_smp_n`` falls
-     - 0 from ``clk_smp`` edge 5
+     - last transfer at edge 5
      - unchanged
      - unchanged
    * - ``rst_smp_n`` rises
-     - 1 from ``clk_smp`` edge 6
+     - first transfer at edge 7
      - unchanged
      - unchanged
+
+After ``rst_core_n`` rises, ``s_smp_tready`` waits for the core side of the
+FIFO, and its edge depends on the phase between the clocks, hence the range.
+``s_chest_tready`` waits until every partition has reported that it is out of
+reset. When both resets are asserted together, each port follows the later
+of its two rows.
 
 A sample beat that is accepted after a reset pin falls and before
 ``s_smp_tready`` goes to 0 belongs to the dropped tone. No port accepts a

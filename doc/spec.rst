@@ -410,3 +410,50 @@ domain: four chains in each partition and three at the top (two on
 ``clk_core``, one on ``clk_smp``). No chain ends on the first stage of a
 synchronizer. Clock gates are the kit's ICG cell behind ``kdet_clock_gate``,
 whose test enable is ``scan_en``, so every register shifts in ``shift``.
+
+Clocks and resets
+=================
+
+The sample FIFO is the only path from ``clk_smp`` to ``clk_core``. It holds
+four tones in the 64x64 register file, each in a region of 16 words with the
+tag word at offset 0 and the 12 sample words at offsets 1 to 12. Both
+pointers count whole tones in three bits of Gray code, the third being the
+wrap bit. The write side moves its pointer when it writes a tone's tag word,
+which is the tone's last write, and the read side moves its pointer after the
+tone's last read. So the core side never sees part of a tone, and the sample
+side never rewrites a region that is being read. Because the pointers count
+tones, the FIFO holds four tones, not the 4.9 that 64 words would hold.
+
+The stored tag word also carries the tone's beat count in bits 17:14. The read
+side outputs sample words past the count as 0 and clears the tag word above
+bit 13. Word 0 of a tone reaches the dispatcher 3 core cycles after its pop,
+and words 1 to 12 follow on the next 12 cycles.
+
+Each reset pin passes ``kdet_reset_sync`` and then a reset tree of a root
+register and one register for each unit. A partition's reset passes one more
+register at the top and the partition's own pin register. Every register is
+reset synchronously. The top counts a partition's ``reset_done`` only after it
+has seen it at 0 since its own reset, because the partition's reset starts and
+ends later than the top's.
+
+The FIFO's two sides reset each other through a handshake of a request and an
+acknowledge in each direction. Each side spaces its request, its pointer clear
+and its acknowledge by the counts below. Each spacing is longer than the 1 ns
+wire bound plus two periods of the receiving clock, so the receiving side
+captures the three in that order whatever the skew between the bits.
+
+.. list-table:: Handshake spacing
+   :header-rows: 1
+
+   * - side
+     - pointer clear after
+     - acknowledge after
+   * - sample
+     - 2 ``clk_smp`` cycles (4.07 ns, against 3.0 ns)
+     - 6 ``clk_smp`` cycles
+   * - core
+     - 7 ``clk_core`` cycles (7 ns, against 5.07 ns)
+     - 15 ``clk_core`` cycles
+
+The minimum reset lengths, and what the ports show during and after each
+reset, are given in the Resets section of the Kilauea-DET interface.

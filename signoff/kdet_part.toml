@@ -9,12 +9,10 @@ gds = "build/flow/part/results/asap7/kdet_part/base/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/kdet_part.sdc"]
-vars = { MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/kdet_part.sdc"]
-vars = { MODE = "shift" }
 
 [[macro]]
 name = "fakeram_256x64"

@@ -9,18 +9,16 @@ gds = "build/flow/top/results/asap7/kdet_top/base/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/kdet_top.sdc"]
-vars = { MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/kdet_top.sdc"]
-vars = { MODE = "shift" }
 
 [[macro]]
 name = "kdet_part"
-lef = "build/flow/part/abstract/kdet_part.lef"
+lef = "build/flow/part/views/kdet_part.lef"
 gds = "build/flow/part/results/asap7/kdet_part/base/6_final.gds"
-lib = { slow = "build/flow/part/abstract/kdet_part_slow.lib", fast = "build/flow/part/abstract/kdet_part_fast.lib", typical = "build/flow/part/abstract/kdet_part_typical.lib" }
+lib = { slow = "build/flow/part/views/kdet_part_slow.lib", fast = "build/flow/part/views/kdet_part_fast.lib", typical = "build/flow/part/views/kdet_part_typical.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
