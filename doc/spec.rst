@@ -363,8 +363,9 @@ buffer for that partition has room for 4 more beats. A table write is always
 accepted. When it meets a lane's read on the same single-port macro, the write
 goes first and the lane stalls for that cycle with its accumulators held.
 
-A tone whose tag has bit 3 set is detected as usual and its LLRs are output as
-0.
+A tone whose tag has bit 3 set is detected as usual, but its LLRs are output
+as 0 and its ``llr_sat`` is 0, because its tables are stale or were never
+written.
 
 Tone timeline in a partition
 ============================
