@@ -238,7 +238,9 @@ stand, and the new group starts a new round with rank 0. Every tone of the
 breaking group carries the order flag. A group that is closed without its end
 of group tone is output without an end-of-group beat.
 
-Slots 24 to 31 count as partition ``slot mod 4`` in this rule. A later tone
+A group also closes after its 54th tone, the size of a reorder ring, so the
+next tone of its slot opens a new group, which breaks the round rule. Slots 24
+to 31 count as partition ``slot mod 4`` in this rule. A later tone
 of a group that a rule break has closed opens a new group. A tone with end of
 symbol also closes every group of its round. End of group
 is set on the output of each tone that carried it. End of symbol is set on the

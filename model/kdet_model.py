@@ -21,6 +21,7 @@ FLAG_ORDER = 8
 
 AMP = {1: 46341, 2: 20724, 3: 10112, 4: 5026}
 SCALE = {1: 32768, 2: 6554, 3: 1560, 4: 386}
+GROUP_LIMIT = 54
 LEVEL = 4096
 
 MASK64 = (1 << 64) - 1
@@ -492,7 +493,8 @@ class Detector:
             flags |= FLAG_ORDER
         group.tones.append((slot, tone, end_of_group, flags, record_words(llrs)))
 
-        if end_of_group:
+        # A group also closes at its 54th tone, the size of a reorder ring.
+        if end_of_group or len(group.tones) == GROUP_LIMIT:
             group.closed = True
             del self.open_groups[slot]
             if all(g.closed for g in group.round.groups):

@@ -1,0 +1,1425 @@
+// Self-checking testbench of kdet_top
+module kdet_top_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int SMP_LINES   = 65536;
+  localparam int CHEST_LINES = 8192;
+  localparam int LLR_LINES   = 32768;
+  localparam int BEATS       = 6;
+  localparam int MAX_TONES   = LLR_LINES / BEATS;
+  localparam int MAX_ROUNDS  = 2048;
+  localparam int MAX_ERRORS  = 20;
+  localparam int TONE_BEATS_IN = 12;
+  localparam int MAX_SCHEDULE = 512;
+
+  typedef enum int {CHECK_OFF, CHECK_EXACT, CHECK_LOOSE} check_mode_t;
+  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_STALLS} ready_mode_t;
+  typedef enum int {RESET_SMP, RESET_CORE, RESET_BOTH} reset_kind_t;
+  typedef enum int {FROM_CASE, FROM_PROBE} smp_source_t;
+
+  // run settings
+  string  test_name = "";
+  string  case_root = "tests/cases";
+  string  case_name = "";
+  int     seed = 1;
+  real    core_period = 1.0;
+  real    smp_period = 2.0345;
+  // reset lengths and port timing, in edges of the named clock counted
+  // from the first edge after the pin changes
+  int     core_reset_cycles = 32;
+  int     smp_reset_cycles = 24;
+  int     chest_low_edge = 5;
+  int     llr_low_edge = 5;
+  int     smp_low_edge = 5;
+  int     smp_low_edge_core = 8;
+  int     smp_ready_edge_core = 7;
+  int     smp_ready_edge = 6;
+  int     sync_stages = 2;
+  int     smp_sweeps = 32;
+  int     core_sweeps = 4;
+  int     both_sweeps = 4;
+  int     random_resets = 6;
+  int     sweep_window = 64;
+  int     quiet_cycles = 2000;
+  int     watchdog_cycles = 40000;
+  int     settle_cycles = 1000;
+  int     interval_limit = 32;
+  localparam longint SYMBOL_CYCLES = 35714;
+  ready_mode_t ready_mode = READY_RANDOM;
+
+  // ports of kdet_top
+  logic        clk_core = 1'b0;
+  logic        clk_smp = 1'b0;
+  logic        rst_core_n = 1'b0;
+  logic        rst_smp_n = 1'b0;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [18:0] scan_in = '0;
+  logic [18:0] scan_out;
+  logic [63:0] s_smp_tdata = '0;
+  logic [12:0] s_smp_tuser = '0;
+  logic        s_smp_tlast = 1'b0;
+  logic        s_smp_tvalid = 1'b0;
+  logic        s_smp_tready;
+  logic [63:0] s_chest_tdata = '0;
+  logic        s_chest_tlast = 1'b0;
+  logic        s_chest_tvalid = 1'b0;
+  logic        s_chest_tready;
+  logic [63:0] m_llr_tdata;
+  logic [16:0] m_llr_tuser;
+  logic        m_llr_tlast;
+  logic        m_llr_tvalid;
+  logic        m_llr_tready = 1'b1;
+
+  kdet_top dut (
+    .clk_core      (clk_core),
+    .clk_smp       (clk_smp),
+    .rst_core_n    (rst_core_n),
+    .rst_smp_n     (rst_smp_n),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .s_smp_tdata   (s_smp_tdata),
+    .s_smp_tuser   (s_smp_tuser),
+    .s_smp_tlast   (s_smp_tlast),
+    .s_smp_tvalid  (s_smp_tvalid),
+    .s_smp_tready  (s_smp_tready),
+    .s_chest_tdata (s_chest_tdata),
+    .s_chest_tlast (s_chest_tlast),
+    .s_chest_tvalid(s_chest_tvalid),
+    .s_chest_tready(s_chest_tready),
+    .m_llr_tdata   (m_llr_tdata),
+    .m_llr_tuser   (m_llr_tuser),
+    .m_llr_tlast   (m_llr_tlast),
+    .m_llr_tvalid  (m_llr_tvalid),
+    .m_llr_tready  (m_llr_tready)
+  );
+
+  // protocol monitors
+  logic   checks_armed = 1'b0;
+  int     smp_protocol_errors;
+  int     chest_protocol_errors;
+  int     llr_protocol_errors;
+  longint smp_transfers;
+  longint chest_transfers;
+  longint llr_transfers;
+
+  kdet_tb_axis_monitor #(.NAME("s_smp"), .USER_WIDTH(13)) smp_monitor (
+    .clk      (clk_smp),
+    .armed    (checks_armed),
+    .in_reset (!rst_smp_n),
+    .tvalid   (s_smp_tvalid),
+    .tready   (s_smp_tready),
+    .tlast    (s_smp_tlast),
+    .tuser    (s_smp_tuser),
+    .tdata    (s_smp_tdata),
+    .errors   (smp_protocol_errors),
+    .transfers(smp_transfers)
+  );
+
+  kdet_tb_axis_monitor #(.NAME("s_chest"), .USER_WIDTH(1)) chest_monitor (
+    .clk      (clk_core),
+    .armed    (checks_armed),
+    .in_reset (!rst_core_n),
+    .tvalid   (s_chest_tvalid),
+    .tready   (s_chest_tready),
+    .tlast    (s_chest_tlast),
+    .tuser    (1'b0),
+    .tdata    (s_chest_tdata),
+    .errors   (chest_protocol_errors),
+    .transfers(chest_transfers)
+  );
+
+  kdet_tb_axis_monitor #(.NAME("m_llr"), .USER_WIDTH(17)) llr_monitor (
+    .clk      (clk_core),
+    .armed    (checks_armed),
+    .in_reset (!rst_core_n),
+    .tvalid   (m_llr_tvalid),
+    .tready   (m_llr_tready),
+    .tlast    (m_llr_tlast),
+    .tuser    (m_llr_tuser),
+    .tdata    (m_llr_tdata),
+    .errors   (llr_protocol_errors),
+    .transfers(llr_transfers)
+  );
+
+  // case data
+  logic [31:0] counts [0:7];
+  logic [87:0] smp_lines [0:SMP_LINES-1];
+  logic [75:0] chest_lines [0:CHEST_LINES-1];
+  logic [75:0] chest2_lines [0:CHEST_LINES-1];
+  logic [83:0] llr_lines [0:LLR_LINES-1];
+  logic [83:0] alt_lines [0:LLR_LINES-1];
+  int          tone_total = 0;
+  bit          slot_touched [0:31];
+  bit          slot_switched [0:31];
+
+  // bookkeeping
+  int          errors = 0;
+  bit          finished = 1'b0;
+  longint      core_cycle = 0;
+  longint      smp_cycle = 0;
+  int          epoch = 0;
+  int unsigned random_state = 32'h2545_f491;
+
+  function automatic int unsigned random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    return low + int'(random_word() % (high - low + 1));
+  endfunction
+
+  // a point inside a cycle, clear of both clock edges
+  function automatic real random_phase();
+    return 0.1 + 0.8 * real'(random_word() % 1000) / 1000.0;
+  endfunction
+
+  function automatic real now_ns();
+    return $realtime;
+  endfunction
+
+  function automatic void report(input string what);
+    if (finished) begin
+      return;
+    end
+    errors++;
+    if (errors <= MAX_ERRORS) begin
+      $display("ERROR %0.3f ns test=%s case=%s: %s", now_ns(), test_name, case_name, what);
+    end
+    if (errors == MAX_ERRORS) begin
+      finish_run();
+    end
+  endfunction
+
+  function automatic void finish_run();
+    int protocol;
+    if (finished) begin
+      return;
+    end
+    finished = 1'b1;
+    protocol = smp_protocol_errors + chest_protocol_errors + llr_protocol_errors;
+    $display("SUMMARY test=%s case=%s seed=%0d tones=%0d/%0d loose_tones=%0d resets=%0d/%0d/%0d beats=%0d/%0d/%0d protocol_errors=%0d errors=%0d core_cycles=%0d",
+             test_name, case_name, seed, expected_tone, tone_total, loose_tones, resets_done[RESET_SMP],
+             resets_done[RESET_CORE], resets_done[RESET_BOTH], smp_transfers, chest_transfers, llr_transfers,
+             protocol, errors, core_cycle);
+    $display("FIGURE cycles %0d", core_cycle);
+    if (errors == 0 && protocol == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL test=%s case=%s errors=%0d protocol_errors=%0d", test_name, case_name, errors, protocol);
+    end
+    $finish;
+  endfunction
+
+  function automatic void fail_now(input string what);
+    report(what);
+    finish_run();
+  endfunction
+
+  // case loading
+  task automatic load_case();
+    string folder;
+    int    smp_count;
+    int    chest_count;
+    int    llr_count;
+    folder = {case_root, "/", case_name};
+    foreach (counts[i]) begin
+      counts[i] = '1;
+    end
+    $readmemh({folder, "/counts.hex"}, counts);
+    if (counts[7] === '1 || counts[0] === '1 || counts[1] === '1 || counts[2] === '1) begin
+      fail_now($sformatf("cannot read %s/counts.hex", folder));
+    end
+    smp_count = int'(counts[0]);
+    chest_count = int'(counts[1]);
+    llr_count = int'(counts[2]);
+    tone_total = int'(counts[7]);
+    if (smp_count < 1 || smp_count > SMP_LINES || chest_count > CHEST_LINES || llr_count > LLR_LINES
+        || counts[5] > CHEST_LINES || counts[6] > LLR_LINES) begin
+      fail_now($sformatf("%s/counts.hex gives sizes beyond the bench's tables", folder));
+    end
+    if (llr_count != BEATS * tone_total) begin
+      fail_now($sformatf("%s: llr.hex holds %0d lines for %0d tones", folder, llr_count, tone_total));
+    end
+    if (counts[6] != 0 && counts[6] != counts[2]) begin
+      fail_now($sformatf("%s: llr_alt.hex and llr.hex differ in length", folder));
+    end
+
+    // The last line of each file is preset, so that a short file shows.
+    smp_lines[smp_count-1] = '1;
+    $readmemh({folder, "/smp.hex"}, smp_lines, 0, smp_count - 1);
+    if (smp_lines[smp_count-1] === '1) begin
+      fail_now($sformatf("%s/smp.hex is shorter than counts.hex says", folder));
+    end
+    if (chest_count > 0) begin
+      chest_lines[chest_count-1] = '1;
+      $readmemh({folder, "/chest.hex"}, chest_lines, 0, chest_count - 1);
+      if (chest_lines[chest_count-1] === '1) begin
+        fail_now($sformatf("%s/chest.hex is shorter than counts.hex says", folder));
+      end
+    end
+    if (llr_count > 0) begin
+      llr_lines[llr_count-1] = '1;
+      $readmemh({folder, "/llr.hex"}, llr_lines, 0, llr_count - 1);
+      if (llr_lines[llr_count-1] === '1) begin
+        fail_now($sformatf("%s/llr.hex is shorter than counts.hex says", folder));
+      end
+    end
+    if (counts[5] > 0) begin
+      chest2_lines[counts[5]-1] = '1;
+      $readmemh({folder, "/chest2.hex"}, chest2_lines, 0, int'(counts[5]) - 1);
+      if (chest2_lines[counts[5]-1] === '1) begin
+        fail_now($sformatf("%s/chest2.hex is shorter than counts.hex says", folder));
+      end
+    end
+    if (counts[6] > 0) begin
+      alt_lines[counts[6]-1] = '1;
+      $readmemh({folder, "/llr_alt.hex"}, alt_lines, 0, int'(counts[6]) - 1);
+      if (alt_lines[counts[6]-1] === '1) begin
+        fail_now($sformatf("%s/llr_alt.hex is shorter than counts.hex says", folder));
+      end
+    end
+
+    // every expected tone is six beats with tlast on the sixth
+    for (int line = 0; line < llr_count; line++) begin
+      if (llr_lines[line][64] != (line % BEATS == BEATS - 1)) begin
+        fail_now($sformatf("%s/llr.hex line %0d has tlast out of place", folder, line));
+      end
+    end
+
+    // Slots that the second channel-estimate stream writes may switch to llr_alt.hex.
+    foreach (slot_touched[slot]) begin
+      slot_touched[slot] = 1'b0;
+    end
+    begin
+      bit header = 1'b1;
+      for (int line = 0; line < int'(counts[5]); line++) begin
+        if (header && chest2_lines[line][63:60] inside {4'h1, 4'h2}) begin
+          slot_touched[chest2_lines[line][4:0]] = 1'b1;
+        end
+        header = chest2_lines[line][64];
+      end
+    end
+    probe_user = smp_lines[0][77:65] | 13'h1800;
+    $display("case %s: %0d sample beats, %0d channel-estimate beats, %0d tones, wait %0d cycles, second stream %0d beats",
+             folder, smp_count, chest_count, tone_total, counts[3], counts[5]);
+  endtask
+
+  // channel-estimate source, clk_core
+  bit     chest_active = 1'b0;
+  bit     chest_second = 1'b0;
+  bit     chest_presenting = 1'b0;
+  int     chest_index = 0;
+  int     chest_count = 0;
+  int     chest_gap_left = 0;
+  longint chest_present_cycle = 0;
+  bit     chest2_request = 1'b0;
+  bit     chest2_started = 1'b0;
+  bit     chest2_done = 1'b0;
+  bit     chest_first_pending = 1'b0;
+  longint chest_release_cycle = 0;
+  int     chest_first_min = 0;
+  int     chest_first_max = 0;
+
+  function automatic logic [75:0] chest_line(input int index);
+    return chest_second ? chest2_lines[index] : chest_lines[index];
+  endfunction
+
+  function automatic void present_chest();
+    logic [75:0] line;
+    line = chest_line(chest_index);
+    s_chest_tdata = line[63:0];
+    s_chest_tlast = line[64];
+    s_chest_tvalid = 1'b1;
+    chest_presenting = 1'b1;
+    chest_present_cycle = core_cycle;
+  endfunction
+
+  function automatic void start_chest(input bit second, input bit at_once);
+    chest_second = second;
+    chest_index = 0;
+    chest_count = second ? int'(counts[5]) : int'(counts[1]);
+    chest_presenting = 1'b0;
+    chest_active = chest_count > 0;
+    chest_gap_left = chest_active ? int'(chest_line(0)[75:65]) : 0;
+    if (at_once && chest_active) begin
+      chest_gap_left = 0;
+      present_chest();
+    end
+  endfunction
+
+  function automatic void stop_chest();
+    chest_active = 1'b0;
+    chest_presenting = 1'b0;
+    s_chest_tvalid = 1'b0;
+    chest_first_pending = 1'b0;
+  endfunction
+
+  function automatic void drive_chest();
+    if (chest2_request && !chest2_started && !chest_active) begin
+      chest2_started = 1'b1;
+      start_chest(1'b1, 1'b0);
+    end
+    if (!chest_presenting) begin
+      s_chest_tvalid = 1'b0;
+      if (chest_active) begin
+        if (chest_gap_left > 0) begin
+          chest_gap_left--;
+        end else begin
+          present_chest();
+        end
+      end
+    end
+  endfunction
+
+  function automatic void chest_accepted();
+    int latency;
+    chest_presenting = 1'b0;
+    if (chest_first_pending) begin
+      chest_first_pending = 1'b0;
+      latency = int'(core_cycle - chest_release_cycle) + 1;
+      note_first_access("s_chest", latency, sync_stages + 1, watchdog_cycles, chest_first_min, chest_first_max);
+    end
+    chest_index++;
+    if (chest_index >= chest_count) begin
+      chest_active = 1'b0;
+      if (chest_second) begin
+        chest2_done = 1'b1;
+      end
+    end else begin
+      chest_gap_left = int'(chest_line(chest_index)[75:65]);
+    end
+  endfunction
+
+  // The first beat after a reset is presented from the release on, so the
+  // edge that takes it is the first edge with tready set.
+  function automatic void note_first_access(input string port, input int latency, input int earliest, input int latest,
+                                            inout int low, inout int high);
+    if (low == 0 || latency < low) begin
+      low = latency;
+    end
+    if (latency > high) begin
+      high = latency;
+    end
+    if (latency < earliest || latency > latest) begin
+      report($sformatf("%s took its first beat at edge %0d after its reset ended, outside %0d to %0d",
+                       port, latency, earliest, latest));
+    end
+  endfunction
+
+  // sample source, clk_smp
+  bit          smp_active = 1'b0;
+  bit          smp_presenting = 1'b0;
+  smp_source_t smp_source = FROM_CASE;
+  int          smp_index = 0;
+  int          smp_gap_left = 0;
+  real         smp_present_time = 0.0;
+  bit          smp_in_tone = 1'b0;
+  bit          smp_stop_after_tone = 1'b0;
+  longint      tone_first_beats = 0;
+  longint      stream_beats = 0;
+  bit          stream_fresh_tone_sent = 1'b0;
+  bit          smp_first_pending = 1'b0;
+  longint      smp_release_cycle = 0;
+  int          smp_first_min = 0;
+  int          smp_first_max = 0;
+  int          smp_first_slack = 0;
+  logic [12:0] probe_user = '0;
+  bit          probe_sent = 1'b0;
+  int          probe_epoch = -1;
+  int          probes_seen = 0;
+
+  function automatic void present_smp();
+    logic [87:0] line;
+    line = smp_lines[smp_index];
+    s_smp_tdata = line[63:0];
+    if (smp_source == FROM_CASE) begin
+      s_smp_tlast = line[64];
+      s_smp_tuser = line[77:65];
+      if (smp_index == int'(counts[4]) && counts[5] > 0) begin
+        chest2_request = 1'b1;
+      end
+    end else begin
+      s_smp_tlast = smp_index == TONE_BEATS_IN - 1;
+      s_smp_tuser = probe_user;
+    end
+    s_smp_tvalid = 1'b1;
+    smp_presenting = 1'b1;
+    smp_present_time = now_ns();
+  endfunction
+
+  function automatic void start_stream(input bit at_once);
+    smp_source = FROM_CASE;
+    smp_index = 0;
+    smp_presenting = 1'b0;
+    smp_stop_after_tone = 1'b0;
+    smp_active = 1'b1;
+    stream_beats = 0;
+    stream_fresh_tone_sent = 1'b0;
+    chest2_request = 1'b0;
+    chest2_started = 1'b0;
+    chest2_done = 1'b0;
+    smp_gap_left = int'(smp_lines[0][86:78]);
+    if (at_once) begin
+      smp_gap_left = 0;
+      present_smp();
+    end
+  endfunction
+
+  // A probe tone is the case's first tone marked as the end of its group and
+  // of the symbol, so that it closes whatever round it lands in.
+  function automatic void start_probe(input bit at_once);
+    smp_source = FROM_PROBE;
+    smp_index = 0;
+    smp_presenting = 1'b0;
+    smp_stop_after_tone = 1'b0;
+    smp_active = 1'b1;
+    smp_gap_left = 0;
+    probe_sent = 1'b1;
+    probe_epoch = epoch;
+    if (at_once) begin
+      present_smp();
+    end
+  endfunction
+
+  // The rest of a tone that a core reset interrupts is dropped, and so would
+  // be a probe that the reset catches, so the probe waits for the release.
+  function automatic void probe_or_wait();
+    if (rst_core_n) begin
+      start_probe(1'b0);
+    end else begin
+      smp_active = 1'b0;
+      smp_stop_after_tone = 1'b0;
+    end
+  endfunction
+
+  function automatic void stop_smp();
+    smp_active = 1'b0;
+    smp_presenting = 1'b0;
+    smp_in_tone = 1'b0;
+    smp_stop_after_tone = 1'b0;
+    s_smp_tvalid = 1'b0;
+    smp_first_pending = 1'b0;
+  endfunction
+
+  function automatic void drive_smp();
+    if (!smp_presenting) begin
+      s_smp_tvalid = 1'b0;
+      if (smp_active) begin
+        if (smp_gap_left > 0) begin
+          smp_gap_left--;
+        end else begin
+          present_smp();
+        end
+      end
+    end
+  endfunction
+
+  function automatic void smp_accepted();
+    int latency;
+    smp_presenting = 1'b0;
+    if (smp_first_pending) begin
+      smp_first_pending = 1'b0;
+      latency = int'(smp_cycle - smp_release_cycle) + 1;
+      note_first_access("s_smp", latency, smp_ready_edge + 1, smp_ready_edge + 1 + smp_first_slack,
+                        smp_first_min, smp_first_max);
+    end
+    if (!smp_in_tone) begin
+      tone_first_beats++;
+      if (smp_source == FROM_CASE && smp_stop_after_tone && rst_core_n) begin
+        held_allowed = 1'b1;
+        held_user = s_smp_tuser;
+      end
+    end
+    smp_in_tone = !s_smp_tlast;
+    smp_index++;
+    if (smp_source == FROM_CASE) begin
+      stream_beats++;
+      if (s_smp_tlast) begin
+        stream_fresh_tone_sent = 1'b1;
+      end
+      if (s_smp_tlast && smp_stop_after_tone) begin
+        probe_or_wait();
+      end else if (smp_index >= int'(counts[0])) begin
+        smp_active = 1'b0;
+      end else begin
+        smp_gap_left = int'(smp_lines[smp_index][86:78]);
+      end
+    end else if (smp_index >= TONE_BEATS_IN) begin
+      if (smp_stop_after_tone) begin
+        probe_or_wait();
+      end else begin
+        smp_active = 1'b0;
+      end
+    end
+  endfunction
+
+  // LLR sink and checker, clk_core
+  check_mode_t check_mode = CHECK_OFF;
+  int          expected_tone = 0;
+  bit          waiting_fresh = 1'b0;
+  logic [83:0] tone_beats [0:BEATS-1];
+  int          beat_count = 0;
+  int          loose_tones = 0;
+  bit          core_released = 1'b0;
+  bit          held_allowed = 1'b0;
+  logic [12:0] held_user = '0;
+  longint      tone_done_cycle [0:MAX_TONES-1];
+  int          output_idle = 0;
+  int          output_wait = 0;
+  int          ready_run = 0;
+  bit          ready_level = 1'b1;
+  int          stall_countdown = 1500;
+  int          long_stalls = 0;
+
+  // random tready in runs, and for READY_STALLS a stall of thousands of
+  // cycles after every few thousand cycles of traffic
+  function automatic bit next_ready();
+    if (ready_mode == READY_ALWAYS) begin
+      return 1'b1;
+    end
+    if (ready_run == 0) begin
+      if (ready_mode == READY_STALLS && stall_countdown <= 0 && long_stalls < 4) begin
+        ready_level = 1'b0;
+        ready_run = random_range(1000, 5000);
+        stall_countdown = random_range(1500, 4000);
+        long_stalls++;
+      end else begin
+        ready_level = random_range(0, 99) < 70;
+        ready_run = ready_level ? random_range(1, 40) : random_range(1, 12);
+      end
+    end
+    ready_run--;
+    if (stream_beats > 0) begin
+      stall_countdown--;
+    end
+    return ready_level;
+  endfunction
+
+  function automatic bit tone_equals(input bit alternative, input int tone);
+    if (beat_count != BEATS) begin
+      return 1'b0;
+    end
+    for (int beat = 0; beat < BEATS; beat++) begin
+      if (tone_beats[beat] !== (alternative ? alt_lines[tone*BEATS+beat] : llr_lines[tone*BEATS+beat])) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic string describe(input logic [83:0] line);
+    return $sformatf("tuser %05h tlast %b tdata %016h", line[81:65], line[64], line[63:0]);
+  endfunction
+
+  function automatic logic [83:0] expected_line(input bit alternative, input int line);
+    return alternative ? alt_lines[line] : llr_lines[line];
+  endfunction
+
+  function automatic void report_mismatch(input int tone, input bit alternative, input string which);
+    logic [83:0] expected;
+    int          beat;
+    beat = 0;
+    while (beat < beat_count - 1 && tone_beats[beat] === expected_line(alternative, tone*BEATS+beat)) begin
+      beat++;
+    end
+    expected = expected_line(alternative, tone*BEATS+beat);
+    report($sformatf("tone %0d (slot %0d tone %0d) beat %0d %s: expected %s, got %s", tone, expected[69:65],
+                     expected[75:70], beat, which, describe(expected), describe(tone_beats[beat])));
+  endfunction
+
+  function automatic void check_exact();
+    int slot;
+    bit old_match;
+    bit new_match;
+    if (expected_tone >= tone_total) begin
+      report($sformatf("tone beyond the %0d expected: %s", tone_total, describe(tone_beats[0])));
+      return;
+    end
+    slot = int'(llr_lines[expected_tone*BEATS][69:65]);
+    old_match = tone_equals(1'b0, expected_tone);
+    if (counts[6] == 0 || !slot_touched[slot]) begin
+      if (!old_match) begin
+        report_mismatch(expected_tone, 1'b0, "differs");
+      end
+    end else begin
+      new_match = tone_equals(1'b1, expected_tone);
+      if (slot_switched[slot] && !new_match) begin
+        report_mismatch(expected_tone, 1'b1, "differs from llr_alt.hex, which the slot already followed");
+      end else if (!old_match && !new_match) begin
+        report_mismatch(expected_tone, 1'b0, "matches neither llr.hex nor llr_alt.hex");
+      end else if (new_match && !old_match) begin
+        slot_switched[slot] = 1'b1;
+      end
+    end
+    tone_done_cycle[expected_tone] = core_cycle;
+    expected_tone++;
+  endfunction
+
+  function automatic bit matches_some_tone();
+    for (int tone = 0; tone < tone_total; tone++) begin
+      if (llr_lines[tone*BEATS][75:65] == tone_beats[0][75:65]) begin
+        bit same = 1'b1;
+        for (int beat = 0; beat < BEATS; beat++) begin
+          if (llr_lines[tone*BEATS+beat][63:0] !== tone_beats[beat][63:0]) begin
+            same = 1'b0;
+          end
+        end
+        if (same) begin
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Around a reset only whole tones with the stated content may come out.
+  function automatic void check_loose();
+    logic [16:0] user;
+    bit          zero;
+    user = tone_beats[0][81:65];
+    if (waiting_fresh && stream_fresh_tone_sent && tone_equals(1'b0, 0)) begin
+      check_mode = CHECK_EXACT;
+      waiting_fresh = 1'b0;
+      tone_done_cycle[0] = core_cycle;
+      expected_tone = 1;
+      return;
+    end
+    loose_tones++;
+    if (beat_count != BEATS) begin
+      report($sformatf("partial tone of %0d beats near a reset: %s", beat_count, describe(tone_beats[0])));
+      return;
+    end
+    // A core reset drops every tone in the core and the rest of the tone at
+    // the sample port. Only probe tones can follow it, and a tone that was
+    // waiting at the port with none of its beats taken before the reset.
+    if (user[12:0] == {2'b11, probe_user[10:0]}) begin
+      probes_seen++;
+    end
+    if (core_released && (user[14:13] != 2'b10
+        || user[12:0] != {2'b11, probe_user[10:0]} && !(held_allowed && user[12:0] == held_user))) begin
+      report($sformatf("tone other than a probe with the table flag after the core reset: %s", describe(tone_beats[0])));
+    end
+    if (user[14]) begin
+      zero = 1'b1;
+      for (int beat = 0; beat < BEATS; beat++) begin
+        zero &= tone_beats[beat][63:0] == '0;
+      end
+      if (!zero) begin
+        report($sformatf("tone with the table flag has LLRs that are not 0: %s", describe(tone_beats[0])));
+      end
+    end else if (user[13]) begin
+      report($sformatf("tone with the sample flag near a reset, so a partial tone went through: %s", describe(tone_beats[0])));
+    end else if (!matches_some_tone()) begin
+      report($sformatf("tone near a reset matches no tone of the case: %s", describe(tone_beats[0])));
+    end
+  endfunction
+
+  function automatic void take_beat();
+    logic [83:0] line;
+    line = {2'b00, m_llr_tuser, m_llr_tlast, m_llr_tdata};
+    if (check_mode == CHECK_OFF) begin
+      return;
+    end
+    if (beat_count > 0 && line[81:65] !== tone_beats[0][81:65]) begin
+      report($sformatf("tuser changed inside a tone at beat %0d: %05h then %05h", beat_count,
+                       tone_beats[0][81:65], line[81:65]));
+    end
+    tone_beats[beat_count] = line;
+    beat_count++;
+    if (m_llr_tlast !== 1'b1 && beat_count < BEATS) begin
+      return;
+    end
+    if (m_llr_tlast !== 1'b1) begin
+      report($sformatf("no tlast on beat 5: %s", describe(line)));
+    end else if (beat_count < BEATS) begin
+      report($sformatf("tlast on beat %0d: %s", beat_count - 1, describe(line)));
+    end
+    if (check_mode == CHECK_EXACT) begin
+      check_exact();
+    end else begin
+      check_loose();
+    end
+    beat_count = 0;
+  endfunction
+
+  function automatic bit outputs_due();
+    if (stream_beats == 0) begin
+      return 1'b0;
+    end
+    if (check_mode == CHECK_EXACT) begin
+      return expected_tone < tone_total;
+    end
+    return check_mode == CHECK_LOOSE && waiting_fresh;
+  endfunction
+
+  // edges since a reset pin changed
+  int core_low_edges = 0;
+  int smp_low_edges = 0;
+  int smp_high_edges = 0;
+  int smp_edges_core_low = 0;
+  int smp_edges_core_high = 0;
+
+  function automatic int saturate(input int edges);
+    return edges < 1000000 ? edges + 1 : edges;
+  endfunction
+
+  function automatic void sample_core();
+    bit taken;
+    if (checks_armed && core_low_edges >= chest_low_edge && s_chest_tready !== 1'b0) begin
+      report($sformatf("s_chest_tready is not low at edge %0d of the core reset", core_low_edges));
+    end
+    if (checks_armed && core_low_edges >= llr_low_edge && m_llr_tvalid !== 1'b0) begin
+      report($sformatf("m_llr_tvalid is not low at edge %0d of the core reset", core_low_edges));
+    end
+
+    if (chest_presenting && s_chest_tready === 1'b1) begin
+      chest_accepted();
+    end else if (chest_presenting && core_cycle - chest_present_cycle > watchdog_cycles) begin
+      fail_now($sformatf("channel-estimate beat %0d waited %0d cycles for tready", chest_index, watchdog_cycles));
+    end
+
+    taken = 1'b0;
+    if (m_llr_tvalid === 1'b1 && m_llr_tready) begin
+      take_beat();
+      taken = 1'b1;
+    end
+    output_idle = taken ? 0 : output_idle + 1;
+    if (taken || !outputs_due()) begin
+      output_wait = 0;
+    end else if (m_llr_tready) begin
+      output_wait++;
+    end
+    if (output_wait > watchdog_cycles) begin
+      fail_now($sformatf("no LLR beat for %0d ready cycles while tone %0d of %0d is due (%0d sample beats sent)",
+                         watchdog_cycles, expected_tone, tone_total, stream_beats));
+    end
+  endfunction
+
+  function automatic void sample_smp();
+    if (checks_armed && s_smp_tready !== 1'b0) begin
+      if (smp_low_edges >= smp_low_edge) begin
+        report($sformatf("s_smp_tready is not low at edge %0d of the sample reset", smp_low_edges));
+      end else if (smp_edges_core_low >= smp_low_edge_core) begin
+        report($sformatf("s_smp_tready is not low at clk_smp edge %0d of the core reset", smp_edges_core_low));
+      end
+    end
+
+    // The FIFO is empty after a core reset, so the port must be ready again.
+    if (checks_armed && smp_edges_core_high == smp_ready_edge_core && smp_high_edges > smp_ready_edge
+        && s_smp_tready !== 1'b1) begin
+      report($sformatf("s_smp_tready is not high at clk_smp edge %0d after the core reset", smp_ready_edge_core));
+    end
+
+    if (smp_presenting && s_smp_tready === 1'b1) begin
+      smp_accepted();
+    end else if (smp_presenting && now_ns() - smp_present_time > watchdog_cycles * core_period) begin
+      fail_now($sformatf("sample beat %0d waited %0d ns for tready", smp_index, watchdog_cycles));
+    end
+  endfunction
+
+  // Inputs change a quarter period after the rising edge and everything is
+  // sampled at the falling edge, so the handshake seen there is the one that
+  // the next rising edge takes.
+  always @(posedge clk_core) begin
+    core_cycle++;
+    core_low_edges = rst_core_n ? 0 : saturate(core_low_edges);
+    #(core_period / 4);
+    drive_chest();
+    m_llr_tready = next_ready();
+    @(negedge clk_core);
+    sample_core();
+  end
+
+  always @(posedge clk_smp) begin
+    smp_cycle++;
+    smp_low_edges = rst_smp_n ? 0 : saturate(smp_low_edges);
+    smp_high_edges = rst_smp_n ? saturate(smp_high_edges) : 0;
+    smp_edges_core_low = rst_core_n ? 0 : saturate(smp_edges_core_low);
+    smp_edges_core_high = rst_core_n ? saturate(smp_edges_core_high) : 0;
+    #(smp_period / 4);
+    drive_smp();
+    @(negedge clk_smp);
+    sample_smp();
+  end
+
+  // clocks at unrelated phases
+  bit  settings_ready = 1'b0;
+  real core_start = 0.5;
+  real smp_start = 0.5;
+
+  initial begin
+    wait (settings_ready);
+    #(core_start);
+    forever begin
+      clk_core = 1'b1;
+      #(core_period / 2);
+      clk_core = 1'b0;
+      #(core_period / 2);
+    end
+  end
+
+  // Edges are placed on absolute times, so that rounding to 1 ps does not
+  // pull the 2.0345 ns period.
+  initial begin
+    real next_edge;
+    wait (settings_ready);
+    next_edge = smp_start;
+    forever begin
+      #(next_edge - now_ns());
+      clk_smp = !clk_smp;
+      next_edge += smp_period / 2;
+    end
+  end
+
+  task automatic core_cycles(input int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  // checker modes
+  function automatic void check_from_start();
+    check_mode = CHECK_EXACT;
+    expected_tone = 0;
+    waiting_fresh = 1'b0;
+    core_released = 1'b0;
+    beat_count = 0;
+    foreach (slot_switched[slot]) begin
+      slot_switched[slot] = 1'b0;
+    end
+  endfunction
+
+  // resets
+  int resets_done [0:2];
+
+  task automatic power_on();
+    rst_core_n = 1'b0;
+    rst_smp_n = 1'b0;
+    checks_armed = 1'b1;
+    fork
+      begin
+        core_cycles(2 * core_reset_cycles + 8);
+        #(core_period / 4);
+        rst_core_n = 1'b1;
+      end
+      begin
+        repeat (2 * smp_reset_cycles + 8) @(posedge clk_smp);
+        #(smp_period / 4);
+        rst_smp_n = 1'b1;
+      end
+    join
+  endtask
+
+  // Asserts the reset at the current time and releases it a quarter period
+  // after the last of its minimum number of rising edges, where the sources
+  // present their first beat, so that the first edge after the release can
+  // take it. A sample source that is not reset finishes its tone and then
+  // sends a probe. After both resets the probe is optional.
+  task automatic apply_reset(input reset_kind_t kind, input bit with_probe);
+    bit core;
+    bit smp;
+    core = kind != RESET_SMP;
+    smp = kind != RESET_CORE;
+    epoch++;
+    checks_armed = 1'b1;
+    resets_done[kind]++;
+    if (core) begin
+      rst_core_n = 1'b0;
+      held_allowed = 1'b0;
+      stop_chest();
+      if (check_mode != CHECK_OFF) begin
+        check_mode = CHECK_LOOSE;
+      end
+      waiting_fresh = 1'b0;
+      stream_beats = 0;
+      if (!smp) begin
+        smp_stop_after_tone = smp_presenting || smp_in_tone;
+        smp_active = smp_stop_after_tone;
+      end
+    end
+    if (smp) begin
+      rst_smp_n = 1'b0;
+      stop_smp();
+      if (!core) begin
+        if (check_mode != CHECK_OFF) begin
+          check_mode = CHECK_LOOSE;
+        end
+        waiting_fresh = 1'b1;
+      end
+    end
+    fork
+      if (core) begin
+        core_cycles(core_reset_cycles);
+        #(core_period / 4);
+        rst_core_n = 1'b1;
+        beat_count = 0;
+        core_released = 1'b1;
+        if (check_mode == CHECK_OFF) begin
+          check_mode = CHECK_LOOSE;
+        end
+        chest_release_cycle = core_cycle;
+        chest_first_pending = 1'b1;
+        start_chest(1'b0, 1'b1);
+        if (!smp && !smp_active) begin
+          start_probe(1'b0);
+        end
+      end
+      if (smp) begin
+        repeat (smp_reset_cycles) @(posedge clk_smp);
+        #(smp_period / 4);
+        rst_smp_n = 1'b1;
+        smp_release_cycle = smp_cycle;
+        smp_first_slack = core ? 1 : 0;
+        if (!core) begin
+          smp_first_pending = 1'b1;
+          start_stream(1'b1);
+        end else if (with_probe) begin
+          smp_first_pending = 1'b1;
+          start_probe(1'b1);
+        end
+      end
+    join
+  endtask
+
+  // After a core reset the tables are reloaded (the reset started that at
+  // its release), the leftovers drain, and the case runs again from its start.
+  task automatic rerun_after_core_reset();
+    int own_epoch;
+    own_epoch = epoch;
+    while (epoch == own_epoch && chest_active) begin
+      @(posedge clk_core);
+    end
+    for (int cycle = 0; cycle < int'(counts[3]) && epoch == own_epoch; cycle++) begin
+      @(posedge clk_core);
+    end
+    while (epoch == own_epoch && (smp_active || output_idle < quiet_cycles)) begin
+      @(posedge clk_core);
+    end
+    if (epoch != own_epoch) begin
+      return;
+    end
+    if (probe_sent && probe_epoch == own_epoch && probes_seen == 0) begin
+      report("the probe tone sent after the core reset never came out");
+    end
+    probe_sent = 1'b0;
+    probes_seen = 0;
+    check_from_start();
+    start_stream(1'b0);
+  endtask
+
+  // Reruns go on beside the reset schedule, which may cut them short.
+  bit rerun_request = 1'b0;
+
+  initial begin
+    forever begin
+      @(posedge clk_core);
+      if (rerun_request) begin
+        rerun_request = 1'b0;
+        rerun_after_core_reset();
+      end
+    end
+  end
+
+  task automatic run_case();
+    check_from_start();
+    start_chest(1'b0, 1'b0);
+    while (chest_active) begin
+      @(posedge clk_core);
+    end
+    core_cycles(int'(counts[3]));
+    start_stream(1'b0);
+    while (expected_tone < tone_total) begin
+      @(posedge clk_core);
+    end
+    if (counts[5] > 0) begin
+      while (!chest2_done) begin
+        if (!smp_active && !chest2_started) begin
+          fail_now("the sample stream ended before the second channel-estimate stream was due");
+        end
+        @(posedge clk_core);
+      end
+    end
+    core_cycles(settle_cycles);
+  endtask
+
+  task automatic wait_all_tones();
+    while (!(check_mode == CHECK_EXACT && expected_tone >= tone_total)) begin
+      @(posedge clk_core);
+    end
+    core_cycles(settle_cycles);
+  endtask
+
+  // throughput: full rounds that follow a full round are the steady state.
+  // The first round of a symbol after a short round starts behind partition
+  // 0's back-to-back tones, so it is reported and held to the symbol budget.
+  task automatic report_interval();
+    int     round_end [0:MAX_ROUNDS-1];
+    bit     round_full [0:MAX_ROUNDS-1];
+    int     round_tones [0:MAX_ROUNDS-1];
+    int     rounds;
+    int     groups;
+    int     partitions;
+    int     group_tones;
+    bit     full;
+    longint span;
+    longint tones;
+    longint interval;
+    longint symbol_worst;
+    int     symbol_last;
+    logic [16:0] user;
+    logic [16:0] previous;
+    rounds = 0;
+    groups = 0;
+    partitions = 0;
+    group_tones = 0;
+    full = 1'b1;
+    previous = '0;
+    for (int tone = 0; tone < tone_total; tone++) begin
+      user = llr_lines[tone*BEATS][81:65];
+      if (tone == 0 || user[4:0] != previous[4:0] || previous[11]) begin
+        if (tone > 0 && group_tones != 48) begin
+          full = 1'b0;
+        end
+        if (tone == 0 || previous[12] || groups == 4 || partitions[user[1:0]]) begin
+          if (tone > 0) begin
+            round_end[rounds] = tone - 1;
+            round_full[rounds] = full && groups == 4;
+            rounds++;
+          end
+          groups = 0;
+          partitions = 0;
+          full = 1'b1;
+          round_tones[rounds] = 0;
+        end
+        groups++;
+        partitions[user[1:0]] = 1'b1;
+        group_tones = 0;
+      end
+      group_tones++;
+      round_tones[rounds]++;
+      previous = user;
+    end
+    round_end[rounds] = tone_total - 1;
+    round_full[rounds] = full && group_tones == 48 && groups == 4;
+    rounds++;
+
+    span = 0;
+    tones = 0;
+    for (int round = 1; round < rounds; round++) begin
+      longint cycles;
+      cycles = tone_done_cycle[round_end[round]] - tone_done_cycle[round_end[round-1]];
+      if (round_full[round] && round_full[round-1]) begin
+        $display("workload: round %0d, %0d tones in %0d cycles", round, round_tones[round], cycles);
+        span += cycles;
+        tones += round_tones[round];
+      end else if (round_full[round]) begin
+        $display("workload: round %0d, %0d tones in %0d cycles, first full round after a short one", round, round_tones[round], cycles);
+      end else begin
+        $display("workload: round %0d, %0d tones in %0d cycles, not a full round", round, round_tones[round], cycles);
+      end
+    end
+
+    // symbol budget: 35,714 core cycles a symbol at 30 kHz
+    symbol_worst = 0;
+    symbol_last = -1;
+    for (int tone = 0; tone < tone_total; tone++) begin
+      if (llr_lines[tone*BEATS][77]) begin
+        if (symbol_last >= 0) begin
+          longint cycles;
+          cycles = tone_done_cycle[tone] - tone_done_cycle[symbol_last];
+          $display("workload: symbol ending at tone %0d took %0d cycles", tone, cycles);
+          if (cycles > symbol_worst) begin
+            symbol_worst = cycles;
+          end
+        end
+        symbol_last = tone;
+      end
+    end
+    if (symbol_worst > 0) begin
+      $display("FIGURE symbol_cycles %0d", symbol_worst);
+      if (symbol_worst > SYMBOL_CYCLES) begin
+        report($sformatf("a symbol took %0d cycles, over the budget of %0d", symbol_worst, SYMBOL_CYCLES));
+      end
+    end
+    if (tones == 0) begin
+      span = tone_done_cycle[3 * tone_total / 4] - tone_done_cycle[tone_total / 4];
+      tones = 3 * tone_total / 4 - tone_total / 4;
+      $display("workload: no full round after the first, so the middle half of the tones is measured");
+    end
+    interval = (span + tones - 1) / tones;
+    $display("workload: %0d tones in %0d rounds, %0d of them in steady full rounds over %0d cycles; whole run %0d cycles from first to last tone",
+             tone_total, rounds, tones, span, tone_done_cycle[tone_total-1] - tone_done_cycle[0]);
+    $display("FIGURE tone_interval_cycles %0d", interval);
+    if (interval > interval_limit) begin
+      report($sformatf("steady-state tone interval %0d cycles exceeds %0d", interval, interval_limit));
+    end
+  endtask
+
+  // reset schedule
+  reset_kind_t schedule_kind [0:MAX_SCHEDULE-1];
+  int          schedule_offset [0:MAX_SCHEDULE-1];
+  int          schedule_length = 0;
+
+  function automatic void add_resets(input reset_kind_t kind, input int count, input bit sweep);
+    int stride;
+    int shift;
+    stride = count > 0 ? (sweep_window + count - 1) / count : 1;
+    shift = seed % stride;
+    for (int index = 0; index < count && schedule_length < MAX_SCHEDULE; index++) begin
+      schedule_kind[schedule_length] = kind;
+      schedule_offset[schedule_length] = sweep ? (shift + index * stride) % sweep_window : -1;
+      schedule_length++;
+    end
+  endfunction
+
+  function automatic void shuffle_schedule();
+    reset_kind_t kind;
+    int          offset;
+    int          other;
+    for (int index = schedule_length - 1; index > 0; index--) begin
+      other = random_range(0, index);
+      kind = schedule_kind[index];
+      offset = schedule_offset[index];
+      schedule_kind[index] = schedule_kind[other];
+      schedule_offset[index] = schedule_offset[other];
+      schedule_kind[other] = kind;
+      schedule_offset[other] = offset;
+    end
+  endfunction
+
+  // Waits until the running stream has put a tone out, then for the next tone
+  // to start at the sample port, then for the given number of core cycles.
+  // A stream that ends first is checked and sent again.
+  task automatic wait_for_tone_start(input int offset);
+    longint seen;
+    bit     started;
+    started = 1'b0;
+    while (!started) begin
+      while (!(check_mode == CHECK_EXACT && expected_tone >= 1 && smp_active && smp_source == FROM_CASE)) begin
+        if (check_mode == CHECK_EXACT && expected_tone >= tone_total && !smp_active) begin
+          check_from_start();
+          start_stream(1'b0);
+        end
+        @(posedge clk_core);
+      end
+      seen = tone_first_beats;
+      while (tone_first_beats == seen && smp_active) begin
+        @(posedge clk_smp);
+      end
+      started = tone_first_beats != seen;
+    end
+    #((real'(offset) + random_phase()) * core_period);
+  endtask
+
+  task automatic test_resets();
+    reset_kind_t kind;
+    int          offset;
+    int          tone0_copies;
+
+    // The stream after a sample reset is found by its first tone.
+    tone0_copies = 0;
+    for (int tone = 0; tone < tone_total; tone++) begin
+      beat_count = BEATS;
+      for (int beat = 0; beat < BEATS; beat++) begin
+        tone_beats[beat] = llr_lines[tone*BEATS+beat];
+      end
+      tone0_copies += tone_equals(1'b0, 0);
+    end
+    beat_count = 0;
+    if (tone0_copies != 1 || llr_lines[0][79]) begin
+      fail_now("the reset case needs a first tone that is unique and without the table flag");
+    end
+
+    add_resets(RESET_SMP, smp_sweeps, 1'b1);
+    add_resets(RESET_CORE, core_sweeps, 1'b1);
+    add_resets(RESET_BOTH, both_sweeps, 1'b1);
+    for (int index = 0; index < random_resets; index++) begin
+      add_resets(reset_kind_t'(index % 3), 1, 1'b0);
+    end
+    shuffle_schedule();
+
+    ready_mode = READY_RANDOM;
+    power_on();
+    run_start();
+
+    for (int index = 0; index < schedule_length; index++) begin
+      kind = schedule_kind[index];
+      offset = schedule_offset[index];
+      if (offset >= 0) begin
+        wait_for_tone_start(offset);
+      end else if (kind == RESET_SMP) begin
+        wait_for_tone_start(random_range(0, 3000));
+      end else begin
+        core_cycles(random_range(0, 2 * int'(counts[1]) + int'(counts[3]) + 4000));
+        #(random_phase() * core_period);
+      end
+      $display("reset %0d: %s at %0.3f ns, %s", index, kind.name(), now_ns(),
+               offset >= 0 ? $sformatf("%0d core cycles into a tone's transfer", offset) : "at a random time");
+      apply_reset(kind, 1'b1);
+      rerun_request = kind != RESET_SMP;
+    end
+    wait_all_tones();
+    $display("resets: first beat taken %0d to %0d core cycles after a core reset, %0d to %0d sample cycles after a sample reset",
+             chest_first_min, chest_first_max, smp_first_min, smp_first_max);
+  endtask
+
+  task automatic run_start();
+    check_from_start();
+    start_chest(1'b0, 1'b0);
+    while (chest_active) begin
+      @(posedge clk_core);
+    end
+    core_cycles(int'(counts[3]));
+    start_stream(1'b0);
+  endtask
+
+  // scan shift with random data, bursts separated by capture cycles
+  task automatic scan_sequence();
+    test_mode = 1'b1;
+    repeat (4) begin
+      scan_en = 1'b1;
+      repeat (random_range(20, 60)) begin
+        @(posedge clk_core);
+        #(core_period / 4);
+        scan_in = 19'(random_word());
+      end
+      @(posedge clk_core);
+      #(core_period / 4);
+      scan_en = 1'b0;
+      core_cycles(random_range(1, 3));
+    end
+    #(core_period / 4);
+    test_mode = 1'b0;
+    scan_in = '0;
+  endtask
+
+  task automatic test_scan();
+    ready_mode = READY_RANDOM;
+
+    // from power-up straight into scan, then a functional reset
+    rst_core_n = 1'b1;
+    rst_smp_n = 1'b1;
+    core_cycles(4);
+    scan_sequence();
+    #(random_phase() * core_period);
+    apply_reset(RESET_BOTH, 1'b0);
+    rerun_after_core_reset();
+    while (expected_tone < tone_total / 2) begin
+      @(posedge clk_core);
+    end
+
+    // in mid-traffic
+    epoch++;
+    checks_armed = 1'b0;
+    check_mode = CHECK_OFF;
+    stop_chest();
+    stop_smp();
+    scan_sequence();
+    #(random_phase() * core_period);
+    apply_reset(RESET_BOTH, 1'b0);
+    rerun_after_core_reset();
+    wait_all_tones();
+  endtask
+
+  // last resort behind the watchdogs, from the size of the case
+  bit case_loaded = 1'b0;
+
+  initial begin
+    longint limit;
+    wait (case_loaded);
+    limit = 4 * (2 * longint'(counts[1]) + longint'(counts[3]) + 3 * longint'(counts[5]) + 3 * longint'(counts[0])
+                 + 100 * longint'(tone_total)) + 20000;
+    if (test_name == "resets") begin
+      limit *= smp_sweeps + core_sweeps + both_sweeps + random_resets + 2;
+    end else if (test_name == "scan" || test_name == "backpressure") begin
+      limit *= 3;
+    end
+    core_cycles(int'(limit));
+    fail_now($sformatf("time limit of %0d core cycles reached", limit));
+  end
+
+  function automatic void read_settings();
+    int value;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "";
+    end
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("cases=%s", case_root));
+    void'($value$plusargs("core_reset_cycles=%d", core_reset_cycles));
+    void'($value$plusargs("smp_reset_cycles=%d", smp_reset_cycles));
+    void'($value$plusargs("smp_sweeps=%d", smp_sweeps));
+    void'($value$plusargs("core_sweeps=%d", core_sweeps));
+    void'($value$plusargs("both_sweeps=%d", both_sweeps));
+    void'($value$plusargs("random_resets=%d", random_resets));
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    case (test_name)
+      "resets", "scan": case_name = "reset";
+      "backpressure":   case_name = "symbol24";
+      default:          case_name = test_name;
+    endcase
+    void'($value$plusargs("case=%s", case_name));
+    if ($value$plusargs("ready=%d", value)) begin
+      ready_mode = ready_mode_t'(value);
+    end
+  endfunction
+
+  initial begin
+    foreach (resets_done[kind]) begin
+      resets_done[kind] = 0;
+    end
+    read_settings();
+    random_state = 32'h2545_f491 ^ (32'(seed) * 32'h9e37_79b9);
+    void'(random_word());
+    if (test_name == "") begin
+      fail_now("no +test= given");
+    end
+    core_start = 0.5 + random_phase() * core_period;
+    smp_start = 0.5 + random_phase() * smp_period;
+    settings_ready = 1'b1;
+    load_case();
+    case_loaded = 1'b1;
+
+    case (test_name)
+      "workload": begin
+        ready_mode = READY_ALWAYS;
+        power_on();
+        run_case();
+        report_interval();
+      end
+      "corners", "symbol24", "malformed", "rewrite", "sparse": begin
+        power_on();
+        run_case();
+      end
+      "backpressure": begin
+        ready_mode = READY_STALLS;
+        power_on();
+        run_case();
+        $display("backpressure: %0d stalls of 1000 to 5000 cycles", long_stalls);
+        if (long_stalls < 2) begin
+          report("the case ended before two long stalls");
+        end
+      end
+      "resets": begin
+        test_resets();
+      end
+      "scan": begin
+        test_scan();
+      end
+      default: begin
+        fail_now($sformatf("unknown test %s", test_name));
+      end
+    endcase
+    if (beat_count != 0) begin
+      report($sformatf("%0d beats of a tone left at the end", beat_count));
+    end
+    finish_run();
+  end
+
+endmodule
