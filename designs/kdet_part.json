@@ -48,7 +48,9 @@
   "model": "model/kdet_model.py",
   "macros": [
     "fakeram_256x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "fakeram_256x128",
+    "fakeregfile_64x64"
   ],
   "platform": "asap7",
   "flow": {

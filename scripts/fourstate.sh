@@ -1,26 +1,25 @@
 #!/usr/bin/env bash
 # Four-state reset simulation of kdet_top in Icarus. The RTL is first turned
-# into plain Verilog by Yosys (read_slang, proc), because Icarus does not read
-# every SystemVerilog form of the RTL; the processes keep their X semantics.
+# into one flat module of plain Verilog by Yosys (read_slang, proc), because
+# Icarus does not read every SystemVerilog form of the RTL. The macro and
+# clock-gate models are elaborated with it, and the processes keep their X
+# semantics.
 set -euo pipefail
 cd "$(dirname "$0")/.."
-root=$PWD
 out=build/fourstate
 mkdir -p "$out"
 
 rtl=(rtl/common/kdet_pkg.sv $(ls rtl/common/kdet_[!p]*.sv) $(ls rtl/part/*.sv) $(ls rtl/top/*.sv))
-cells="fakeram_256x64 fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64 ICGx1_ASAP7_75t_R"
-
 yosys -q -l "$out/yosys.log" -p "
   read_slang ${rtl[*]} rtl/models/*.sv tb/kit/ICGx1_ASAP7_75t_R.sv --top kdet_top
   hierarchy -top kdet_top
   proc
+  bwmuxmap
   opt_clean
-  delete $cells
   write_verilog -noattr $out/kdet_top_rtl.v
 "
 
 iverilog -g2012 -o "$out/fourstate.vvp" -s kdet_fourstate_tb \
-    "$out/kdet_top_rtl.v" rtl/models/*.sv tb/kit/ICGx1_ASAP7_75t_R.sv tb/kdet_fourstate_tb.sv
+    "$out/kdet_top_rtl.v" tb/kdet_fourstate_tb.sv
 vvp -n "$out/fourstate.vvp" | tee "$out/fourstate.log"
-tail -n 1 "$out/fourstate.log" | grep -q '^FOURSTATE PASS$'
+grep "^FOURSTATE" "$out/fourstate.log" | tail -n 1 | grep -q "^FOURSTATE PASS$"

@@ -1152,7 +1152,9 @@ module kdet_top_tb;
       tones = 3 * tone_total / 4 - tone_total / 4;
       $display("workload: no full round after the first, so the middle half of the tones is measured");
     end
-    interval = (span + tones - 1) / tones;
+    // nearest whole cycle; the exact mean is printed beside it
+    interval = (2 * span + tones) / (2 * tones);
+    $display("workload: steady-state mean %0d.%02d cycles a tone", span / tones, (100 * (span % tones)) / tones);
     $display("workload: %0d tones in %0d rounds, %0d of them in steady full rounds over %0d cycles; whole run %0d cycles from first to last tone",
              tone_total, rounds, tones, span, tone_done_cycle[tone_total-1] - tone_done_cycle[0]);
     $display("FIGURE tone_interval_cycles %0d", interval);
