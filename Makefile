@@ -1,0 +1,125 @@
+# Kilauea-DET build: the partition kdet_part, then the top kdet_top
+#
+# Stages run through OpenROAD-flow-scripts, one database a stage under
+# build/flow/<level>. A stage runs again only when its inputs change content.
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES = 8
+export OMP_NUM_THREADS = $(NUM_CORES)
+
+# The platform sets DONT_USE_CELLS and PLATFORM_TCL itself, so ours go on the
+# command line. DFFHQx4 has no scan twin.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+PLATFORM_TCL = $(CURDIR)/flow/common/platform.tcl
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/flow/common/stages.mk \
+	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)" PLATFORM_TCL=$(PLATFORM_TCL)
+PART = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/part/config.mk WORK_HOME=$(CURDIR)/build/flow/part
+TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(CURDIR)/build/flow/top
+
+PART_RESULTS = $(CURDIR)/build/flow/part/results/asap7/kdet_part/base
+TOP_RESULTS = $(CURDIR)/build/flow/top/results/asap7/kdet_top/base
+PART_VIEWS = build/flow/part/views
+
+.PHONY: all part part-synth part-floorplan part-global-place part-place part-cts part-route part-final \
+	part-views top top-synth top-floorplan top-place top-cts top-route top-final \
+	check-part check-top ci-flow images
+
+all: top
+
+# partition
+
+part: part-place check-part
+
+part-synth:
+	$(PART) synth
+
+part-floorplan:
+	$(PART) floorplan
+
+part-global-place:
+	$(PART) $(PART_RESULTS)/3_3_place_gp.odb
+
+part-place:
+	$(PART) place
+
+part-cts:
+	$(PART) cts
+
+part-route:
+	$(PART) route
+
+part-final:
+	$(PART) finish
+
+# The top reads the partition as a macro: its abstract LEF and one timing
+# model a corner, each corner in a session of its own.
+$(PART_VIEWS)/kdet_part.lef: $(PART_RESULTS)/3_place.odb flow/common/views.tcl constraints/kdet_part.sdc
+	mkdir -p $(PART_VIEWS)
+	for corner in slow fast; do \
+		$(PART) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+			KDET_VIEW_CORNER=$$corner KDET_VIEW_ODB=$< KDET_VIEWS=$(CURDIR)/$(PART_VIEWS) || exit 1; \
+	done
+
+$(PART_RESULTS)/3_place.odb:
+	$(PART) place
+
+part-views: part-place $(PART_VIEWS)/kdet_part.lef
+
+# top
+
+top: top-place check-top
+
+top-synth: part-views
+	$(TOP) synth
+
+top-floorplan: part-views
+	$(TOP) floorplan
+
+top-place: part-views
+	$(TOP) place
+
+top-cts: part-views
+	$(TOP) cts
+
+top-route: part-views
+	$(TOP) route
+
+top-final: part-views
+	$(TOP) finish
+
+# checks
+# Each level's placed database is held to its constraints in every mode
+# (names that match nothing, check_setup, supplies) and to the floorplan and
+# scan targets. CI does the same on the partition after global placement.
+
+define check_level
+	for mode in func shift flow; do \
+		$(1) run RUN_SCRIPT=$(CURDIR)/flow/common/check_constraints.tcl RUN_LOG_NAME_STEM=check_$$mode \
+			KDET_MODE=$$mode KDET_CHECK_ODB=$(2) || exit 1; \
+	done
+	$(1) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan KDET_CHECK_ODB=$(2)
+endef
+
+check-part: part-place
+	$(call check_level,$(PART),$(PART_RESULTS)/3_place.odb)
+
+check-top: top-place
+	$(call check_level,$(TOP),$(TOP_RESULTS)/3_place.odb)
+
+ci-flow:
+	$(PART) $(PART_RESULTS)/3_3_place_gp.odb
+	$(call check_level,$(PART),$(PART_RESULTS)/3_3_place_gp.odb)
+
+# pictures of the placed levels for runs/
+
+images: runs/kdet_part_place.png runs/kdet_top_place.png
+
+runs/kdet_%_place.png: build/flow/%/place.def flow/common/image.py
+	klayout -zz -r flow/common/image.py -rd def=$< -rd lefs="$$(cat build/flow/$*/place.lefs)" -rd png=$@
+
+build/flow/part/place.def: $(PART_RESULTS)/3_place.odb
+	$(PART) run RUN_SCRIPT=$(CURDIR)/flow/common/write_def.tcl RUN_LOG_NAME_STEM=place_def KDET_CHECK_ODB=$< KDET_DEF=$(CURDIR)/$@
+
+build/flow/top/place.def: $(TOP_RESULTS)/3_place.odb
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/common/write_def.tcl RUN_LOG_NAME_STEM=place_def KDET_CHECK_ODB=$< KDET_DEF=$(CURDIR)/$@

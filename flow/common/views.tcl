@@ -1,0 +1,24 @@
+# Abstract LEF and timing model of a placed partition, for one corner
+
+# write_timing_model gives every view the clock-to-output of the slowest corner
+# loaded, so each corner is written in a session of its own, with only that
+# corner's Liberty. The SDC is read in views mode, which puts no driving cell
+# on the clock pin, since the model would count it into every arc.
+set corner $::env(KDET_VIEW_CORNER)
+set views $::env(KDET_VIEWS)
+source $::env(PLATFORM_TCL)
+set libraries [string toupper $corner]_LIB_FILES
+foreach library $::env($libraries) {
+    read_liberty $library
+}
+read_db $::env(KDET_VIEW_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set ::env(KDET_MODE) views
+read_sdc $::env(KDET_SDC)
+estimate_parasitics -placement
+
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) $views/$::env(DESIGN_NAME)_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
+}

@@ -1,0 +1,37 @@
+# kdet_top, with four kdet_part partitions as macros
+
+export DESIGN_NAME = kdet_top
+export DESIGN_NICKNAME = kdet_top
+include $(dir $(DESIGN_CONFIG))../common/settings.mk
+
+# sources
+# The partition comes in as a macro, from the views of its placed database.
+# The project's SRAM models in rtl/models are for simulation only.
+export VERILOG_FILES = $(KDET_ROOT)/rtl/common/kdet_pkg.sv \
+	$(filter-out %/kdet_pkg.sv,$(sort $(wildcard $(KDET_ROOT)/rtl/common/*.sv))) \
+	$(sort $(wildcard $(KDET_ROOT)/rtl/top/*.sv))
+export SDC_FILE = $(KDET_ROOT)/constraints/kdet_top.sdc
+export KDET_PART_VIEWS ?= $(KDET_ROOT)/build/flow/part/views
+export KDET_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+	$(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+	$(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	$(KDET_PART_VIEWS)/kdet_part.lef
+export KDET_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export KDET_SLOW_LIBS = $(KDET_PART_VIEWS)/kdet_part_slow.lib
+export KDET_FAST_LIBS = $(KDET_PART_VIEWS)/kdet_part_fast.lib
+
+# floorplan
+# Four partitions of 100.224 x 233.73 um in a row with 10 um channels, then a
+# 12 um channel and the LLR rings at the east end, under a strip of 52.74 um
+# for the top's own logic: a die of 1.6:1.
+export DIE_AREA = 0 0 461.808 288.63
+export CORE_AREA = 1.08 1.08 460.728 287.55
+export FOOTPRINT_TCL = $(KDET_ROOT)/flow/top/pins.tcl
+export MACRO_PLACEMENT_TCL = $(KDET_ROOT)/flow/top/macros.tcl
+export PDN_TCL = $(KDET_ROOT)/flow/top/pdn.tcl
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.60
