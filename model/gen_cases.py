@@ -55,7 +55,7 @@ class Case:
 
     def load(self, slot, N0, H, gap=0, second=False):
         self._add(km.h_packet(slot, N0, H), gap, second)
-        if not second:
+        if not second or slot not in self.channels:
             self.channels[slot] = (H, N0)
 
     def configure(self, slot, users, K, w, mods, gap=0, second=False):
@@ -228,6 +228,16 @@ def symbol24():
     orders.remove((1, 2, 3, 0))
     orders = [(0, 1, 2, 3)] + orders[:5] + [(1, 2, 3, 0)] + orders[5:]
 
+    # The same H again for two slots of each partition during the first
+    # symbols, so that the copies meet the lanes on the single-port macros
+    # while the expected output stays exact.
+    case.start_chest2()
+    slots = [4 * local_slot + p for p in range(4) for local_slot in rng.sample(range(6), 2)]
+    rng.shuffle(slots)
+    for slot in slots:
+        H, N0 = case.channels[slot]
+        case.load(slot, N0, H, gap=rng.randint(1, 200), second=True)
+
     # four symbols of 6 rounds, every partition order once
     for index in range(4):
         local = [rng.sample(range(6), 6) for _ in range(4)]
@@ -380,19 +390,37 @@ def rewrite():
     for slot in range(12):
         case.load(slot, case.random_n0(), case.channel())
         case.configure(slot, *random_config(rng, 8))
+    # slots 12 to 23 have no H yet, so their first tones carry the table flag
+    for slot in range(12, 24):
+        case.configure(slot, *random_config(rng, 8))
 
-    sets = [list(range(4 * r, 4 * r + 4)) for r in range(3)]
-    tones = 20
-    case.symbol([[(s, tones) for s in sets[0]]])
+    # Every slot has tones in flight before the second stream starts. Group
+    # sizes differ from round to round, so a release that is counted against
+    # the wrong slot leaves a count that is not 0.
+    sets = [list(range(4 * r, 4 * r + 4)) for r in range(6)]
+    case.symbol([[(s, 7 - r) for s in group] for r, group in enumerate(sets)])
     case.start_chest2()
-    for slot in range(8, 12):
+
+    # A slot gets either new H or a new configuration, so that it has one old
+    # and one new state. The configurations come first and the tones that
+    # follow need their slots at once, so a packet that waits for a wrong
+    # in-flight count stops the samples. H of slot 7 is ready while a long
+    # group of slot 7 fills its partition.
+    loaded = [0, 2, 5, 12, 17, 19, 22]
+    configured = [slot for slot in range(24) if slot not in loaded + [7]]
+    rng.shuffle(configured)
+    rng.shuffle(loaded)
+    for slot in configured:
         users, K, w, mods = random_config(rng, 8)
         case.configure(slot, users, K % 3 + 1, w ^ 0x20, [m % 4 + 1 for m in mods],
                        gap=rng.randint(1, 40), second=True)
-    for slot in rng.sample(range(8), 8):
+    for slot in [7] + loaded:
         case.load(slot, case.random_n0(), case.channel(), gap=rng.randint(1, 200), second=True)
-    for index in range(5):
-        case.symbol([[(s, tones) for s in sets[(index + 1) % 3]]])
+
+    case.symbol([[(s, 3) for s in sets[r]] for r in (3, 4, 5)])
+    case.symbol([[(7, 40)]])
+    for pair in ((0, 1), (2, 3), (4, 5), (0, 1), (2, 3)):
+        case.symbol([[(s, 8) for s in sets[r]] for r in pair])
     return case
 
 

@@ -36,7 +36,8 @@ module kdet_top_tb;
   int     smp_low_edge_core = 8;
   int     smp_ready_edge_core = 7;
   int     smp_ready_edge = 6;
-  int     sync_stages = 2;
+  int     chest_ready_edge = 13;
+  int     chest_burst_limit = 3;
   int     smp_sweeps = 32;
   int     core_sweeps = 4;
   int     both_sweeps = 4;
@@ -327,6 +328,7 @@ module kdet_top_tb;
   longint chest_release_cycle = 0;
   int     chest_first_min = 0;
   int     chest_first_max = 0;
+  int     chest_run = 0;
 
   function automatic logic [75:0] chest_line(input int index);
     return chest_second ? chest2_lines[index] : chest_lines[index];
@@ -385,7 +387,7 @@ module kdet_top_tb;
     if (chest_first_pending) begin
       chest_first_pending = 1'b0;
       latency = int'(core_cycle - chest_release_cycle) + 1;
-      note_first_access("s_chest", latency, sync_stages + 1, watchdog_cycles, chest_first_min, chest_first_max);
+      note_first_access("s_chest", latency, chest_ready_edge, chest_ready_edge + 1, chest_first_min, chest_first_max);
     end
     chest_index++;
     if (chest_index >= chest_count) begin
@@ -780,10 +782,18 @@ module kdet_top_tb;
       report($sformatf("m_llr_tvalid is not low at edge %0d of the core reset", core_low_edges));
     end
 
+    // port rate, at most 3 beats in any 4 cycles
     if (chest_presenting && s_chest_tready === 1'b1) begin
+      chest_run++;
+      if (chest_run > chest_burst_limit) begin
+        report($sformatf("s_chest took %0d beats in consecutive cycles, over %0d in 4 cycles", chest_run, chest_burst_limit));
+      end
       chest_accepted();
-    end else if (chest_presenting && core_cycle - chest_present_cycle > watchdog_cycles) begin
-      fail_now($sformatf("channel-estimate beat %0d waited %0d cycles for tready", chest_index, watchdog_cycles));
+    end else begin
+      chest_run = 0;
+      if (chest_presenting && core_cycle - chest_present_cycle > watchdog_cycles) begin
+        fail_now($sformatf("channel-estimate beat %0d waited %0d cycles for tready", chest_index, watchdog_cycles));
+      end
     end
 
     taken = 1'b0;
