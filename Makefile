@@ -1,7 +1,4 @@
 # Kilauea-DET build: the partition kdet_part, then the top kdet_top
-#
-# Stages run through OpenROAD-flow-scripts, one database a stage under
-# build/flow/<level>. A stage runs again only when its inputs change content.
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES = 8
@@ -12,18 +9,22 @@ export OMP_NUM_THREADS = $(NUM_CORES)
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 PLATFORM_TCL = $(CURDIR)/flow/common/platform.tcl
 
+# Each level runs OpenROAD-flow-scripts in build/flow/<level>. stages.mk adds
+# a stamp to each stage, so that a stage also runs again when its settings or
+# hooks change content, and only then.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/flow/common/stages.mk \
 	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)" PLATFORM_TCL=$(PLATFORM_TCL)
-PART = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/part/config.mk WORK_HOME=$(CURDIR)/build/flow/part
-TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(CURDIR)/build/flow/top
+BUILD ?= $(CURDIR)/build/flow
+PART = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/part/config.mk WORK_HOME=$(BUILD)/part
+TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(BUILD)/top KDET_PART_VIEWS=$(PART_VIEWS)
 
-PART_RESULTS = $(CURDIR)/build/flow/part/results/asap7/kdet_part/base
-TOP_RESULTS = $(CURDIR)/build/flow/top/results/asap7/kdet_top/base
-PART_VIEWS = build/flow/part/views
+PART_RESULTS = $(BUILD)/part/results/asap7/kdet_part/base
+TOP_RESULTS = $(BUILD)/top/results/asap7/kdet_top/base
+PART_VIEWS = $(BUILD)/part/views
 
 .PHONY: all part part-synth part-floorplan part-global-place part-place part-cts part-route part-final \
 	part-views top top-synth top-floorplan top-place top-cts top-route top-final \
-	check-part check-top ci-flow images
+	check-part check-top ci-flow report-part report-top images
 
 all: top
 
@@ -56,9 +57,9 @@ part-final:
 # model a corner, each corner in a session of its own.
 $(PART_VIEWS)/kdet_part.lef: $(PART_RESULTS)/3_place.odb flow/common/views.tcl constraints/kdet_part.sdc
 	mkdir -p $(PART_VIEWS)
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 		$(PART) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-			KDET_VIEW_CORNER=$$corner KDET_VIEW_ODB=$< KDET_VIEWS=$(CURDIR)/$(PART_VIEWS) || exit 1; \
+			KDET_VIEW_CORNER=$$corner KDET_VIEW_ODB=$< KDET_VIEWS=$(PART_VIEWS) || exit 1; \
 	done
 
 $(PART_RESULTS)/3_place.odb:
@@ -96,30 +97,36 @@ top-final: part-views
 define check_level
 	for mode in func shift flow; do \
 		$(1) run RUN_SCRIPT=$(CURDIR)/flow/common/check_constraints.tcl RUN_LOG_NAME_STEM=check_$$mode \
-			KDET_MODE=$$mode KDET_CHECK_ODB=$(2) || exit 1; \
+			KDET_MODE=$$mode KDET_CHECK_ODB=$(2) KDET_CHECK_PLACED=$(3) || exit 1; \
 	done
 	$(1) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan KDET_CHECK_ODB=$(2)
 endef
 
 check-part: part-place
-	$(call check_level,$(PART),$(PART_RESULTS)/3_place.odb)
+	$(call check_level,$(PART),$(PART_RESULTS)/3_place.odb,1)
 
 check-top: top-place
-	$(call check_level,$(TOP),$(TOP_RESULTS)/3_place.odb)
+	$(call check_level,$(TOP),$(TOP_RESULTS)/3_place.odb,1)
 
 ci-flow:
 	$(PART) $(PART_RESULTS)/3_3_place_gp.odb
-	$(call check_level,$(PART),$(PART_RESULTS)/3_3_place_gp.odb)
+	$(call check_level,$(PART),$(PART_RESULTS)/3_3_place_gp.odb,0)
 
-# pictures of the placed levels for runs/
+# figures and pictures of the placed levels for runs/
+
+report-part: part-place
+	$(PART) run RUN_SCRIPT=$(CURDIR)/flow/common/timing_report.tcl RUN_LOG_NAME_STEM=report_place KDET_CHECK_ODB=$(PART_RESULTS)/3_place.odb
+
+report-top: top-place
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/common/timing_report.tcl RUN_LOG_NAME_STEM=report_place KDET_CHECK_ODB=$(TOP_RESULTS)/3_place.odb
 
 images: runs/kdet_part_place.png runs/kdet_top_place.png
 
-runs/kdet_%_place.png: build/flow/%/place.def flow/common/image.py
-	klayout -zz -r flow/common/image.py -rd def=$< -rd lefs="$$(cat build/flow/$*/place.lefs)" -rd png=$@
+runs/kdet_%_place.png: $(BUILD)/%/place.def flow/common/image.py
+	klayout -zz -r flow/common/image.py -rd def=$< -rd lefs="$$(cat $(BUILD)/$*/place.lefs)" -rd png=$@
 
-build/flow/part/place.def: $(PART_RESULTS)/3_place.odb
-	$(PART) run RUN_SCRIPT=$(CURDIR)/flow/common/write_def.tcl RUN_LOG_NAME_STEM=place_def KDET_CHECK_ODB=$< KDET_DEF=$(CURDIR)/$@
+$(BUILD)/part/place.def: $(PART_RESULTS)/3_place.odb
+	$(PART) run RUN_SCRIPT=$(CURDIR)/flow/common/write_def.tcl RUN_LOG_NAME_STEM=place_def KDET_CHECK_ODB=$< KDET_DEF=$@
 
-build/flow/top/place.def: $(TOP_RESULTS)/3_place.odb
-	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/common/write_def.tcl RUN_LOG_NAME_STEM=place_def KDET_CHECK_ODB=$< KDET_DEF=$(CURDIR)/$@
+$(BUILD)/top/place.def: $(TOP_RESULTS)/3_place.odb
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/common/write_def.tcl RUN_LOG_NAME_STEM=place_def KDET_CHECK_ODB=$< KDET_DEF=$@

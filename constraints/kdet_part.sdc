@@ -42,10 +42,12 @@ set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # port environment
-# The clock pin gets no driving cell: the top's tree drives it, and the
-# partition's timing views would count a driver into every arc.
-set data_inputs [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
+# The timing views are written with no driving cell on the clock pin, since
+# write_timing_model would count it into every arc.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+if {$mode ne "views"} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk_core]
+}
 set_load 5 [all_outputs]
 
 # Every partition pin is registered on both sides, and the wire between the

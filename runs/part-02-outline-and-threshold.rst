@@ -2,9 +2,12 @@
 kdet_part 02: outline from synthesis, SLVT on demand
 =========================================================
 
-The RTL of this run synthesized to 71,445 cells, 8,803 um2 of cells, 3,090
-um2 of SRAMs and 6,667 flops. At 52% that asks for 22,694 um2 of core, and a
-core of 98.064 x 231.39 um gives 52.4% (derivation in the report of the flow).
+The core of 98.064 x 231.39 um (22,691 um2) was set at 52% for the 8,716
+um2 of cells that the RTL of run 01 gave. The RTL of this run synthesized to
+71,445 cells, 8,803 um2 of cells, 3,090 um2 of SRAMs and 6,667 flops, which
+puts the starting utilization at 52.4%, within the point that the floorplan
+check allows.
+
 The floorplan stage turned 26,047 SLVT cells into LVT, and its timing repair
 then needed a single resize::
 

@@ -1,9 +1,8 @@
 # Floorplan and scan targets of a placed level, and the flow settings behind them
 
-# Run through the level's ORFS environment ('make check-floorplan-part' or
-# 'check-floorplan-top'), so the settings read here are the flow's own.
-# KDET_CHECK_ODB names the placed database. Every item prints PASS or FAIL,
-# and a missing file or an item that cannot be read counts as a failure.
+# make check-part, check-top and ci-flow run this in the level's ORFS
+# environment, so the settings read here are the flow's own. A missing file
+# or an item that cannot be read counts as a failure.
 
 set passed 0
 set failed 0
@@ -181,16 +180,19 @@ foreach inst $macros {
     check "macro $name" [expr {$fixed && $inside && $on_grid && [llength $overlaps] == 0}] \
         "[$inst getPlacementStatus] [$inst getOrient] at ([format %.3f $x0] [format %.3f $y0]), inside $inside, on grid $on_grid, overlaps [llength $overlaps]"
 
-    set edge [pin_edge $inst]
-    set strip 0
-    foreach box $blockages {
-        lassign $box b0 c0 b1 c1
-        set facing [expr {$edge eq "east" ? [near $b0 $x1 $tolerance] : [near $b1 $x0 $tolerance]}]
-        if {$facing && $c0 <= $y0 + $tolerance && $c1 >= $y1 - $tolerance} {
-            set strip 1
+    # A partition's pins are registered inside it, so only SRAMs need the strip.
+    if {[[$inst getMaster] getName] ne "kdet_part"} {
+        set edge [pin_edge $inst]
+        set strip 0
+        foreach box $blockages {
+            lassign $box b0 c0 b1 c1
+            set facing [expr {$edge eq "east" ? [near $b0 $x1 $tolerance] : [near $b1 $x0 $tolerance]}]
+            if {$facing && $c0 <= $y0 + $tolerance && $c1 >= $y1 - $tolerance} {
+                set strip 1
+            }
         }
+        check "keep-out $name" $strip "hold-buffer strip in front of the $edge pin edge"
     }
-    check "keep-out $name" $strip "hold-buffer strip in front of the $edge pin edge"
 
     set crowding 0
     foreach row [$block getRows] {
@@ -352,7 +354,14 @@ if {$design eq "kdet_part"} {
             lappend partitions $inst
         }
     }
-    set partitions [lsort -command {apply {{a b} {string compare -dictionary [$a getName] [$b getName]}}} $partitions]
+    set by_name {}
+    foreach inst $partitions {
+        dict set by_name [$inst getName] $inst
+    }
+    set partitions {}
+    foreach name [lsort -dictionary [dict keys $by_name]] {
+        lappend partitions [dict get $by_name $name]
+    }
     check "partition count" [expr {[llength $partitions] == 4}] "[llength $partitions] kdet_part"
     set previous_east ""
     set row_y ""

@@ -1,9 +1,10 @@
-# Constraint and supply checks on a placed level, in one mode a session
+# Constraint, supply and placement checks on a level, in one mode a session
 
 # The SDC is read as written, in the mode that KDET_MODE names. Any warning
 # while it is read (a name that matches nothing, an unknown option), any
-# finding of check_setup and any supply net that fails check_power_grid stops
-# the run.
+# finding of check_setup, a supply pin off its net, a supply net that fails
+# check_power_grid and, once the cells are legalized (KDET_CHECK_PLACED=1),
+# any finding of check_placement stops the run.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
@@ -32,7 +33,7 @@ proc behind_clock_gate {pin_name} {
         return 0
     }
     set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[$inst findITerm CLK] eq "NULL"} {
+    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
         return 0
     }
     set net [[$inst findITerm CLK] getNet]
@@ -60,8 +61,16 @@ proc behind_clock_gate {pin_name} {
 
 # A register whose data comes only from such registers has no clocked
 # arrival either.
+proc endpoint {name} {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+        return [get_ports -quiet $name]
+    }
+    return $pin
+}
+
 proc fed_from_clock_gates {pin_name} {
-    set starts [get_fanin -to [sta::find_pin $pin_name] -startpoints_only -flat]
+    set starts [get_fanin -to [endpoint $pin_name] -startpoints_only -flat]
     if {![llength $starts]} {
         return 0
     }
@@ -73,10 +82,26 @@ proc fed_from_clock_gates {pin_name} {
     return 1
 }
 
+# Until the chains are stitched, a scan output is driven by a tie cell or by
+# a partition's scan output that is tied inside, and no timing path reaches it.
+proc unstitched_scan_output {name} {
+    if {![string match scan_out* $name]} {
+        return 0
+    }
+    foreach start [get_fanin -to [endpoint $name] -startpoints_only -flat] {
+        set start_name [get_full_name $start]
+        if {$start_name ne $name && ![string match {*/scan_out\[*\]} $start_name]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 set setup_log [string trim [utl::teeStringEnd]]
 set gated 0
+set unstitched 0
 set findings {}
 foreach line [split $setup_log "\n"] {
     set line [string trim $line]
@@ -85,7 +110,14 @@ foreach line [split $setup_log "\n"] {
         incr gated
         continue
     }
+    if {[unstitched_scan_output $line]} {
+        incr unstitched
+        continue
+    }
     lappend findings $line
+}
+if {$unstitched} {
+    puts "note: $unstitched scan outputs with no timing path, the chains being unstitched"
 }
 if {$gated} {
     puts "note: $gated endpoints behind clock gates held open by scan_en, which OpenSTA leaves unclocked"
@@ -112,11 +144,28 @@ if {[llength $unsupplied]} {
     puts "FAIL supply pins: [llength $unsupplied] not on a supply net, first [lrange $unsupplied 0 4]"
     incr failures
 }
+# After global placement the cells are not on their rows yet, so only the
+# grid itself is checked then, and legality only after detailed placement.
+set legal [expr {[info exists ::env(KDET_CHECK_PLACED)] && $::env(KDET_CHECK_PLACED)}]
 foreach net {VDD VSS} {
-    if {[catch {check_power_grid -net $net -error_file $::env(REPORTS_DIR)/grid_$::env(KDET_MODE)_$net.rpt} message]} {
+    set options [expr {$legal ? {} : {-floorplanning}}]
+    # The top has no supply pins of its own: its supply comes from the bumps.
+    if {[[[ord::get_db_block] findNet $net] getBTerms] eq ""} {
+        lappend options -dont_require_terminals
+    }
+    if {[catch {check_power_grid -net $net {*}$options -error_file $::env(REPORTS_DIR)/grid_$::env(KDET_MODE)_$net.rpt} message]} {
         puts "FAIL check_power_grid $net: $message"
         incr failures
     }
+}
+
+if {$legal} {
+    if {[catch {check_placement -verbose} message]} {
+        puts "FAIL check_placement: $message"
+        incr failures
+    }
+} else {
+    puts "note: placement not legalized yet, so check_placement is left to the placed database"
 }
 
 if {$failures} {

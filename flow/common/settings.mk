@@ -2,7 +2,9 @@
 
 export PLATFORM = asap7
 export KDET_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+# Every stage reads the project's SDC in its flow mode (flow/common/platform.tcl).
 export KDET_MODE = flow
+export KDET_SDC = $(SDC_FILE)
 
 # corners
 # Synthesis maps at the slow corner. Placement and the later repairs see
@@ -17,9 +19,9 @@ export ADDITIONAL_LIBS += $(KDET_MACRO_LIBS) $(KDET_SLOW_LIBS)
 export ADDITIONAL_LEFS += $(KDET_MACRO_LEFS)
 
 # synthesis
-# LVT comes first, so flops and clock buffers are LVT. SLVT stays available
-# for the critical paths (about 16% of cells at 800 ps on this kit). The
-# RTL's clock gates are RVT cells, so RVT is loaded too.
+# LVT comes first, so flops and clock buffers are LVT. SLVT stays loaded,
+# but the floorplan stage hands it out only where timing repair asks for it
+# (vt_cap.tcl). The RTL's clock gates are RVT cells, so RVT is loaded too.
 export ASAP7_USE_VT = LVT RVT SLVT
 export SYNTH_HDL_FRONTEND = slang
 # The kit's adder map (FAx1, HAxp5) and ABC's generic pass both give slow
@@ -51,6 +53,5 @@ export POST_DETAIL_PLACE_TCL = $(KDET_ROOT)/flow/common/post_detail_place.tcl
 # tree is built, so timing is repaired in the hook after the SDC is read again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(KDET_ROOT)/flow/common/post_cts.tcl
-export KDET_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0

@@ -1,7 +1,5 @@
 #!/usr/bin/env python3
-"""Write a stage's stamp: the settings that ORFS reads in that stage, and the
-content of every project file that they name. The file is rewritten only when
-that changes, so make restarts a stage only on a change of content."""
+"""Stamp of one ORFS stage: stamp.py STAGE FILE"""
 
 import hashlib
 import os
@@ -34,6 +32,10 @@ for name in names:
             with open(path, "rb") as file:
                 lines.append(f"  {word} {hashlib.sha256(file.read()).hexdigest()}")
 text = "\n".join(lines) + "\n"
+
+# The stamp is the stage's settings and the content of every project file
+# that they name. It is rewritten only when that changes, so make restarts a
+# stage only on a change of content.
 
 old = open(stamp).read() if os.path.exists(stamp) else None
 if text != old:

@@ -1,5 +1,4 @@
-# Figures of a placed level for runs/: slack at the slow corner, the failing
-# endpoints by module, utilization and the share of each threshold voltage
+# Figures of a placed level for runs/
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)

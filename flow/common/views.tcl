@@ -7,8 +7,13 @@
 set corner $::env(KDET_VIEW_CORNER)
 set views $::env(KDET_VIEWS)
 source $::env(PLATFORM_TCL)
-set libraries [string toupper $corner]_LIB_FILES
-foreach library $::env($libraries) {
+# The flow's corners are slow and fast. Sign-off wants a typical view too.
+if {$corner eq "typical"} {
+    set libraries [concat $::env(TC_NLDM_LIB_FILES) $::env(KDET_MACRO_LIBS)]
+} else {
+    set libraries $::env([string toupper $corner]_LIB_FILES)
+}
+foreach library $libraries {
     read_liberty $library
 }
 read_db $::env(KDET_VIEW_ODB)

@@ -13,9 +13,10 @@ export KDET_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/
 export KDET_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 # floorplan
-# 52% starting utilization of the first synthesis: cells and macros over the
-# core. The core sits 1.08 um inside the die, so that the outer rails keep
-# their vias and the M5 straps end below the pins on the north edge.
+# 52% starting utilization: 8,803 um2 of cells and 3,090 um2 of SRAMs from
+# synthesis over 22,691 um2 of core (98.064 x 231.39 um). The core sits 1.08
+# um inside the die, so that the outer rails keep their vias and the M5
+# straps end below the pins on the north edge.
 export DIE_AREA = 0 0 100.224 233.55
 export CORE_AREA = 1.08 1.08 99.144 232.47
 export FOOTPRINT_TCL = $(KDET_ROOT)/flow/part/pins.tcl

@@ -11,7 +11,8 @@ set core_east [expr {[$core xMax] / double($dbu)}]
 set core_north [expr {[$core yMax] / double($dbu)}]
 
 # The macros are found by their kit cell and the name of the wrapper
-# instance that holds them, each role exactly as often as the plan has it.
+# instance that holds them, and each role must be found exactly as many
+# times as the partition holds it.
 proc find_macros_by_role {block cell pattern count role} {
     set names {}
     foreach inst [$block getInsts] {

@@ -23,8 +23,8 @@ export KDET_SLOW_LIBS = $(KDET_PART_VIEWS)/kdet_part_slow.lib
 export KDET_FAST_LIBS = $(KDET_PART_VIEWS)/kdet_part_fast.lib
 
 # floorplan
-# Four partitions of 100.224 x 233.73 um in a row with 10 um channels, then a
-# 12 um channel and the LLR rings at the east end, under a strip of 52.74 um
+# Four partitions of 100.224 x 233.55 um in a row with 10 um channels, then a
+# 12 um channel and the LLR rings at the east end, under a strip of 52.9 um
 # for the top's own logic: a die of 1.6:1.
 export DIE_AREA = 0 0 461.808 288.63
 export CORE_AREA = 1.08 1.08 460.728 287.55

@@ -1,0 +1,138 @@
+====
+Runs
+====
+
+Every run below stopped after detailed placement, so no clock tree was built
+(hold is before its repair) and nothing was routed (no DRC count). Slack is
+at the slow corner for setup and the fast corner for hold, with 5% OCV and the
+specification's uncertainty, from ``flow/common/timing_report.tcl``. The SRAM
+views are typical only, and the top times each partition by the views of its
+placed database, so the top's figures are estimates. Overflow is that of
+global placement (target 0.10), with the placer's weighted congestion.
+Cell area counts standard cells, taps and buffers, utilization adds the
+macros, both over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - utilization
+     - record
+   * - kdet_part 00
+     - placed, stand-in netlist
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - n/a
+     - n/a
+     - part-00-stand-in
+   * - kdet_part 01
+     - detailed placement
+     - -87.7
+     - -7,139
+     - -14.4
+     - not kept
+     - not routed
+     - 9,212
+     - 48.3%
+     - part-01-first-placement
+   * - kdet_part 02
+     - detailed placement
+     - -5.4
+     - -19.8
+     - -12.4
+     - 0.0997 (1.04)
+     - not routed
+     - 9,218
+     - 54.2%
+     - part-02-outline-and-threshold
+   * - kdet_part 03
+     - detailed placement
+     - -22.1
+     - -217.9
+     - -12.5
+     - 0.0989 (1.03)
+     - not routed
+     - 9,224
+     - 54.3%
+     - this table
+   * - CI 01
+     - global placement, checks failed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - n/a
+     - n/a
+     - ci-01-global-placement-checks
+   * - CI 02
+     - global placement, checks passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - n/a
+     - n/a
+     - ci-01-global-placement-checks
+   * - kdet_top 01
+     - stopped in global placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - n/a
+     - n/a
+     - top-01-first-floorplan
+   * - kdet_top 02
+     - detailed placement
+     - +49.9
+     - 0
+     - -9,273
+     - 0.0997 (1.12)
+     - not routed
+     - 7,110
+     - 79.4%
+     - top-01-first-floorplan
+   * - kdet_top 03
+     - detailed placement
+     - +33.9
+     - 0
+     - -10.6
+     - 0.0993 (1.13)
+     - not routed
+     - 7,109
+     - 79.3%
+     - this table
+
+Runs kdet_part 03 and kdet_top 03 were repeated from synthesis with the
+final scripts (a driving cell on the partition's clock pin outside the timing
+views, check_placement in the checks, a typical timing view of the
+partition), and gave the same figures to the last digit.
+
+Run kdet_part 03 differs from 02 only in the flow: every stage now reads the
+project's SDC, and supplies are connected after placement. Its 20 failing
+endpoints all sit in ``u_richardson/u_turnaround``, at the multipliers
+``u_mul_dr_re`` and ``u_mul_dr_im``, 50 to 56 pins from
+``valid_lane[0]``. It holds 72,991 cells, 0.0% of them SLVT, and passes the
+constraint checks in func, shift and flow and all 38 floorplan checks. Run
+kdet_top 03 holds 50,602 cells of its own, 0.0% SLVT, with the four
+partitions at 79.3% of the core, and passes all its checks (43 floorplan
+items).
+
+.. image:: kdet_part_place.png
+   :width: 30%
+
+.. image:: kdet_top_place.png
+   :width: 65%
