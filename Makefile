@@ -130,3 +130,42 @@ $(BUILD)/part/place.def: $(PART_RESULTS)/3_place.odb
 
 $(BUILD)/top/place.def: $(TOP_RESULTS)/3_place.odb
 	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/common/write_def.tcl RUN_LOG_NAME_STEM=place_def KDET_CHECK_ODB=$< KDET_DEF=$@
+
+# model, cases and the project's own checks
+include scripts/own_checks.mk
+
+.PHONY: model cases fourstate function early-part early-top signoff-part signoff-top signoff ci
+
+model:
+	python3 model/test_model.py
+
+cases:
+	python3 model/gen_cases.py --check
+
+fourstate:
+	scripts/fourstate.sh
+
+# sign-off's function groups of both levels, as CI runs them
+function:
+	signoff run signoff/kdet_part.toml --only lock,design,bench,mutants --out build/signoff/function_part
+	signoff run signoff/kdet_top.toml --only lock,design,bench,mutants --out build/signoff/function_top
+
+early-part: ci-flow
+	signoff run signoff/kdet_part.toml --early $(PART_RESULTS)/3_3_place_gp.odb --out build/signoff/early_part
+
+early-top: top-synth
+	signoff run signoff/kdet_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/early_top
+
+# Every level to GDS, then sign-off and the own checks. The stages after
+# placement are written but have not been run through yet.
+signoff-part: part-final
+	signoff run signoff/kdet_part.toml
+
+signoff-top: top-final signoff-part
+	signoff run signoff/kdet_top.toml
+
+signoff: signoff-top fourstate
+	$(MAKE) -k own-checks
+
+ci:
+	bash .ci/run
