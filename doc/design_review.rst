@@ -37,8 +37,9 @@ testbench's ``+test=`` runs of ``kdet_top``.
      - Every record passes through the reorder memory, in rings by rank in
        the round: 8 records for rank 0 and 54 for each other rank (510 of 512
        words).
-     - ``workload`` (``FIGURE tone_interval_cycles``, goal at most 32), peak
-       ring occupancy from the merge's ``ring_peak`` registers
+     - ``workload`` (``FIGURE tone_interval_cycles``, goal at most 32, and
+       each symbol within 35,714 cycles); peak ring occupancy was read from
+       the merge's ``ring_peak`` registers in a unit harness only
    * - R3
      - A sample-domain reset alone with write pointer 39 and read pointer 26
        set the write pointer to 0, so the core saw 102 words in a 64-word
@@ -48,8 +49,9 @@ testbench's ``+test=`` runs of ``kdet_top``.
      - Two-way reset handshake between the domains; the write pointer is
        published only at a tone's end; the minimum reset lengths include the
        round trip.
-     - ``reset_smp``, ``reset_core``, ``reset_both`` (mid-traffic, minimum
-       length, swept over a tone's crossing, first access after release)
+     - ``resets`` (two seeds: each reset alone and both together in
+       mid-traffic, at minimum length, swept over every cycle of a tone's
+       crossing, first access after release)
    * - R4
      - A tone of slot 5 dispatched in cycle d and an H header for slot 5
        accepted in cycles d to d+3 gave a tone detected with new H and old A,
@@ -66,8 +68,8 @@ testbench's ``+test=`` runs of ``kdet_top``.
      - serious
      - The clock-gate wrapper ORs the synchronised reset into its enable, and
        the reset length counts the gate's latch.
-     - four-state reset simulation in Icarus; ``scan_reset`` (scan shift,
-       then functional reset and traffic)
+     - four-state reset simulation in Icarus (``scripts/fourstate.sh``);
+       ``scan`` (scan shift, then functional reset and traffic)
    * - R6
      - After a core reset the first configuration beat reached a partition
        still held in reset by its own reset tree, and the write was lost.
@@ -75,8 +77,8 @@ testbench's ``+test=`` runs of ``kdet_top``.
      - Each partition returns a registered ``reset_done``; the top keeps
        ``s_chest_tready`` low and the dispatcher stopped until all four have
        returned it.
-     - ``reset_core``, ``reset_both`` (access in the first cycle after each
-       reset ends, on every port)
+     - ``resets`` (access in the first cycle after each reset ends, on every
+       port; the first channel-estimate transfer at edge 13 or 14)
    * - R7
      - A 69-PRB quarter ends with a 12-tone group, so end of symbol arrived on
        slot 16 tone 47 while the last output was slot 17 tone 11, and the
@@ -169,11 +171,12 @@ testbench's ``+test=`` runs of ``kdet_top``.
      - serious
      - The FIFO signals the flush to the dispatcher, which closes the open
        groups without end of group and starts a new round with the next tone.
-     - ``reset_smp``
+     - ``resets`` (sample resets in mid-traffic)
    * - C5
      - Post-detection read the step w after the next tone had overwritten
        it, so mixed step sizes doubled some LLRs.
      - serious
      - The applied steps, K and the other per-tone values are captured with x
        when a tone passes to post-detection.
-     - ``corners`` (slots with different steps interleaved)
+     - ``corners`` (groups of different steps follow each other in a
+       partition)

@@ -458,3 +458,118 @@ captures the three in that order whatever the skew between the bits.
 
 The minimum reset lengths, and what the ports show during and after each
 reset, are given in the Resets section of the Kilauea-DET interface.
+
+Size
+====
+
+The first synthesis of each level (ORFS, slow corner, before scan and timing
+repair) gave these counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned cells
+     - synthesized cells
+     - cell area
+     - flip-flops
+   * - ``kdet_part``
+     - 26,000
+     - 71,445
+     - 8,803 um2
+     - 6,667
+   * - ``kdet_top`` (own logic)
+     - 14,000
+     - 42,192
+     - 6,100 um2
+     - 10,819
+   * - block (four partitions and the top)
+     - 118,000
+     - 327,972
+     -
+     -
+
+The design is well over the plan with ``LANES = 2``. In the partition the
+multipliers dominate: each complex MAC lane has four real multipliers of
+1,100 to 1,900 cells, the turnaround and post-detection add ten more, and the
+post-detection unit has eight dividers. At the top the LLR merge (per-record
+tags, four skid buffers) and the Gram engine's flop buffers are the largest
+parts. ``LANES = 1`` would remove one MAC lane from each unit but double the
+tone slot to 256 cycles, which misses the block's rate of one tone every 32
+cycles, so ``LANES`` stays at 2. No function was added or cut to move the
+count. Less buffers and ties, the counts are 67,639 and 38,674 cells, under
+the size check's bound of 1.5 times the limits' cell ceilings (78,000 and
+42,000).
+
+Floorplan
+=========
+
+Partition
+---------
+
+The partition outline is fixed by a starting utilization of 52% on its first
+synthesis. Cells of 8,803 um2 and macros of 3,090 um2 (four 256x64 SRAMs of
+16.72 x 42 um and one 128x64 register file of 8.36 x 33.6 um) need
+11,893 / 0.52 = 22,871 um2 of core. A core of 98.064 x 231.39 um (22,691 um2,
+52.4%) is a whole number of placement sites and rows; the die is 100.224 x
+233.55 um, with the core 1.08 um inside it. The tall shape lets the four
+west-edge macros stand in one column and keeps every partition pin on the
+short north edge, facing the top's strip.
+
+The three H macros and the staging register file stand in a column along the
+west edge, from the north staging, H0, H1, H2, mirrored so that their pins
+(all on one edge of the kit's macros) face east into the matched filter. The
+G macro stands in the north-east corner with its pins facing west into the
+Richardson lanes and the turnaround, which is where the ECO goes. A strip of
+10.8 um under the north edge is kept for the boundary registers. In front of
+every macro pin edge a strip of 4 um is held at half density for the hold
+buffers that the SRAM inputs need, and every macro has a row halo of 1.08 um.
+
+The pins are on the north edge in M5, west to east ``smp_``, ``tw_``,
+``clk_core`` at the centre, ``llr_``, ``slot_release``, then reset, test and
+scan. The grid has M1 and M2 rails, M5 straps every 5.4 um over the cells and
+across every macro's M4 pins, and M6 straps every 5.4 um that are the
+partition's supply pins. Signals route on M2 to M6.
+
+Top
+---
+
+The four partitions stand in one row, P0 to P3 from west to east, all R0,
+with their lower-left corners at x = 1.104, 111.36, 221.616 and 331.872 um.
+That leaves plain channels of 10.03 um between them, within the 12 um limit.
+The two 256x128 SRAMs stand stacked at the east end, 11.9 um east of P3, with
+their pins facing west towards the merge. A strip of 52.9 um above the
+partitions holds the top's own logic, ordered like the pins: the sample
+ingress and the 64x64 FIFO in the west, the channel-estimate ingress, the H
+staging SRAM and the Gram engine in the middle, the LLR merge in the east. The
+die is 461.808 x 288.63 um (1.60:1). The north edge carries the three buses
+west to east, samples, channel estimates, LLRs, each with bit 0 furthest west
+and its handshake after its data; the west edge carries the clocks, resets,
+test controls and scan. The grid adds M7 straps every 10.8 um over the
+partitions' M6 pins and M8 and M9 at a pitch of 40 um, the bump sites. The top
+routes on M2 to M7.
+
+Port budgets
+------------
+
+Port budgets count from the mean clock arrival at each level's port
+registers. At the top they are the specification's: samples 900 ps of
+2,034.5, channel estimates 400 ps and LLRs 450 ps of 1,000, and 2 ns of 10 in
+``shift``. Every partition pin is registered on both sides, so the path from a
+top register to a partition register is shared half and half: each partition
+port has an input or output delay of 500 ps (-min 0), which leaves 470 ps for
+the pin's own wire and buffering after the 30 ps of uncertainty. In ``shift``
+every partition port has 2 ns. Hold at a partition pin gets no credit for the
+top's clock-to-output.
+
+Scan chains
+-----------
+
+Every flip-flop is swapped for the kit's scan flip-flop (``SDFH``) after the
+floorplan, with its scan enable on ``scan_en``. The partition will have four
+chains of about 1,650 flip-flops, all on ``clk_core``, each in a vertical band
+of equal flip-flop count, from its pin on the north edge down through the rows
+and back. The top's chains 16 and 17 take the west and east halves of its
+core domain and chain 18 its sample domain. No chain ends on a synchronizer's
+first stage. The kit's scan flip-flop has only an inverted output, so every
+stage of a chain inverts.

@@ -65,3 +65,33 @@ driver = "BUFx4_ASAP7_75t_R"
 name = "test_mode"
 modes = ["func"]
 driver = "BUFx4_ASAP7_75t_R"
+
+# the project's own checks, each planted with a bad input
+[[fault]]
+patch = "tests/faults/fourstate_no_reset.patch"
+command = "scripts/fourstate.sh"
+says = "FOURSTATE FAIL"
+
+[[fault]]
+name = "scan_enable_on_data"
+build = "sed -i '0,/\\.SE([^)]*)/s//.SE(llr_ready)/' build/signoff/kdet_part/layout/final.v"
+needs = ["build/signoff/kdet_part/layout/final.v", "build/signoff/kdet_top/layout/final.v"]
+command = "make scan-shift"
+says = "SCAN_SHIFT FAIL"
+
+[[fault]]
+name = "lvt_turned_slvt"
+build = "sed -i 's/_ASAP7_75t_L /_ASAP7_75t_SL /' build/signoff/kdet_part/layout/final.v"
+needs = ["build/signoff/kdet_part/layout/final.v", "build/signoff/kdet_top/layout/final.v"]
+command = "make vt-share"
+says = "VT_SHARE FAIL"
+
+[[fault]]
+patch = "tests/faults/flat_timing_hold.patch"
+command = "make flat-timing"
+says = "FLAT_TIMING FAIL"
+
+[[fault]]
+patch = "tests/faults/clock_tree_slew.patch"
+command = "make clock-tree"
+says = "CLOCK_TREE FAIL"
