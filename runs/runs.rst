@@ -115,6 +115,31 @@ macros, both over the core.
      - 7,109
      - 79.3%
      - this table
+   * - kdet_part 04
+     - clock tree, unstitched scan
+     - +0.9
+     - 0
+     - 0 after repair
+     - n/a
+     - not routed
+     - 9,533
+     - 56%
+     - part-04-clock-tree
+   * - CI 03
+     - landing checks from a clean clone, 31.5 min
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - n/a
+     - n/a
+     - this table
+
+Run CI 03 ran ``.ci/run`` in a fresh clone of commit 407fb07 with an empty
+build folder and an empty HOME: all ten steps passed (bench and mutants 384 s
+for the partition and 483 s for the top, the partition's flow through global
+placement 577 s, the top's synthesis 350 s).
 
 Runs kdet_part 03 and kdet_top 03 were repeated from synthesis with the
 final scripts (a driving cell on the partition's clock pin outside the timing

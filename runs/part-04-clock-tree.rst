@@ -1,0 +1,43 @@
+=====================================================
+kdet_part 04: first clock tree, before scan stitching
+=====================================================
+
+This run took kdet_part 03 through the clock-tree stage with the committed
+hook (``flow/common/post_cts.tcl``: the SDC read again with
+``::clock_tree_built`` set, then repair and legalization), at six threads.
+The chains were not stitched, so every scan input still takes its own
+flop's output. The builder made one tree for the registers and one for the
+macros, plus trees below the clock gates::
+
+    [INFO CTS-0011]  Clock net "clk_core" for macros has 62 sinks.
+    [INFO CTS-0011]  Clock net "clk_core_regs" for registers has 3801 sinks.
+    [INFO CTS-0010]  Clock net "u_richardson/tone_clk" has 313 sinks.
+
+The repair after the tree then met setup and repaired hold at both corners::
+
+    [INFO RSZ-0046] Found 1582 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 4795 hold buffers.
+    Design area 12623 um^2 56% utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - kdet_part 03 (placed)
+     - kdet_part 04 (clock tree)
+   * - setup WNS at the slow corner
+     - -22.1 ps (ideal clocks)
+     - +0.9 ps (after repair, flow's estimate)
+   * - hold endpoints failing before repair
+     - 1,582
+     - 0 after 4,795 buffers
+   * - design area with macros
+     - 12,313 um2
+     - 12,623 um2 (56%)
+
+Not done, and the next work: the SRAMs' clock pins are on a tree of their
+own, which the plan puts on the register tree (disconnect them before the
+tree and hang them on the register tree after, as the closing notes advise);
+the chains are not stitched; hold was repaired with 4,795 buffers, many of
+them at the SRAM inputs, which the macro tree makes worse. These figures come
+from the flow's own estimate, not from sign-off.
