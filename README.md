@@ -12,8 +12,9 @@ core clock. It is built for ASAP7 with OpenROAD-flow-scripts as one top level,
 <img src="runs/kdet_top_place.png" width="480" alt="kdet_top placed">
 
 **Status: not signed off.** Both levels are at full size in RTL, pass their
-testbench and are placed on their floorplans. Scan stitching, clock trees,
-routing, GDS and the full sign-off run have not been done yet.
+testbench and are placed on their floorplans. The partition has been through
+one trial clock tree (run kdet_part 04). Scan stitching, routing, GDS and the
+full sign-off run have not been done yet.
 
 ## Targets and results
 
@@ -74,7 +75,9 @@ the committed cases with the model, runs the four-state reset simulation,
 `signoff run --only lock,design,bench,mutants` on both levels, the
 partition's flow through global placement with its checks, and
 `signoff run --early` on the partition's placed database and on the top's
-synthesized netlist. It ends with a line `N passed, N failed`.
+synthesized netlist. It ends with a line `N passed, N failed`. From a clean
+clone it took 31.5 minutes (run CI 03), over the 20 minutes aimed at, mostly
+in mutants and the partition's placement.
 
 ## Tools
 
