@@ -41,3 +41,19 @@ tree and hang them on the register tree after, as the closing notes advise);
 the chains are not stitched; hold was repaired with 4,795 buffers, many of
 them at the SRAM inputs, which the macro tree makes worse. These figures come
 from the flow's own estimate, not from sign-off.
+
+Global route
+============
+
+The same database went on through global routing with the flow's settings
+(``make part-route``, six threads), with no overflow on any layer, and the
+repair after it met setup and hold again by the flow's estimate::
+
+    M2              511039        156533           30.63%             0 /  0 /  0
+    M3              699059        240477           34.40%             0 /  0 /  0
+    Total          2669438        451845           16.93%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 371425 um
+    [INFO RSZ-0032] Inserted 83 hold buffers.
+
+Setup WNS after that repair read +0.6 ps. Detailed routing was started from
+it; its outcome is not recorded here.

@@ -116,11 +116,11 @@ macros, both over the core.
      - 79.3%
      - this table
    * - kdet_part 04
-     - clock tree, unstitched scan
-     - +0.9
+     - global route, unstitched scan
+     - +0.6
      - 0
      - 0 after repair
-     - n/a
+     - 0 (global route)
      - not routed
      - 9,533
      - 56%
