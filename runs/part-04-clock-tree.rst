@@ -1,5 +1,5 @@
 =====================================================
-kdet_part 04: first clock tree, before scan stitching
+kdet_part 04: trial clock tree and route, before scan stitching
 =====================================================
 
 This run took kdet_part 03 through the clock-tree stage with the committed
@@ -55,5 +55,20 @@ repair after it met setup and hold again by the flow's estimate::
     [INFO GRT-0018] Total wirelength: 371425 um
     [INFO RSZ-0032] Inserted 83 hold buffers.
 
-Setup WNS after that repair read +0.6 ps. Detailed routing was started from
-it; its outcome is not recorded here.
+Setup WNS after that repair read +0.6 ps.
+
+Detailed routing then took 40 minutes at six threads (23 GB) and ended clean
+of the router's own markers, with no antenna violation by the technology
+LEF's rules::
+
+    [INFO DRT-0199]   Number of violations = 1420.
+    [INFO DRT-0199]   Number of violations = 725.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+    Total number of vias = 667155.
+    [INFO ANT-0002] Found 0 net violations.
+
+This routed database has unstitched scan chains and the SRAMs on their own
+clock tree, so it is a trial of routability, not the partition to hand off.
+Its timing with extracted parasitics was not measured, and neither sign-off
+nor KLayout's DRC has been run on it.

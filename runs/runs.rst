@@ -2,8 +2,9 @@
 Runs
 ====
 
-Every run below stopped after detailed placement, so no clock tree was built
-(hold is before its repair) and nothing was routed (no DRC count). Slack is
+Every run below but kdet_part 04 stopped after detailed placement, so no
+clock tree was built (hold is before its repair) and nothing was routed (no
+DRC count). Slack is
 at the slow corner for setup and the fast corner for hold, with 5% OCV and the
 specification's uncertainty, from ``flow/common/timing_report.tcl``. The SRAM
 views are typical only, and the top times each partition by the views of its
@@ -116,12 +117,12 @@ macros, both over the core.
      - 79.3%
      - this table
    * - kdet_part 04
-     - global route, unstitched scan
-     - +0.6
+     - detailed route, unstitched scan
+     - +0.6 (global route)
      - 0
      - 0 after repair
      - 0 (global route)
-     - not routed
+     - 0 router markers
      - 9,533
      - 56%
      - part-04-clock-tree

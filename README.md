@@ -13,7 +13,8 @@ core clock. It is built for ASAP7 with OpenROAD-flow-scripts as one top level,
 
 **Status: not signed off.** Both levels are at full size in RTL, pass their
 testbench and are placed on their floorplans. The partition has been through
-one trial clock tree (run kdet_part 04). Scan stitching, routing, GDS and the
+one trial clock tree and route, with unstitched chains, which routed with no
+overflow and no router markers (run kdet_part 04). Scan stitching, routing, GDS and the
 full sign-off run have not been done yet.
 
 ## Targets and results
