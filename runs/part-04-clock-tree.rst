@@ -70,5 +70,14 @@ LEF's rules::
 
 This routed database has unstitched scan chains and the SRAMs on their own
 clock tree, so it is a trial of routability, not the partition to hand off.
-Its timing with extracted parasitics was not measured, and neither sign-off
-nor KLayout's DRC has been run on it.
+The flow's finish stage (``make part-final``) then extracted it and reported
+setup at the slow corner::
+
+    tns max 0.00
+    worst slack max 16.25
+
+and stopped at the GDS merge, because the platform sets ``GDS_ALLOW_EMPTY``
+to ``fakeram.*`` and the staging register file (``fakeregfile_128x64``) has
+no layout. The level's configuration must set it to ``fake.*``, as the
+closing notes of sign-off say. Neither sign-off nor KLayout's DRC has been
+run on this database.
