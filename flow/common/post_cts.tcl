@@ -97,6 +97,14 @@ set ::clock_tree_built 1
 read_sdc $::env(KDET_SDC)
 estimate_parasitics -placement
 
+# At the top, the scan chains are put in order of clock latency before any
+# hold is repaired (scan_restitch.tcl).
+if {[info exists ::env(KDET_SCAN_RESTITCH_TCL)]} {
+    sta::worst_slack_cmd max
+    source $::env(KDET_SCAN_RESTITCH_TCL)
+    estimate_parasitics -placement
+}
+
 # At the top, scan paths between registers balanced against the partitions
 # and registers that are not need more hold buffers than repair's default
 # share of the design allows (RSZ-0060 at 10,532 buffers, kdet_top 07).

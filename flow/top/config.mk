@@ -37,6 +37,8 @@ export MAX_ROUTING_LAYER = M7
 export KDET_SCAN_CHAINS = clk_core:16,17 clk_smp:18
 # in columns, so that no scan hop crosses a partition
 export KDET_SCAN_ORDER = columns
+# and once the tree is built, in the order of a walk down the tree
+export KDET_SCAN_RESTITCH_TCL = $(KDET_ROOT)/flow/common/scan_restitch.tcl
 
 # placement
 export PLACE_DENSITY = 0.60

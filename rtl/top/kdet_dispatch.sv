@@ -243,20 +243,20 @@ module kdet_dispatch
     end
 
     `ifndef SYNTHESIS
-    // Every flop starts at random in gate-level runs, reset synchronizer
-    // and tree included, so a false reset pulse of up to three cycles can
-    // come first while the neighbouring blocks still hold random state.
-    // The assertion is checked only after a reset held for four cycles.
-    logic [2:0] reset_cycles = '0;
+    // checked only once armed (kdet_check_arm)
+    logic checks_armed;
+
+    kdet_check_arm u_check_arm (
+      .clk    (clk),
+      .rst    (rst),
+      .scan_en(scan_en),
+      .armed  (checks_armed)
+    );
 
     always_ff @(posedge clk) begin
-      if (rst) begin
-        reset_cycles <= reset_cycles == 3'd4 ? 3'd4 : reset_cycles + 3'd1;
-      end else if (reset_cycles == 3'd4) begin
+      if (checks_armed) begin
         assert (!(smp_credit[p] && !spend && credits[p] == STAGE_CREDITS))
           else $error("partition %0d returned a credit it did not have", p);
-      end else begin
-        reset_cycles <= '0;
       end
     end
     `endif
@@ -281,6 +281,7 @@ module kdet_dispatch
   kdet_dispatch_slots u_slots (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .commit            (commit),
     .commit_slot       (plan_slot),
     .slot_release_valid(slot_release_valid),

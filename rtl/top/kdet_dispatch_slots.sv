@@ -4,6 +4,7 @@ module kdet_dispatch_slots
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
   input  logic                   commit,
   input  logic [SLOTS-1:0]       commit_slot,
   input  logic [PARTITIONS-1:0]  slot_release_valid,
@@ -44,22 +45,22 @@ module kdet_dispatch_slots
     end
 
     `ifndef SYNTHESIS
-    // Every flop starts at random in gate-level runs, reset synchronizer
-    // and tree included, so a false reset pulse of up to three cycles can
-    // come first while the neighbouring blocks still hold random state.
-    // The assertions are checked only after a reset held for four cycles.
-    logic [2:0] reset_cycles = '0;
+    // checked only once armed (kdet_check_arm)
+    logic checks_armed;
+
+    kdet_check_arm u_check_arm (
+      .clk    (clk),
+      .rst    (rst),
+      .scan_en(scan_en),
+      .armed  (checks_armed)
+    );
 
     always_ff @(posedge clk) begin
-      if (rst) begin
-        reset_cycles <= reset_cycles == 3'd4 ? 3'd4 : reset_cycles + 3'd1;
-      end else if (reset_cycles == 3'd4) begin
+      if (checks_armed) begin
         assert (!(lower[s] && !raise[s] && in_flight[s] == '0))
           else $error("slot %0d released with no tone in flight", s);
         assert (!(raise[s] && !lower[s] && in_flight[s] == '1))
           else $error("slot %0d in-flight count overflows", s);
-      end else begin
-        reset_cycles <= '0;
       end
     end
     `endif

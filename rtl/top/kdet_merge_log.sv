@@ -10,6 +10,7 @@ module kdet_merge_log
 ) (
   input  logic                        clk,
   input  logic                        rst,
+  input  logic                        scan_en,
 
   // group events from the dispatcher
   input  logic                        log_open,
@@ -145,22 +146,22 @@ module kdet_merge_log
     end
 
     `ifndef SYNTHESIS
-    // Every flop starts at random in gate-level runs, reset synchronizer
-    // and tree included, so a false reset pulse of up to three cycles can
-    // come first while the neighbouring blocks still hold random state.
-    // The assertions are checked only after a reset held for four cycles.
-    logic [2:0] reset_cycles = '0;
+    // checked only once armed (kdet_check_arm)
+    logic checks_armed;
+
+    kdet_check_arm u_check_arm (
+      .clk    (clk),
+      .rst    (rst),
+      .scan_en(scan_en),
+      .armed  (checks_armed)
+    );
 
     always_ff @(posedge clk) begin
-      if (rst) begin
-        reset_cycles <= reset_cycles == 3'd4 ? 3'd4 : reset_cycles + 3'd1;
-      end else if (reset_cycles == 3'd4) begin
+      if (checks_armed) begin
         assert (!(opens && tail[r] - head[r] == (INDEX+1)'(DEPTH)))
           else $error("group queue of rank %0d overflows", r);
         assert (!(record_written[r] && accept_done))
           else $error("record written to a finished group of rank %0d", r);
-      end else begin
-        reset_cycles <= '0;
       end
     end
     `endif
