@@ -512,7 +512,19 @@ merge and the dispatcher are now checked only after a reset held for four
 cycles, because gate-level simulation starts every flip-flop at random, the
 reset synchronizers included. They stay out of synthesis, so the netlists are
 unchanged (a Yosys equivalence check of each changed module against the
-earlier one proved every cell). Line coverage was 100% in the partition and
+earlier one proved every cell).
+
+One change followed the freeze, for a failing test. The partition's final
+netlist failed the bench's scan run in gate-level simulation (run kdet_part
+06), because a scan shift in mid-traffic scrambles every block's state
+through the real chains and the dispatcher's assertions fired before the
+next reset. The six copies of the reset qualifier became one simulation-only
+module, ``kdet_check_arm``, which also holds the assertions off from
+``scan_en`` until the next reset held for four cycles. Its instances and the
+``scan_en`` inputs of the merge's group log and the dispatcher's slot
+counters are read only outside synthesis. Elaborated by Yosys with
+``SYNTHESIS`` defined, before and after the change, the top's 259 modules
+hold the same cells of every type, and only those two inputs are new. Line coverage was 100% in the partition and
 branch coverage 99.2%, and the top's benches cover 99.9% and 99.4%.
 
 The partition's outline at freeze is the one that the 52% starting
@@ -620,6 +632,18 @@ the rising edge, so no lockup latch is needed.
 At the top the chains run through columns of 10.8 um instead of rows,
 alternately down and up, because the partitions leave no horizontal layer
 for the top's wires and a row-wise chain would hop across them.
+
+Once the tree is built, the top's chains are put in a new order before any
+hold is repaired. Each chain keeps its flip-flops and its ports, and visits
+them in the order of a walk down the clock tree: a leaf's registers in
+columns, then the branches below each buffer or clock gate, the one of latest
+mean arrival first. The reason is the top's insertion delay of 700 to 800 ps
+at the slow corner, which it needs to meet the partitions' own. With a 5%
+derate, a hop between two registers whose clock paths part near the root
+sees 60 to 90 ps of hold against it, whatever their latencies. Ordered by
+location alone, the chains made thousands of such hops and took 13,287 hold
+buffers (run kdet_top 08). Ordered along the tree, neighbours share their
+clock path down to the leaf or close to it.
 
 The top's ports ``scan_in[15:0]`` and ``scan_out[15:0]`` go straight to the
 partitions' chains, four a partition. The longest chain, 5,255 stages at the
