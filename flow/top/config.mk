@@ -44,6 +44,11 @@ export KDET_SCAN_RESTITCH_TCL = $(KDET_ROOT)/flow/common/scan_restitch.tcl
 export PLACE_DENSITY = 0.60
 
 # clock tree
+# A hold margin of 5 ps: with the flow's 15 ps, repair after global routing
+# chased 1,009 endpoints at 14 s a pass and had not ended after 470 passes
+# and 840 buffers (kdet_top 09).
+export HOLD_SLACK_MARGIN = 5
+
 # The LLR merge gates each of its side records' clocks, so its corner of the
 # strip holds over a hundred small trees. At double width and spacing their
 # wires left 2,400 tracks of overflow after 25 rounds of global routing
