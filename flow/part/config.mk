@@ -9,6 +9,8 @@ export VERILOG_FILES = $(KDET_ROOT)/rtl/common/kdet_pkg.sv \
 	$(filter-out %/kdet_pkg.sv,$(sort $(wildcard $(KDET_ROOT)/rtl/common/*.sv))) \
 	$(sort $(wildcard $(KDET_ROOT)/rtl/part/*.sv))
 export SDC_FILE = $(KDET_ROOT)/constraints/kdet_part.sdc
+# registers named and kept as in the RTL, for sign-off's rtl check
+export SYNTH_CANONICALIZE_TCL = $(KDET_ROOT)/flow/part/synth_names.tcl
 export KDET_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export KDET_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
