@@ -73,6 +73,7 @@ $(PART_VIEWS)/kdet_part.lef: $(VIEWS_ODB) flow/common/views.tcl constraints/kdet
 			KDET_VIEW_CORNER=$$corner KDET_VIEW_ODB=$(VIEWS_ODB) \
 			KDET_VIEW_SPEF=$(VIEWS_SPEF) KDET_VIEWS=$(PART_VIEWS) || exit 1; \
 	done
+	if [ "$(VIEWS_FROM)" = final ]; then cp $(PART_RESULTS)/6_final.gds $(PART_VIEWS)/kdet_part.gds; fi
 
 # ORFS decides whether the partition's database is stale; the views follow it.
 part-views:

@@ -21,6 +21,8 @@ export KDET_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 export KDET_SLOW_LIBS = $(KDET_PART_VIEWS)/kdet_part_slow.lib
 export KDET_FAST_LIBS = $(KDET_PART_VIEWS)/kdet_part_fast.lib
+# the routed partition's layout, merged into the top's GDS
+export ADDITIONAL_GDS = $(KDET_PART_VIEWS)/kdet_part.gds
 
 # floorplan
 # Four partitions of 100.224 x 233.55 um in a row with 10 um channels, then a
