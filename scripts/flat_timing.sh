@@ -17,6 +17,17 @@ stop() {
     return 1
 }
 
+# sign-off's parasitics of a corner, or the flow's extraction in their place
+spef() {
+    local dir=$1 flow=$2 corner=$3
+    if [[ ! -s $dir/$corner.spef && -n $flow && -s $flow ]]; then
+        echo "note: $flow stands in for $dir/$corner.spef" >&2
+        echo "$flow"
+    else
+        echo "$dir/$corner.spef"
+    fi
+}
+
 sessions() {
     local part_netlist=${KDET_PART_NETLIST:-} top_netlist=${KDET_TOP_NETLIST:-}
     local top_sdc=${KDET_TOP_SDC:-constraints/kdet_top.sdc} part_sdc=${KDET_PART_SDC:-constraints/kdet_part.sdc}
@@ -68,7 +79,8 @@ sessions() {
             KDET_DESIGN=kdet_top KDET_PARTITION=kdet_part KDET_MODE=$mode KDET_CORNER=$corner KDET_OUT=$dir \
                 KDET_LIBERTY="${libraries[*]}" KDET_MACRO_LIBERTY="${macro_libraries[*]}" \
                 KDET_NETLISTS="$part_netlist $top_netlist" KDET_SDC=$top_sdc \
-                KDET_PARTITION_SPEF=${KDET_PART_PARASITICS:-}/$corner.spef KDET_SPEF=${KDET_TOP_PARASITICS:-}/$corner.spef \
+                KDET_PARTITION_SPEF=$(spef "${KDET_PART_PARASITICS:-}" "${KDET_PART_FLOW_SPEF:-}" "$corner") \
+                KDET_SPEF=$(spef "${KDET_TOP_PARASITICS:-}" "${KDET_TOP_FLOW_SPEF:-}" "$corner") \
                 KDET_SLACK=1 sta -no_splash -threads $threads -exit scripts/flat_timing.tcl >"$out/${mode}_$corner.log" 2>&1
             grep -q '^complete 1$' "$dir/results.txt" 2>/dev/null || stop "$mode $corner stopped, see $out/${mode}_$corner.log"
 
@@ -82,7 +94,7 @@ sessions() {
                 KDET_DESIGN=kdet_part KDET_PARTITION=kdet_part KDET_MODE=$mode KDET_CORNER=$corner KDET_OUT=$out/part_${mode}_$corner \
                     KDET_LIBERTY="${libraries[*]}" KDET_MACRO_LIBERTY="${part_libraries[*]}" \
                     KDET_NETLISTS="$part_netlist" KDET_SDC=$part_sdc \
-                    KDET_PARTITION_SPEF= KDET_SPEF=${KDET_PART_PARASITICS:-}/$corner.spef \
+                    KDET_PARTITION_SPEF= KDET_SPEF=$(spef "${KDET_PART_PARASITICS:-}" "${KDET_PART_FLOW_SPEF:-}" "$corner") \
                     KDET_SLACK=0 sta -no_splash -threads $threads -exit scripts/flat_timing.tcl >"$out/part_${mode}_$corner.log" 2>&1
                 grep -q '^complete 1$' "$out/part_${mode}_$corner/results.txt" 2>/dev/null || stop "kdet_part $mode $corner stopped, see $out/part_${mode}_$corner.log"
             fi

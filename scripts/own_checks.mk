@@ -8,7 +8,12 @@ KDET_PART_NETLIST ?= $(firstword $(wildcard build/signoff/kdet_part/layout/final
 KDET_TOP_NETLIST ?= $(firstword $(wildcard build/signoff/kdet_top/layout/final.v) build/flow/top/results/asap7/kdet_top/base/6_final.v)
 KDET_PART_PARASITICS ?= build/signoff/kdet_part/parasitics
 KDET_TOP_PARASITICS ?= build/signoff/kdet_top/parasitics
-export KDET_PART_NETLIST KDET_TOP_NETLIST KDET_PART_PARASITICS KDET_TOP_PARASITICS
+# The flow's own extraction stands in, at both corners, where sign-off's is
+# missing: sign-off leaves its own folders out of the copies that it plants
+# faults in, so the fault runs read the flow's netlists and parasitics.
+KDET_PART_FLOW_SPEF ?= build/flow/part/results/asap7/kdet_part/base/6_final.spef
+KDET_TOP_FLOW_SPEF ?= build/flow/top/results/asap7/kdet_top/base/6_final.spef
+export KDET_PART_NETLIST KDET_TOP_NETLIST KDET_PART_PARASITICS KDET_TOP_PARASITICS KDET_PART_FLOW_SPEF KDET_TOP_FLOW_SPEF
 
 .PHONY: own-checks scan-shift flat-sessions flat-timing clock-tree vt-share
 

@@ -41,6 +41,29 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
+# clock domain crossings, all inside the sample FIFO and the reset synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sample_fifo.read_gray", "u_sample_fifo.write_gray"]
+reason = "tone pointers in three bits of Gray code, each through a two-stage synchronizer, bounded by one core period"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sample_fifo.u_core_handshake.request", "u_sample_fifo.u_core_handshake.acknowledge", "u_sample_fifo.u_smp_handshake.request", "u_sample_fifo.u_smp_handshake.acknowledge"]
+reason = "reset handshake of the FIFO's two sides, each bit through a two-stage synchronizer and spaced by more than the wire bound plus two receiving periods"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.u_sync.stage1"]
+reason = "asynchronous core reset, asserted and released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_smp_n"]
+to = ["u_smp_reset_sync.u_sync.stage1"]
+reason = "asynchronous sample reset, asserted and released through its two-stage synchronizer"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -71,7 +94,9 @@ name = "test_mode"
 modes = ["func"]
 driver = "BUFx4_ASAP7_75t_R"
 
-# the project's own checks, each planted with a bad input
+# the project's own checks, each planted with a bad input; sign-off leaves its
+# own folders out of the copies, so the checks read the flow's final netlists
+# and extraction there
 [[fault]]
 patch = "tests/faults/fourstate_no_reset.patch"
 command = "scripts/fourstate.sh"
@@ -79,24 +104,26 @@ says = "FOURSTATE FAIL"
 
 [[fault]]
 name = "scan_enable_on_data"
-build = "sed -i '0,/\\.SE([^)]*)/s//.SE(llr_ready)/' build/signoff/kdet_part/layout/final.v"
-needs = ["build/signoff/kdet_part/layout/final.v", "build/signoff/kdet_top/layout/final.v"]
+build = "sed -i '0,/\\.SE([^)]*)/s//.SE(llr_ready)/' build/flow/part/results/asap7/kdet_part/base/6_final.v"
+needs = ["build/flow/part/results/asap7/kdet_part/base/6_final.v", "build/flow/top/results/asap7/kdet_top/base/6_final.v"]
 command = "make scan-shift"
 says = "SCAN_SHIFT FAIL"
 
 [[fault]]
 name = "lvt_turned_slvt"
-build = "sed -i 's/_ASAP7_75t_L /_ASAP7_75t_SL /' build/signoff/kdet_part/layout/final.v"
-needs = ["build/signoff/kdet_part/layout/final.v", "build/signoff/kdet_top/layout/final.v"]
+build = "sed -i 's/_ASAP7_75t_L /_ASAP7_75t_SL /' build/flow/part/results/asap7/kdet_part/base/6_final.v"
+needs = ["build/flow/part/results/asap7/kdet_part/base/6_final.v", "build/flow/top/results/asap7/kdet_top/base/6_final.v"]
 command = "make vt-share"
 says = "VT_SHARE FAIL"
 
 [[fault]]
 patch = "tests/faults/flat_timing_hold.patch"
+needs = ["build/flow/part/results/asap7/kdet_part/base/6_final.v", "build/flow/top/results/asap7/kdet_top/base/6_final.v", "build/flow/part/results/asap7/kdet_part/base/6_final.spef", "build/flow/top/results/asap7/kdet_top/base/6_final.spef"]
 command = "make flat-timing"
 says = "FLAT_TIMING FAIL"
 
 [[fault]]
 patch = "tests/faults/clock_tree_slew.patch"
+needs = ["build/flow/part/results/asap7/kdet_part/base/6_final.v", "build/flow/top/results/asap7/kdet_top/base/6_final.v", "build/flow/part/results/asap7/kdet_part/base/6_final.spef", "build/flow/top/results/asap7/kdet_top/base/6_final.spef"]
 command = "make clock-tree"
 says = "CLOCK_TREE FAIL"
