@@ -11,6 +11,8 @@ export VERILOG_FILES = $(KDET_ROOT)/rtl/common/kdet_pkg.sv \
 	$(filter-out %/kdet_pkg.sv,$(sort $(wildcard $(KDET_ROOT)/rtl/common/*.sv))) \
 	$(sort $(wildcard $(KDET_ROOT)/rtl/top/*.sv))
 export SDC_FILE = $(KDET_ROOT)/constraints/kdet_top.sdc
+# registers named and kept as in the RTL, for sign-off's rtl check
+export SYNTH_CANONICALIZE_TCL = $(KDET_ROOT)/flow/top/synth_names.tcl
 export KDET_PART_VIEWS ?= $(KDET_ROOT)/build/flow/part/views
 export KDET_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
 	$(PLATFORM_DIR)/lef/fakeram_256x64.lef \
