@@ -9,9 +9,11 @@ cd "$(dirname "$0")/.."
 out=build/fourstate
 mkdir -p "$out"
 
+# read_slang's parallel parsing crashed about one run in six here (1 of 6,
+# then 0 of 15 with one thread), so it parses on one thread.
 rtl=(rtl/common/kdet_pkg.sv $(ls rtl/common/kdet_[!p]*.sv) $(ls rtl/part/*.sv) $(ls rtl/top/*.sv))
 yosys -q -l "$out/yosys.log" -p "
-  read_slang ${rtl[*]} rtl/models/*.sv tb/kit/ICGx1_ASAP7_75t_R.sv --top kdet_top
+  read_slang --threads 1 ${rtl[*]} rtl/models/*.sv tb/kit/ICGx1_ASAP7_75t_R.sv --top kdet_top
   hierarchy -top kdet_top
   proc
   bwmuxmap
