@@ -8,9 +8,12 @@ was routed. Later runs name their stage and the source of each figure: the
 flow's own estimate, or sign-off with extracted parasitics. Slack is
 at the slow corner for setup and the fast corner for hold, with 5% OCV and the
 specification's uncertainty, from ``flow/common/timing_report.tcl``. The SRAM
-views are typical only, and the top times each partition by the views of its
-placed database, so the top's figures are estimates. Overflow is that of
-global placement (target 0.10), with the placer's weighted congestion.
+views are typical only. The early top runs timed each partition by the views
+of its placed database, kdet_top 06 to 08 by those of the routed kdet_part
+05, and kdet_top 09 and 10 by those of kdet_part 06, so the top's figures
+leave out the paths inside the partitions. Overflow is that of global placement (target
+0.10), with the placer's weighted congestion, unless the column names global
+routing. A hold figure names the worst corner and mode where it differs.
 Cell area counts standard cells, taps and buffers, utilization adds the
 macros, both over the core.
 
@@ -227,6 +230,70 @@ macros, both over the core.
      - n/a
      - n/a
      - this table
+   * - kdet_top 09
+     - scan chains in tree order; stopped in the repair after global routing
+     - +0.02 (global route, flow)
+     - 0
+     - -20.0 (global route, flow, repair not ended)
+     - 0 (global route)
+     - not routed
+     - n/a
+     - n/a
+     - top-09-tree-order
+   * - kdet_part 07
+     - registers kept as the RTL names them (trial)
+     - +11.1 (final, flow)
+     - 0
+     - +6.2 (final, flow)
+     - 0 (global route)
+     - 0 router markers
+     - n/a
+     - n/a
+     - part-07-register-names
+   * - kdet_top 10
+     - GDS and full sign-off, 5 ps hold margin
+     - -49.5 (sign-off, SS)
+     - -531
+     - -79.8 (sign-off, shift, SS)
+     - 0 (global route)
+     - 0 router markers, DRC passed
+     - 7,605
+     - 79.9%
+     - top-10-full-pass
+   * - own 02
+     - own checks on both final layouts
+     - -49.5 (flat, func SS)
+     - n/a
+     - -80.3 (flat, shift SS)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - own-02-final-netlists
+   * - CI 05
+     - landing checks from a clean clone, 23.9 min
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - n/a
+     - n/a
+     - this table
+   * - CI 06
+     - landing checks from a clean clone, 27.1 min
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - n/a
+     - n/a
+     - this table
+
+Runs CI 05 and CI 06 ran ``.ci/run`` in fresh clones of commits 8e670c6 and
+6e053f3, with an empty HOME and only PATH set, while the top was being routed
+and signed off on the same machine: all ten steps passed both times.
 
 Run CI 04 ran ``.ci/run`` in a fresh clone of commit d38ae94 with an empty
 HOME and only PATH set, while both levels were being routed on the same

@@ -14,3 +14,19 @@ kdet_part,setup_slack_ns,0.006596
 kdet_part,synth_cells,71445
 kdet_part,timed_endpoints,27464
 kdet_part,wire_length_um,273046
+kdet_top,bench_cycles,151149
+kdet_top,bench_symbol_cycles,30680
+kdet_top,bench_tone_interval_cycles,32
+kdet_top,cell_area_um2,7604.64
+kdet_top,core_area_um2,131675
+kdet_top,die_area_um2,133292
+kdet_top,excepted_endpoints,44
+kdet_top,exceptions,10
+kdet_top,hold_slack_ns,-0.079796
+kdet_top,max_delays_ns,1
+kdet_top,period_ns,1
+kdet_top,power_mw,196.795
+kdet_top,setup_slack_ns,-0.049516
+kdet_top,synth_cells,42192
+kdet_top,timed_endpoints,45838
+kdet_top,wire_length_um,466133
