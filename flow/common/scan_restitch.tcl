@@ -20,15 +20,12 @@
 # to an earlier branch. A synchronizer's second stage still follows its
 # first stage.
 
+source $::env(KDET_SCAN_COMMON)
+
 set block [ord::get_db_block]
 
 proc kdet_restitch_error {message} {
     error "scan_restitch.tcl: $message"
-}
-
-proc kdet_restitch_center {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # late clock arrival at a register's clock pin, in the library's time unit
@@ -100,27 +97,6 @@ proc kdet_restitch_sweep {block net} {
     }
 }
 
-proc kdet_restitch_columns {entries} {
-    set columns [dict create]
-    foreach entry $entries {
-        lassign $entry x y
-        dict lappend columns [expr {$x / 10800}] $entry
-    }
-    set order {}
-    set down 1
-    foreach column [lsort -integer [dict keys $columns]] {
-        set members [lsort -integer -index 1 [dict get $columns $column]]
-        if {$down} {
-            set members [lreverse $members]
-        }
-        foreach entry $members {
-            lappend order [lindex $entry 2]
-        }
-        set down [expr {!$down}]
-    }
-    return $order
-}
-
 # registers below a clock net in walk order, and their mean latency
 proc kdet_restitch_walk {net} {
     set leaves {}
@@ -131,14 +107,14 @@ proc kdet_restitch_walk {net} {
         set master [[$inst getMaster] getName]
         set pin [[$iterm getMTerm] getName]
         if {[string match SDFH* $master] && $pin eq "CLK"} {
-            lappend leaves [list {*}[kdet_restitch_center $inst] $inst]
+            lappend leaves $inst
         } elseif {[string match ICG* $master] && $pin eq "CLK"} {
             lappend branches [[$inst findITerm GCLK] getNet]
         } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
             lappend branches [[$inst findITerm Y] getNet]
         }
     }
-    set order [kdet_restitch_columns $leaves]
+    set order [kdet_columns $leaves]
     set sum 0.0
     foreach flop $order {
         set sum [expr {$sum + [dict get $::kdet_restitch_latency $flop]}]
@@ -215,22 +191,7 @@ foreach index $indices {
     }
 
     # synchronizer second stages travel with their first stage
-    set by_name [dict create]
-    foreach flop $flops {
-        dict set by_name [$flop getName] $flop
-    }
-    set follower [dict create]
-    set followers [dict create]
-    foreach flop $flops {
-        if {[regexp {^(.*/u_sync[^/]*/)stage1(.*)$} [$flop getName] -> prefix suffix]} {
-            set second "${prefix}sync_out${suffix}"
-            if {![dict exists $by_name $second]} {
-                kdet_restitch_error "no second stage $second in chain $index"
-            }
-            dict set follower [$flop getName] [dict get $by_name $second]
-            dict set followers $second 1
-        }
-    }
+    lassign [kdet_sync_pairs $flops "scan_restitch.tcl: chain $index"] follower followers
 
     # the tree walk's order
     set ranked {}

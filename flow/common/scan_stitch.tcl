@@ -14,6 +14,8 @@
 # last through a buffer placed at the port; the RTL's tie on scan_out[i] is
 # removed. scan_swap.tcl has tied each SI to its own QN until now.
 
+source $::env(KDET_SCAN_COMMON)
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -60,35 +62,6 @@ proc kdet_clock_domain_flops {block port_name} {
         }
     }
     return $flops
-}
-
-proc kdet_center {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# one half band in columns of 10.8 um, west to east, alternately down and up;
-# at the top this keeps every hop off the partitions, which leave no
-# horizontal layer for the top's wires
-proc kdet_serpentine_columns {flops} {
-    set columns [dict create]
-    foreach flop $flops {
-        lassign [kdet_center $flop] x y
-        dict lappend columns [expr {$x / 10800}] [list $y $flop]
-    }
-    set order {}
-    set down 1
-    foreach column [lsort -integer [dict keys $columns]] {
-        set members [lsort -integer -index 0 [dict get $columns $column]]
-        if {$down} {
-            set members [lreverse $members]
-        }
-        foreach entry $members {
-            lappend order [lindex $entry 1]
-        }
-        set down [expr {!$down}]
-    }
-    return $order
 }
 
 # one half band in boustrophedon order, rows north to south or south to north
@@ -143,23 +116,7 @@ foreach spec $::env(KDET_SCAN_CHAINS) {
     }
 
     # second stages of synchronizers travel with their first stage
-    set by_name [dict create]
-    foreach flop $flops {
-        dict set by_name [$flop getName] $flop
-    }
-    set follower [dict create]
-    set followers [dict create]
-    foreach flop $flops {
-        set name [$flop getName]
-        if {[regexp {^(.*/u_sync[^/]*/)stage1(.*)$} $name -> prefix suffix]} {
-            set second "${prefix}sync_out${suffix}"
-            if {![dict exists $by_name $second]} {
-                kdet_stitch_error "no second stage $second for $name on $clock_port"
-            }
-            dict set follower $name [dict get $by_name $second]
-            dict set followers $second 1
-        }
-    }
+    lassign [kdet_sync_pairs $flops "scan_stitch.tcl: $clock_port"] follower followers
     set placed {}
     foreach flop $flops {
         if {![dict exists $followers [$flop getName]]} {
@@ -185,7 +142,7 @@ foreach spec $::env(KDET_SCAN_CHAINS) {
             lappend east [lindex $entry 2]
         }
         if {[info exists ::env(KDET_SCAN_ORDER)] && $::env(KDET_SCAN_ORDER) eq "columns"} {
-            set path [kdet_serpentine_columns [concat $west $east]]
+            set path [kdet_columns [concat $west $east]]
         } else {
             set path [concat [kdet_serpentine $west 1] [kdet_serpentine $east 0]]
         }

@@ -47,6 +47,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(KDET_ROOT)/flow/common/post_global_place.tcl
 export KDET_SCAN_STITCH = $(KDET_ROOT)/flow/common/scan_stitch.tcl
+export KDET_SCAN_COMMON = $(KDET_ROOT)/flow/common/scan_common.tcl
 export POST_DETAIL_PLACE_TCL = $(KDET_ROOT)/flow/common/post_detail_place.tcl
 
 # clock tree
