@@ -290,6 +290,46 @@ macros, both over the core.
      - n/a
      - n/a
      - this table
+   * - CI 07
+     - landing checks from a clean clone, stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - n/a
+     - n/a
+     - this table
+   * - CI 08
+     - landing checks from a clean clone, 27.9 min
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - n/a
+     - n/a
+     - this table
+   * - CI 09
+     - landing checks from a clean clone, 27.0 min
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - n/a
+     - n/a
+     - this table
+
+Run CI 07, from a clean clone of commit d510efd, failed its four-state step:
+Yosys crashed with a segmentation fault while parsing the RTL, as it had in
+sign-off's clean copy for the planted faults. Run alone, the script crashed
+once in six runs; with ``read_slang --threads 1`` it passed fifteen runs in a
+row, and CI 07 was stopped. Run CI 08, from commit ad240ca with that change,
+passed all ten steps. Run CI 09, from commit 3fcf3d0, whose scan stitching
+shares its procedures with the reordering, passed all ten steps as well, the
+partition's flow through global placement with the chain trace among them
+(561 s).
 
 Runs CI 05 and CI 06 ran ``.ci/run`` in fresh clones of commits 8e670c6 and
 6e053f3, with an empty HOME and only PATH set, while the top was being routed

@@ -143,9 +143,9 @@ partition's flow through global placement with its checks (scan chains
 included), and `signoff run --early` on the partition's placed database and
 on the top's synthesized netlist, whose partition views come from that
 placed database (`VIEWS_FROM=gp`). It ends with a line `N passed, N failed`.
-From a clean clone of commit 6e053f3 it took 27.1 minutes with all ten steps
-passing (run CI 06), on a machine that was signing off the top at the same
-time.
+From a clean clone of commit 3fcf3d0 it took 27.0 minutes with all ten steps
+passing (run CI 09). The four-state step parses the RTL on one thread, since
+Yosys's parallel parsing crashed about once in six runs (run CI 07).
 
 ## Tools
 
