@@ -3,7 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# about 26,000 cells planned; the ceiling is twice that
+# twice the requirements' estimate of about 26,000 cells; the first synthesis
+# gave 71,445 with LANES = 2 (67,639 less buffers and ties), within the size
+# check's 1.5 times this setting
 cells = 52000
 
 [limits]
@@ -28,3 +30,9 @@ name = "clk_core"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze, from the 52% starting utilization of the first
+# synthesis: a die of 100.224 x 233.55 um, which never grows
+[[goal]]
+figure = "die_area_um2"
+max = 23407.4
