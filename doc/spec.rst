@@ -122,10 +122,11 @@ floor of the quotient::
     s[u] = 0xFFFF, s_sat = 1                        if N0 = 0
     s[u] = usat(floor(A[u][u] * 2^8 / N0) - 2^8, 16) otherwise, s_sat = 1 if clipped at either end
 
-``s[u]`` is the post-detection SINR ``mu / (1 - mu)`` with
+``s[u]`` is the SINR of user ``u`` alone, ``mu / (1 - mu)`` with
 ``mu = 1 - N0 / A[u][u]``, which reduces to ``A[u][u] / N0 - 1``. It is a
 constant of the slot, so we compute it once per group at the top instead of
-once per tone in each partition.
+once per tone in each partition. The partition's gain passes add the other
+users' interference to it.
 
 Matched filter (partition)
 --------------------------
@@ -140,6 +141,7 @@ Richardson refinement (partition)
 
 The slot's configuration gives ``K`` (1 to 3 iterations) and the step ``w``.
 The step applied to user ``u`` is ``w[u] = w`` in the base revision.
+The same unit also runs the gain passes of a slot (see below).
 ``x(0) = 0``, and for ``k = 0 .. K-1``::
 
     z[u]  = rnd(sum_v A[u][v] * x[v], 12)        exact 40-bit sum; 0 when k = 0
@@ -155,27 +157,83 @@ needs no MAC pass, because ``x(0) = 0``.
 
 In the ECO revision a user whose reciprocal is 4.0 or more updates with half
 the step: ``w[u] = w >> 1`` when ``d[u] >= 0x4000``, else ``w``. The same
-``w[u]`` goes into the gain of post-detection.
+``w[u]`` is used in the gain passes.
+
+Gain passes (partition)
+-----------------------
+
+The bias and the SINR of a user depend on how much of its own symbol, and
+how much of every other user's, the Richardson steps leave in its estimate.
+With coupled users this is not the diagonal figure ``(1 - (1 - w)^K) mu``.
+For example, with ``A = [[1, 0.5], [0.5, 1]]``, ``w = 1`` and ``K = 2`` the
+estimate is ``0.75 s``, and with ``K = 1`` each user keeps gain 1 but sees
+the other at 0.5, so its SINR is 4 however small ``N0`` is.
+
+So the partition measures the gains with the same Richardson unit and the
+same steps that the tones take. For each user ``v`` of the slot it runs one
+gain pass, which is an ordinary Richardson run of ``K`` steps with the slot's
+``A``, ``d`` and ``w[u]``, and with ``yMF`` replaced by column ``v`` of
+``A - N0 I``, the matched filter's output for a unit symbol of user ``v``
+alone and no noise::
+
+    c[u]    = A[u][v]                             for u != v
+    c[v]    = (sat(Re A[v][v] - N0, 16), 0)
+    T[u][v] = x[u] after K steps from yMF = c
+
+Then, for each user ``u``::
+
+    g[u]   = usat(Re T[u][u], 13)                                      UQ1.12
+    I[u]   = sum over v != u of (Re T[u][v]^2 + Im T[u][v]^2)         exact, Q.24
+    P      = g[u]^2                                                   Q.24
+    s'[u]  = 0                                      if P = 0
+    s'[u]  = 0xFFFF                                 if s[u] = 0xFFFF and I[u] = 0
+    s'[u]  = min(0xFFFF, floor(P * 2^8 / I[u]))     if s[u] = 0xFFFF, otherwise
+    s'[u]  = floor(s[u] * P / (P + rnd(s[u] * I[u], 8)))   otherwise   UQ8.8
+
+``s'`` is the SINR of the estimate, ``1 / (I / g^2 + 1 / s)``, which adds the
+residual interference to the noise-limited SINR ``s`` of the Gram engine.
+``s = 0xFFFF`` stands for negligible noise, so only the interference counts.
+With orthogonal columns ``T`` is diagonal, ``g`` is ``(1 - (1 - w)^K) mu``
+within rounding and ``s' = s``. The noise that the steps add from other
+users' columns is left out.
+
+All eight columns are run whatever the user count. The upstream sends zero H
+columns for users that it does not schedule, so their columns of ``A - N0 I``
+are zero and they add no interference. In the ECO revision the passes use the
+halved steps too, so the gain follows the ECO with no change of its own.
+
+A table write to a local slot (a G word of the slot or its configuration)
+marks the slot's gains stale. Before the Richardson unit takes the next tone
+of a stale slot, it runs the slot's eight passes. Post-detection receives
+each pass's ``x`` in place of a tone, accumulates ``g`` and ``I``, computes
+``s'`` and stores ``g`` and ``s'`` for the slot (29 bits for each of the 48
+users of the six slots). The tone then follows with its slot's new gains. A
+tone whose slot was not rewritten meets no pass. Each pass takes at most one
+tone slot of 128 cycles in the Richardson unit and in post-detection, and
+the division for ``s'`` fits post-detection's slot after the last pass, so a
+reload costs the partition at most 9 tone slots, 1,152 cycles.
+
+The upstream may reload each partition at most twice in a symbol, so the
+whole quarter carrier (18 groups) can be reloaded every three symbols, well
+above the one reload of every group in each slot of 14 symbols that the
+block needs. Partition 0 then needs 30,720 + 2 x 1,152 = 33,024 of the 35,714
+cycles of a symbol.
 
 Post-detection and LLRs (partition)
 -----------------------------------
 
 For each active user (``u`` below the slot's user count) with ``m`` bits per
-dimension (QPSK 1, 16-QAM 2, 64-QAM 3, 256-QAM 4)::
+dimension (QPSK 1, 16-QAM 2, 64-QAM 3, 256-QAM 4), with the slot's ``g`` and
+``s'`` from the gain passes::
 
-    mu[u] = min(4096, max(0, 4096 - rnd(N0 * d[u], 12)))             UQ1.12
-    t     = 128 - w[u]                                                Q2.7
-    gw[u] = rnd((2^(7K) - t^K) * 2^12, 7K)                           (1 - (1 - w)^K), Q.12
-    g[u]  = rnd(gw[u] * mu[u], 12)                                    gain, Q.12
     den   = rnd(g[u] * AMP[m], 16)                                    Q.12
     inv   = 0xFFFF                                 if den = 0
     inv   = min(0xFFFF, floor(2^22 / den))         otherwise           UQ6.10
     zr    = sat(rnd(Re x[u] * inv, 10), 18)                           Q.12, PAM level units
     zi    = sat(rnd(Im x[u] * inv, 10), 18)
-    kk    = usat(rnd(s[u] * SCALE[m], 14), 16)                        UQ8.8
+    kk    = usat(rnd(s'[u] * SCALE[m], 14), 16)                       UQ8.8
 
-The gain ``g`` is ``(1 - (1 - w)^K) mu``, the mean of ``x[u]`` for a unit
-symbol when the Gram matrix is diagonal. ``AMP[m]`` is the PAM amplitude of a
+``AMP[m]`` is the PAM amplitude of a
 unit-power constellation, ``sqrt(3 / (2 (M - 1)))`` with ``M = 4^m``, in
 UQ0.16, and ``SCALE[m]`` is ``4 AMP^2`` in UQ2.14:
 
@@ -375,7 +433,8 @@ the matched filter of tone n+2, the Richardson refinement of tone n+1 and the
 post-detection of tone n. The matched filter reads one H word and one sample
 a cycle for 128 cycles. The Richardson unit needs ``6 + (K - 1) (32 + M + 6)``
 cycles with an ``M``-stage multiplier, about 90 for ``K = 3``. Post-detection
-takes 16 cycles a user. So a tone leaves its partition about 3 x 128 cycles
+takes 16 cycles a user. After a table write to a slot, the slot's eight gain
+passes go ahead of its next tone, at most 9 tone slots in all. So a tone leaves its partition about 3 x 128 cycles
 after its staging is complete, plus the boundary registers.
 
 Clocks and modes

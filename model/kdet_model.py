@@ -150,20 +150,53 @@ def richardson(A, d, yMF, w_per_user, K):
     return x
 
 
+# gain passes
+
+def gain_passes(A, d, s, N0, w_per_user, K):
+    """Returns g and s_eff of the eight users of a slot, from the eight
+    Richardson runs on the columns of A - N0 I.
+
+    T[u][v] is the estimate of user u for a unit symbol of user v alone and
+    no noise, through the same steps that a tone takes."""
+    T = [[None] * USERS for _ in range(USERS)]
+    for v in range(USERS):
+        column = []
+        for u in range(USERS):
+            if u == v:
+                column.append((sat(A[v][v][0] - N0, 16), 0))
+            else:
+                column.append(A[u][v])
+        x = richardson(A, d, column, w_per_user, K)
+        for u in range(USERS):
+            T[u][v] = x[u]
+
+    g = []
+    s_eff = []
+    for u in range(USERS):
+        gain_u = usat(T[u][u][0], 13)
+        interference = sum(T[u][v][0] ** 2 + T[u][v][1] ** 2
+                           for v in range(USERS) if v != u)
+        power = gain_u * gain_u
+        if power == 0:
+            sinr = 0
+        elif s[u] == 0xFFFF:
+            # noise negligible: signal to interference alone
+            if interference == 0:
+                sinr = 0xFFFF
+            else:
+                sinr = min(0xFFFF, (power << 8) // interference)
+        else:
+            sinr = (s[u] * power) // (power + rnd(s[u] * interference, 8))
+        g.append(gain_u)
+        s_eff.append(sinr)
+    return g, s_eff
+
+
 # post-detection and LLRs
 
-def gain(d_u, N0, w_u, K):
-    """Returns mu and g of one user, both Q.12."""
-    mu = min(4096, max(0, 4096 - rnd(N0 * d_u, 12)))
-    t = 128 - w_u
-    gw = rnd(((1 << (7 * K)) - t ** K) << 12, 7 * K)
-    return mu, rnd(gw * mu, 12)
-
-
-def equalize(x_u, d_u, s_u, N0, w_u, K, m):
+def equalize(x_u, g_u, s_u, m):
     """Returns (zr, zi, kk): x_u in PAM level units (Q.12) and the LLR scale."""
-    _, g = gain(d_u, N0, w_u, K)
-    den = rnd(g * AMP[m], 16)
+    den = rnd(g_u * AMP[m], 16)
     if den == 0:
         inv = 0xFFFF
     else:
@@ -184,12 +217,12 @@ def soft_bits(z, m, kk):
     return [sat(rnd(kk * f, 20), 6) for f in metrics]
 
 
-def postdet(x, d, s, N0, w_per_user, K, mods, users):
+def postdet(x, g, s_eff, mods, users):
     """Returns the 64 LLRs of a tone record as signed integers."""
     llrs = [0] * 64
     for u in range(users):
         m = mods[u]
-        zr, zi, kk = equalize(x[u], d[u], s[u], N0, w_per_user[u], K, m)
+        zr, zi, kk = equalize(x[u], g[u], s_eff[u], m)
         for b, llr in enumerate(soft_bits(zr, m, kk)):
             llrs[8 * u + b] = llr
         for b, llr in enumerate(soft_bits(zi, m, kk)):
@@ -340,6 +373,7 @@ class Slot:
         self.tables = None
         self.h_ok = False
         self.config = None
+        self.gains = None
 
     def valid(self):
         return self.h_ok and self.config is not None and self.config[4]
@@ -355,8 +389,14 @@ class Slot:
         users, K, w, mods, _ = self.config
         A, d, s, d_sat, s_sat = self.tables
         steps = [w] * USERS
+        # The partition reruns the passes after every table or configuration
+        # write to the slot; they depend only on the tables, K and the steps.
+        key = (id(self.tables), K, tuple(steps))
+        if self.gains is None or self.gains[0] != key:
+            self.gains = (key, gain_passes(A, d, s, self.N0, steps, K))
+        g, s_eff = self.gains[1]
         x = richardson(A, d, matched_filter(self.H, y), steps, K)
-        llrs = postdet(x, d, s, self.N0, steps, K, mods, users)
+        llrs = postdet(x, g, s_eff, mods, users)
         saturated = any(d_sat[u] or s_sat[u] for u in range(users))
         return llrs, saturated
 

@@ -84,7 +84,8 @@ def test_high_snr_decodes_every_modulation():
                            * amplitude / 2048)
         y = transmit(H, symbols, 8.0, rng)
         x = km.richardson(A, d, km.matched_filter(H, y), [w] * 8, K)
-        llrs = km.postdet(x, d, s, N0, [w] * 8, K, mods, km.USERS)
+        g, s_eff = km.gain_passes(A, d, s, N0, [w] * 8, K)
+        llrs = km.postdet(x, g, s_eff, mods, km.USERS)
         for u, m in enumerate(mods):
             for b in range(2 * m):
                 checked += 1
@@ -95,33 +96,69 @@ def test_high_snr_decodes_every_modulation():
     assert errors == 0, f"{errors} of {checked} bits wrong"
 
 
-def test_coupled_users_gain():
-    # G = [[1, 0.5], [0.5, 1]] exactly in Q4.12, users 2 to 7 absent
+def coupled_pair():
+    # A = [[1, 0.5], [0.5, 1]] exactly in Q4.12 once N0 is taken off the
+    # diagonal, users 2 to 7 absent
     H = [[(0, 0)] * km.USERS for _ in range(km.ANTENNAS)]
     for a in range(km.ANTENNAS):
         H[a][0] = (256 * walsh(1)[a], 256 * walsh(2)[a])
         H[a][1] = (128 * sum(walsh(i)[a] for i in (1, 3, 5, 7)),
                    128 * sum(walsh(i)[a] for i in (2, 4, 6, 8)))
+    return H
+
+
+def test_coupled_users_gain():
+    H = coupled_pair()
     N0 = 1
     A, d, s, d_sat, s_sat = km.gram(H, N0)
     assert A[0][0] == (4097, 0) and A[1][1] == (4097, 0)
     assert A[0][1] == (2048, 0)
 
-    # 64-QAM level +7 on both users, no noise
+    # 64-QAM level +7 on both users, no noise: after two full steps x is
+    # 0.75 s, and the gain passes must see the same 0.75
     amplitude = km.AMP[3] / 65536 * 2048
-    symbol = 7 * amplitude / 2048
+    symbol = complex(7, 7) * amplitude / 2048
     y = transmit(H, [symbol, symbol], 0.0, random.Random(0))
     w = [0x80] * 8
     x = km.richardson(A, d, km.matched_filter(H, y), w, 2)
-    zr, zi, _ = km.equalize(x[0], d[0], s[0], N0, 0x80, 2, 3)
-    _, g = km.gain(d[0], N0, 0x80, 2)
-    assert abs(g - 4096) <= 1
+    g, s_eff = km.gain_passes(A, d, s, N0, w, 2)
+    assert abs(g[0] - 3072) <= 2, g[0]
+    zr, zi, _ = km.equalize(x[0], g[0], s_eff[0], 3)
+    assert abs(zr / km.LEVEL - 7) < 0.05, zr / km.LEVEL
+    llrs = km.postdet(x, g, s_eff, [3, 3], 2)
+    for u in range(2):
+        for part in (llrs[8 * u:8 * u + 3], llrs[8 * u + 3:8 * u + 6]):
+            decided = [int(llr < 0) for llr in part]
+            assert pam_level(decided) == 7, (u, part)
 
-    # x is 0.75 s, and the gain does not see it, so 7 arrives as 5.25
-    assert abs(zr / km.LEVEL - 5.25) < 0.05, zr / km.LEVEL
-    llrs = km.postdet(x, d, s, N0, w, 2, [3, 3], 2)
-    decided = [int(llr < 0) for llr in llrs[0:3]]
-    assert pam_level(decided) == 5
+
+def test_coupled_users_sinr():
+    # After one step x = A s, so each user keeps gain 1 and sees the other at
+    # 0.5: with N0 negligible the SINR is 1 / 0.25 = 4.
+    H = coupled_pair()
+    N0 = 1
+    A, d, s, d_sat, s_sat = km.gram(H, N0)
+    assert s[0] == 0xFFFF
+    g, s_eff = km.gain_passes(A, d, s, N0, [0x80] * 8, 1)
+    assert abs(g[0] - 4096) <= 1, g[0]
+    assert abs(s_eff[0] / 256 - 4.0) < 0.02, s_eff[0] / 256
+    assert s_eff[1] == s_eff[0]
+
+
+def test_uncoupled_gain_matches_diagonal_formula():
+    # With orthogonal columns the passes give the diagonal gain
+    # (1 - (1 - w)^K) mu and leave the SINR at A / N0 - 1.
+    H = [[(256 * walsh(u)[a], 256 * walsh(u + 8)[a]) for u in range(km.USERS)]
+         for a in range(km.ANTENNAS)]
+    N0 = 400
+    for K in (1, 2, 3):
+        for w in (0x40, 0x60, 0x80):
+            A, d, s, d_sat, s_sat = km.gram(H, N0)
+            g, s_eff = km.gain_passes(A, d, s, N0, [w] * 8, K)
+            mu = 1 - N0 / A[0][0][0]
+            expected = (1 - (1 - w / 128) ** K) * mu * 4096
+            assert abs(g[0] - expected) <= 4, (K, w, g[0], expected)
+            assert abs(s_eff[0] - s[0]) <= 2, (K, w, s_eff[0], s[0])
 
 
 if __name__ == "__main__":
