@@ -52,7 +52,9 @@
       "+test=backpressure +seed=7",
       "+test=resets +seed=8",
       "+test=resets +seed=9",
-      "+test=scan +seed=10"
+      "+test=scan +seed=10",
+      "+test=coupled +seed=11",
+      "+test=coupled_random +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2,6 +2,7 @@
 """Writes the test cases of tests/cases from the reference model."""
 
 import argparse
+import cmath
 import itertools
 import math
 import os
@@ -12,6 +13,7 @@ import kdet_model as km
 
 STEPS = (0x40, 0x60, 0x80, 0xA0, 0xC0)
 NO_CHEST2 = 0xFFFFFFFF
+LEVELS_64QAM = (-7, -5, -3, -1, 1, 3, 5, 7)
 
 SMP_DIGITS = 22
 CHEST_DIGITS = 19
@@ -34,8 +36,11 @@ class Case:
         self.chest2 = []
         self.smp = []
         self.chest2_start = None
+        self.chest2_at = []
+        self.in_order = False
         self.channels = {}
         self.users = {}
+        self.decisions = {}
 
     # channel estimates
 
@@ -48,10 +53,12 @@ class Case:
     def random_n0(self, low=0.005, high=0.2):
         return noise_code(math.exp(self.rng.uniform(math.log(low), math.log(high))))
 
-    def _add(self, beats, gap, second):
+    def _add(self, beats, gap, second, at=None):
         target = self.chest2 if second else self.chest
         for index, (data, last) in enumerate(beats):
             target.append((data, last, gap if index == 0 else 0))
+        if second:
+            self.chest2_at += [self.chest2_start if at is None else at] * len(beats)
 
     def load(self, slot, N0, H, gap=0, second=False):
         self._add(km.h_packet(slot, N0, H), gap, second)
@@ -69,9 +76,25 @@ class Case:
     def start_chest2(self):
         self.chest2_start = len(self.smp)
 
+    def reload(self, slot, N0=None, H=None, config=None, gap=0):
+        """New tables for a slot, sent when the sample stream reaches its next
+        beat. The tones after it are generated and expected with them."""
+        at = len(self.smp)
+        if self.chest2_start is None:
+            self.chest2_start = at
+        self.in_order = True
+        if H is not None:
+            self._add(km.h_packet(slot, N0, H), gap, True, at)
+            self.channels[slot] = (H, N0)
+        if config is not None:
+            users, K, w, mods = config
+            self._add(km.config_packet(slot, users, K, w, mods), 0, True, at)
+            self.users[slot] = (users, mods)
+
     # samples
 
-    def tone_words(self, slot):
+    def tone_words(self, slot, levels=None, noise=True):
+        """levels: (I, Q) PAM levels of each user, else random ones."""
         rng = self.rng
         H, N0 = self.channels.get(slot % km.SLOTS, (None, 0))
         if H is None:
@@ -81,8 +104,13 @@ class Case:
         symbols = []
         for u in range(users):
             m = mods[u] if 1 <= mods[u] <= 4 else 1
-            levels = [2 * rng.randrange(1 << m) - (1 << m) + 1 for _ in range(2)]
-            symbols.append(complex(*levels) * km.AMP[m] / 65536)
+            if levels is None:
+                pair = [2 * rng.randrange(1 << m) - (1 << m) + 1 for _ in range(2)]
+            else:
+                pair = levels[u]
+            symbols.append(complex(*pair) * km.AMP[m] / 65536)
+        if not noise:
+            N0 = 0
         sigma = math.sqrt(N0 / 4096 / 2) * 2048
         y = []
         for a in range(km.ANTENNAS):
@@ -92,9 +120,9 @@ class Case:
             y.append((quantize(total.real), quantize(total.imag)))
         return km.sample_beats(y)
 
-    def tone(self, slot, tone, eog=False, eos=False, gap=0):
+    def tone(self, slot, tone, eog=False, eos=False, gap=0, levels=None, noise=True):
         tuser = km.smp_tuser(slot, tone, eog, eos)
-        for j, word in enumerate(self.tone_words(slot)):
+        for j, word in enumerate(self.tone_words(slot, levels, noise)):
             self.smp.append((word, tuser, int(j == km.TONE_BEATS - 1),
                              gap if j == 0 else 0))
 
@@ -103,12 +131,15 @@ class Case:
             user = tuser if j == 0 or later_tuser is None else later_tuser
             self.smp.append((word, user, lasts[j], 0))
 
-    def symbol(self, rounds, shuffle=False, gap=None):
-        """rounds: lists of (slot, tones) in PRB order; the last tone ends the symbol."""
+    def symbol(self, rounds, shuffle=False, gap=None, before=None):
+        """rounds: lists of (slot, tones) in PRB order; the last tone ends the symbol.
+        before: {index in the symbol: action} run ahead of that tone."""
         schedule = []
         for groups in rounds:
             schedule += interleave(groups, self.rng if shuffle else None)
         for index, (slot, tone, eog) in enumerate(schedule):
+            if before and index in before:
+                before[index]()
             pause = gap() if gap else 0
             self.tone(slot, tone, eog, index == len(schedule) - 1, pause)
         return len(schedule)
@@ -152,20 +183,211 @@ def random_config(rng, users=None):
     return users, rng.randint(1, 3), rng.choice(STEPS + (rng.randint(0x40, 0xC0),)), mods
 
 
+def walsh(index):
+    return [1 - 2 * (bin(a & index).count("1") & 1) for a in range(km.ANTENNAS)]
+
+
+def coupled_pair(swap=False):
+    """Two users with A = [[1, 0.5], [0.5, 1]] exactly, once N0 is off the diagonal."""
+    H = [[(0, 0)] * km.USERS for _ in range(km.ANTENNAS)]
+    for a in range(km.ANTENNAS):
+        plain = (256 * walsh(1)[a], 256 * walsh(2)[a])
+        mixed = (128 * sum(walsh(i)[a] for i in (1, 3, 5, 7)),
+                 128 * sum(walsh(i)[a] for i in (2, 4, 6, 8)))
+        H[a][0], H[a][1] = (mixed, plain) if swap else (plain, mixed)
+    return H
+
+
+def correlation(A, u, v):
+    return math.hypot(*A[u][v]) / math.sqrt(A[u][u][0] * A[v][v][0])
+
+
+def coupled_channel(rng, active, groups, low=0.5, high=0.9, scale=256.0):
+    """Columns of each group correlated pairwise by low to high, the other
+    active columns independent, the rest 0. Drawn again until every pair of a
+    group measures inside the range."""
+    while True:
+        columns = {}
+        for members in groups:
+            rho = rng.uniform(low, high)
+            base = [complex(rng.gauss(0, 1), rng.gauss(0, 1)) for _ in range(km.ANTENNAS)]
+            for v in members:
+                turn = cmath.exp(2j * math.pi * rng.random())
+                own = [complex(rng.gauss(0, 1), rng.gauss(0, 1)) for _ in range(km.ANTENNAS)]
+                columns[v] = [turn * (math.sqrt(rho) * b + math.sqrt(1 - rho) * o) for b, o in zip(base, own)]
+        for u in active:
+            if u not in columns:
+                columns[u] = [complex(rng.gauss(0, 1), rng.gauss(0, 1)) for _ in range(km.ANTENNAS)]
+        gains = {u: rng.uniform(0.7, 1.3) for u in columns}
+        H = [[(0, 0)] * km.USERS for _ in range(km.ANTENNAS)]
+        for u, column in columns.items():
+            for a, value in enumerate(column):
+                H[a][u] = (quantize(scale * gains[u] * value.real), quantize(scale * gains[u] * value.imag))
+        A = km.gram(H, 0)[0]
+        if all(low <= correlation(A, u, v) <= high
+               for members in groups for u, v in itertools.combinations(members, 2)):
+            return H
+
+
+def decode_level(llrs, m):
+    """PAM level whose soft-bit signs the LLRs of one dimension carry, or None."""
+    signs = [llr > 0 for llr in llrs]
+    if 0 in llrs:
+        return None
+    for level in range(1 - (1 << m), 1 << m, 2):
+        if [f > 0 for f in km.soft_bits(level * km.LEVEL, m, 1 << 16)] == signs:
+            return level
+    return None
+
+
 # cases
 
 def workload():
     case = Case("workload", 101)
+    rng = case.rng
+    configs = {}
     for slot in range(km.SLOTS):
         case.load(slot, case.random_n0(), case.channel())
-        case.configure(slot, *random_config(case.rng))
+        configs[slot] = random_config(rng)
+        case.configure(slot, *configs[slot])
+
+    done = []
+
+    def reload(slot):
+        users, K, w, mods = configs[slot]
+        change = len(done) % 3
+        done.append(slot)
+        if change != 1:
+            K = K % 3 + 1
+        if change != 0:
+            w = rng.choice([step for step in STEPS if step != w])
+        configs[slot] = (users, K, w, mods)
+        case.reload(slot, case.random_n0(), case.channel(), configs[slot])
+
+    # Reloads of a round's groups start 24 tones after the round, so that the
+    # round's tones are dispatched before the new tables can land, and are 6
+    # tones apart.
+    def after_round(index, slots):
+        return {192 * (index + 1) + 24 + 6 * i: (lambda slot=slot: reload(slot)) for i, slot in enumerate(slots)}
 
     # quarter carrier: 17 groups of 48 tones, one of 12
     sizes = [48] * 17 + [12]
-    for first_slot in (0, 4):
+
+    def carrier(first_slot):
         slots = [first_slot + g for g in range(18)]
-        rounds = [list(zip(slots[r:r + 4], sizes[r:r + 4])) for r in range(0, 18, 4)]
-        case.symbol(rounds)
+        return [list(zip(slots[r:r + 4], sizes[r:r + 4])) for r in range(0, 18, 4)]
+
+    # The first symbol uses slots 0 to 17, the others 4 to 21. Each slot of
+    # the second carrier is reloaded once, at most twice a partition in a
+    # symbol, after its group and long before its next one.
+    starts = []
+    for first_slot, before in ((0, after_round(0, [20, 21])),
+                               (4, {**after_round(0, range(4, 8)), **after_round(1, range(8, 12))}),
+                               (4, {**after_round(2, range(12, 16)), **after_round(3, range(16, 20))}),
+                               (4, {})):
+        starts.append(len(case.smp))
+        case.symbol(carrier(first_slot), before=before)
+
+    reloads, passes = reload_counts(case, starts)
+    assert all(count <= 2 for counts in reloads for count in counts), reloads
+    assert all(count <= 2 for counts in passes[1:] for count in counts), passes
+    assert sorted(done) == list(range(4, 22))
+    return case
+
+
+def reload_counts(case, starts):
+    """Per symbol and partition: slots that chest2 writes, and tones that meet
+    their slot's gain passes (the first tone of a slot after any write)."""
+    symbols = len(starts)
+
+    def symbol_of(beat):
+        return max(i for i in range(symbols) if starts[i] <= beat)
+
+    writes = []
+    header = True
+    for (data, last, _), at in zip(case.chest2, case.chest2_at):
+        if header:
+            writes.append((at, data & 0x1F))
+        header = bool(last)
+
+    reloads = [[0] * km.PARTITIONS for _ in range(symbols)]
+    for symbol, slot in {(symbol_of(at), slot) for at, slot in writes}:
+        reloads[symbol][slot % km.PARTITIONS] += 1
+
+    passes = [[0] * km.PARTITIONS for _ in range(symbols)]
+    stale = set(range(km.SLOTS))
+    first = True
+    for beat, (_, tuser, last, _) in enumerate(case.smp):
+        while writes and writes[0][0] <= beat:
+            stale.add(writes.pop(0)[1])
+        slot = tuser & 0x1F
+        if first and slot in stale:
+            stale.discard(slot)
+            passes[symbol_of(beat)][slot % km.PARTITIONS] += 1
+        first = bool(last)
+    return reloads, passes
+
+
+def coupled():
+    case = Case("coupled", 808)
+    rng = case.rng
+    mods = [3, 3] + [0] * 6
+    plan = ((0, 1, False), (1, 2, False), (2, 3, False), (3, 2, True))
+    for slot, K, swap in plan:
+        case.load(slot, 1, coupled_pair(swap))
+        case.configure(slot, 2, K, 0x80, mods)
+
+    # every sign of the outer level 7 on both users, then random levels
+    levels = {}
+    for slot, K, _ in plan:
+        table = [[(7 * a, 7 * b), (7 * c, 7 * d)] for a, b, c, d in itertools.product((1, -1), repeat=4)]
+        table += [[(rng.choice(LEVELS_64QAM), rng.choice(LEVELS_64QAM)) for _ in range(2)] for _ in range(8)]
+        levels[slot] = table
+
+    iterations = {slot: K for slot, K, _ in plan}
+    schedule = interleave([(slot, len(levels[slot])) for slot, _, _ in plan], None)
+    for index, (slot, tone, eog) in enumerate(schedule):
+        pair = levels[slot][tone]
+        case.tone(slot, tone, eog, index == len(schedule) - 1, levels=pair, noise=False)
+        if iterations[slot] == 2:
+            case.decisions[(slot, tone)] = [(u, 3) + tuple(pair[u]) for u in range(2)]
+    return case
+
+
+def coupled_random():
+    case = Case("coupled_random", 909)
+    rng = case.rng
+    groups = {1: [], 2: [(0, 1)], 3: [(0, 1, 2)], 4: [(0, 1), (2, 3)], 5: [(0, 1, 2)],
+              6: [(0, 1), (2, 3, 4)], 7: [(0, 1, 2), (3, 4)], 8: [(0, 1), (2, 3, 4), (5, 6)]}
+    for slot in range(km.SLOTS):
+        users = slot % 8 + 1
+        K = slot % 3 + 1
+        w = (0x20, 0x40, 0x60, 0x80)[(slot // 3) % 4]
+        mods = [(slot + u) % 4 + 1 for u in range(km.USERS)]
+        active = range(users)
+        coupling = groups[users]
+        n0 = case.random_n0(0.005, 0.2)
+        low, high = 0.5, 0.9
+        if slot in (8, 17):
+            n0 = 0
+        if slot == 10:
+            # inactive columns with H, one of them coupled to user 0
+            active = range(8)
+            coupling = [(0, 5), (1, 2)]
+        if slot == 19:
+            coupling = [(0, 1)]
+        if slot == 23:
+            low, high = 0.85, 0.95
+        H = coupled_channel(rng, active, coupling, low, high)
+        if slot == 19:
+            for a in range(km.ANTENNAS):
+                H[a][3] = (0, 0)
+        case.load(slot, n0, H)
+        case.configure(slot, users, K, w, mods)
+
+    rounds = [[(4 * r + p, 8) for p in range(km.PARTITIONS)] for r in range(6)]
+    case.symbol(rounds[:3])
+    case.symbol(rounds[3:], shuffle=True)
     return case
 
 
@@ -446,7 +668,7 @@ def sparse():
     return case
 
 
-CASES = (workload, corners, symbol24, malformed, rewrite, reset, sparse)
+CASES = (workload, corners, symbol24, malformed, rewrite, reset, sparse, coupled, coupled_random)
 
 
 # files
@@ -461,15 +683,26 @@ def wait_cycles(chest):
     return 2000 * headers + 1000
 
 
-def expected(chest, smp, chest2=None):
+def expected(chest, smp, chest2=None, at=None):
+    """With at, each beat of chest2 is written when the samples reach beat
+    at[j]; without, chest2 is written ahead of every sample."""
     detector = km.Detector()
     detector.chest([(data, last) for data, last, _ in chest])
     touched = set()
-    if chest2:
+    if chest2 and at is None:
         detector.touched = set()
         detector.chest([(data, last) for data, last, _ in chest2])
         touched = detector.touched
-    detector.samples([(data, tuser, last) for data, tuser, last, _ in smp])
+    if chest2 and at is not None:
+        waiting = list(zip(at, chest2))
+        for index, (data, tuser, last, _) in enumerate(smp):
+            while waiting and waiting[0][0] <= index:
+                beat = waiting.pop(0)[1]
+                detector.chest([beat[:2]])
+            detector.samples([(data, tuser, last)])
+        detector.chest([beat[:2] for _, beat in waiting])
+    else:
+        detector.samples([(data, tuser, last) for data, tuser, last, _ in smp])
     return detector.output(), touched
 
 
@@ -479,18 +712,22 @@ def llr_lines(beats):
 
 def build(case):
     """Returns the file contents of a case as {name: [int, ...]}."""
-    llr, _ = expected(case.chest, case.smp)
+    if case.in_order:
+        llr, _ = expected(case.chest, case.smp, case.chest2, case.chest2_at)
+    else:
+        llr, _ = expected(case.chest, case.smp)
     files = {
         "smp.hex": [(gap << 78) | (tuser << 65) | (last << 64) | data
                     for data, tuser, last, gap in case.smp],
         "chest.hex": [(gap << 65) | (last << 64) | data for data, last, gap in case.chest],
         "llr.hex": llr_lines(llr),
     }
-    alt = []
     if case.chest2:
-        alt, touched = expected(case.chest, case.smp, case.chest2)
         files["chest2.hex"] = [(gap << 65) | (last << 64) | data
                                for data, last, gap in case.chest2]
+        files["chest2_at.hex"] = list(case.chest2_at)
+    if case.chest2 and not case.in_order:
+        alt, touched = expected(case.chest, case.smp, case.chest2)
         files["llr_alt.hex"] = llr_lines(alt)
         check_alternative(llr, alt, touched)
 
@@ -502,7 +739,7 @@ def build(case):
         len(files["chest.hex"]),
         len(files["llr.hex"]),
         wait_cycles(case.chest),
-        NO_CHEST2 if case.chest2_start is None else case.chest2_start,
+        case.chest2_at[0] if case.chest2 else NO_CHEST2,
         len(files.get("chest2.hex", [])),
         len(files.get("llr_alt.hex", [])),
         len(files["llr.hex"]) // km.RECORD_BEATS,
@@ -520,13 +757,13 @@ def check_alternative(llr, alt, touched):
 
 
 DIGITS = {"smp.hex": SMP_DIGITS, "chest.hex": CHEST_DIGITS, "chest2.hex": CHEST_DIGITS,
-          "llr.hex": LLR_DIGITS, "llr_alt.hex": LLR_DIGITS, "counts.hex": 8}
+          "chest2_at.hex": 8, "llr.hex": LLR_DIGITS, "llr_alt.hex": LLR_DIGITS, "counts.hex": 8}
 
 
 def write(root, name, files):
     folder = os.path.join(root, name)
     os.makedirs(folder, exist_ok=True)
-    for stale in ("chest2.hex", "llr_alt.hex"):
+    for stale in ("chest2.hex", "chest2_at.hex", "llr_alt.hex"):
         if stale not in files and os.path.exists(os.path.join(folder, stale)):
             os.remove(os.path.join(folder, stale))
     for file_name, values in files.items():
@@ -551,8 +788,9 @@ def read(folder, file_name):
     return [int(line, 16) for line in lines]
 
 
-def check(root, name):
-    """Rebuilds the expected output from the files of a case alone."""
+def check(root, name, case=None):
+    """Rebuilds the expected output from the files of a case alone, and checks
+    the decisions that the case's generator asks for."""
     folder = os.path.join(root, name)
     counts = read(folder, "counts.hex")
     if len(counts) != 8:
@@ -562,9 +800,12 @@ def check(root, name):
     chest = [(v & mask, (v >> 64) & 1, v >> 65) for v in read(folder, "chest.hex")]
     llr = read(folder, "llr.hex")
     chest2 = []
+    at = []
     if counts[5]:
         chest2 = [(v & mask, (v >> 64) & 1, v >> 65) for v in read(folder, "chest2.hex")]
+        at = read(folder, "chest2_at.hex")
     alt_lines = read(folder, "llr_alt.hex") if counts[6] else []
+    in_order = bool(chest2) and not alt_lines
 
     problems = []
     sizes = [len(smp), len(chest), len(llr), wait_cycles(chest), counts[4],
@@ -578,13 +819,18 @@ def check(root, name):
         problems.append(f"counts.hex {counts} against files {sizes}")
     if any(v >> 82 for v in llr):
         problems.append("llr.hex bits 83:82 not 0")
+    if chest2 and (len(at) != len(chest2) or at != sorted(at) or at[0] != counts[4]
+                   or at[-1] >= len(smp)):
+        problems.append("chest2_at.hex is not one rising sample beat for each beat of chest2.hex, "
+                        "from the start beat of counts.hex")
+        return problems, counts
 
-    model, _ = expected(chest, smp)
+    model, _ = expected(chest, smp, chest2, at) if in_order else expected(chest, smp)
     if llr_lines(model) != llr:
         first = next((i for i, (a, b) in enumerate(zip(llr_lines(model), llr)) if a != b),
                      min(len(model), len(llr)))
         problems.append(f"llr.hex differs from the model from line {first + 1}")
-    if chest2:
+    if chest2 and not in_order:
         alt, touched = expected(chest, smp, chest2)
         if llr_lines(alt) != alt_lines:
             problems.append("llr_alt.hex differs from the model")
@@ -592,7 +838,33 @@ def check(root, name):
             check_alternative(model, alt, touched)
         except AssertionError as error:
             problems.append(str(error))
+    if case is not None and case.decisions:
+        problems += check_decisions(case.decisions, llr)
     return problems, counts
+
+
+def check_decisions(decisions, llr):
+    """Every listed tone of llr.hex must decide the PAM levels it was sent with."""
+    problems = []
+    records = {}
+    for first in range(0, len(llr), km.RECORD_BEATS):
+        tuser = llr[first] >> 65
+        words = [line & km.MASK64 for line in llr[first:first + km.RECORD_BEATS]]
+        records[(tuser & 0x1F, (tuser >> 5) & 0x3F)] = km.record_llrs(words)
+    outer = 0
+    for (slot, tone), users in sorted(decisions.items()):
+        llrs = records.get((slot, tone))
+        if llrs is None:
+            problems.append(f"slot {slot} tone {tone} is missing from llr.hex")
+            continue
+        for u, m, level_i, level_q in users:
+            decided = (decode_level(llrs[8 * u:8 * u + m], m), decode_level(llrs[8 * u + m:8 * u + 2 * m], m))
+            if decided != (level_i, level_q):
+                problems.append(f"slot {slot} tone {tone} user {u}: sent ({level_i}, {level_q}), decided {decided}")
+            outer += [abs(level_i), abs(level_q)].count((1 << m) - 1)
+    if not outer:
+        problems.append("no decision at the outer level was checked")
+    return problems
 
 
 def summary(name, counts, llr):
@@ -602,7 +874,7 @@ def summary(name, counts, llr):
         for bit in range(4):
             flags[bit] += (tuser >> (13 + bit)) & 1
     symbols = sum((tuser >> 12) & 1 for tuser in tuples)
-    return (f"{name:10s} tones {counts[7]:5d}  smp {counts[0]:6d}  chest {counts[1]:5d}  "
+    return (f"{name:14s} tones {counts[7]:5d}  smp {counts[0]:6d}  chest {counts[1]:5d}  "
             f"llr {counts[2]:6d}  wait {counts[3]:6d}  chest2 {counts[5]:4d}  "
             f"symbols {symbols:2d}  flags sample/table/sat/order {flags}")
 
@@ -626,10 +898,11 @@ def main():
     for maker in CASES:
         if maker.__name__ not in chosen:
             continue
+        case = maker()
         if not args.check:
-            write(args.out, maker.__name__, build(maker()))
+            write(args.out, maker.__name__, build(case))
         try:
-            problems, counts = check(args.out, maker.__name__)
+            problems, counts = check(args.out, maker.__name__, case)
         except (OSError, ValueError) as error:
             problems, counts = [str(error)], None
         if problems:

@@ -14,6 +14,7 @@ module kdet_top_tb;
   localparam int TONE_BEATS_IN = 12;
   localparam int MAX_SCHEDULE = 512;
   localparam int PART_TONE_CYCLES = 128;
+  localparam int PASS_CYCLES = 9 * PART_TONE_CYCLES;
 
   typedef enum int {CHECK_OFF, CHECK_EXACT, CHECK_LOOSE, CHECK_PICKED} check_mode_t;
   typedef enum int {READY_ALWAYS, READY_RANDOM, READY_STALLS} ready_mode_t;
@@ -153,6 +154,7 @@ module kdet_top_tb;
   logic [87:0] smp_lines [0:SMP_LINES-1];
   logic [75:0] chest_lines [0:CHEST_LINES-1];
   logic [75:0] chest2_lines [0:CHEST_LINES-1];
+  logic [31:0] chest2_at [0:CHEST_LINES-1];
   logic [83:0] llr_lines [0:LLR_LINES-1];
   logic [83:0] alt_lines [0:LLR_LINES-1];
   int          tone_total = 0;
@@ -280,6 +282,14 @@ module kdet_top_tb;
       if (chest2_lines[counts[5]-1] === '1) begin
         fail_now($sformatf("%s/chest2.hex is shorter than counts.hex says", folder));
       end
+      chest2_at[counts[5]-1] = '1;
+      $readmemh({folder, "/chest2_at.hex"}, chest2_at, 0, int'(counts[5]) - 1);
+      if (chest2_at[counts[5]-1] === '1) begin
+        fail_now($sformatf("%s/chest2_at.hex is shorter than counts.hex says", folder));
+      end
+      if (chest2_at[0] != counts[4]) begin
+        fail_now($sformatf("%s/chest2_at.hex does not start at the beat that counts.hex gives", folder));
+      end
     end
     if (counts[6] > 0) begin
       alt_lines[counts[6]-1] = '1;
@@ -372,7 +382,7 @@ module kdet_top_tb;
     end
     if (!chest_presenting) begin
       s_chest_tvalid = 1'b0;
-      if (chest_active) begin
+      if (chest_active && !(chest_second && longint'(chest2_at[chest_index]) > smp_reached)) begin
         if (chest_gap_left > 0) begin
           chest_gap_left--;
         end else begin
@@ -442,6 +452,7 @@ module kdet_top_tb;
   logic [12:0] picked_user [0:1];
   int          probe_epoch = -1;
   int          probes_seen = 0;
+  longint      smp_reached = -1;
 
   function automatic void present_smp();
     logic [87:0] line;
@@ -452,6 +463,9 @@ module kdet_top_tb;
       s_smp_tuser = line[77:65];
       if (smp_index == int'(counts[4]) && counts[5] > 0) begin
         chest2_request = 1'b1;
+      end
+      if (smp_index > smp_reached) begin
+        smp_reached = smp_index;
       end
     end else if (smp_source == FROM_PICKED) begin
       s_smp_tlast = smp_index == TONE_BEATS_IN - 1;
@@ -476,6 +490,7 @@ module kdet_top_tb;
     chest2_request = 1'b0;
     chest2_started = 1'b0;
     chest2_done = 1'b0;
+    smp_reached = -1;
     smp_gap_left = int'(smp_lines[0][86:78]);
     if (at_once) begin
       smp_gap_left = 0;
@@ -639,16 +654,61 @@ module kdet_top_tb;
     return alternative ? alt_lines[line] : llr_lines[line];
   endfunction
 
+  function automatic string user_llrs(input logic [383:0] record, input int user);
+    string text;
+    int    value;
+    text = "";
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      value = int'($signed(record[6*(8*user+bit_index) +: 6]));
+      if (bit_index > 0) begin
+        text = {text, " "};
+      end
+      text = {text, $sformatf("%0d", value)};
+    end
+    return text;
+  endfunction
+
+  // The first beat that differs, and the users whose LLRs differ with the
+  // first of them in full.
   function automatic void report_mismatch(input int tone, input bit alternative, input string which);
-    logic [83:0] expected;
-    int          beat;
+    logic [83:0]  expected;
+    logic [383:0] wanted;
+    logic [383:0] got;
+    int           beat;
+    int           first_user;
+    string        users;
     beat = 0;
     while (beat < beat_count - 1 && tone_beats[beat] === expected_line(alternative, tone*BEATS+beat)) begin
       beat++;
     end
     expected = expected_line(alternative, tone*BEATS+beat);
-    report($sformatf("tone %0d (slot %0d tone %0d) beat %0d %s: expected %s, got %s", tone, expected[69:65],
-                     expected[75:70], beat, which, describe(expected), describe(tone_beats[beat])));
+    got = 'x;
+    for (int index = 0; index < BEATS; index++) begin
+      wanted[64*index +: 64] = expected_line(alternative, tone*BEATS+index)[63:0];
+      if (index < beat_count) begin
+        got[64*index +: 64] = tone_beats[index][63:0];
+      end
+    end
+    users = "";
+    first_user = -1;
+    for (int user = 0; user < 8; user++) begin
+      if (got[48*user +: 48] !== wanted[48*user +: 48]) begin
+        if (first_user >= 0) begin
+          users = {users, ","};
+        end else begin
+          first_user = user;
+        end
+        users = {users, $sformatf("%0d", user)};
+      end
+    end
+    if (first_user >= 0) begin
+      users = $sformatf("LLRs of users %s differ, user %0d expected [%s] got [%s]", users, first_user,
+                        user_llrs(wanted, first_user), user_llrs(got, first_user));
+    end else begin
+      users = "LLRs equal";
+    end
+    report($sformatf("tone %0d (slot %0d tone %0d) %s: %s; beat %0d expected %s, got %s", tone, expected[69:65], expected[75:70], which,
+                     users, beat, describe(expected), describe(tone_beats[beat])));
   endfunction
 
   function automatic void check_exact();
@@ -1111,13 +1171,80 @@ module kdet_top_tb;
     core_cycles(settle_cycles);
   endtask
 
-  // throughput: full rounds that follow a full round are the steady state.
-  // The first round of a symbol after a short round starts behind partition
-  // 0's back-to-back tones, so it is reported and held to the symbol budget.
+  // Groups that meet their slot's gain passes: the first group of a slot after
+  // a write to its tables or configuration, the initial load included. A write
+  // of the second stream counts from the sample beat at which it may go.
+  bit group_passes [int];
+
+  function automatic void mark_pass_groups();
+    bit stale [0:31];
+    bit in_group [0:31];
+    int opened [0:31];
+    bit header;
+    bit first;
+    int chest2_line;
+    int slot;
+    foreach (stale[index]) begin
+      stale[index] = 1'b0;
+      in_group[index] = 1'b0;
+      opened[index] = 0;
+    end
+    group_passes.delete();
+    header = 1'b1;
+    for (int line = 0; line < int'(counts[1]); line++) begin
+      if (header && chest_lines[line][63:60] inside {4'h1, 4'h2}) begin
+        stale[chest_lines[line][4:0]] = 1'b1;
+      end
+      header = chest_lines[line][64];
+    end
+
+    chest2_line = 0;
+    header = 1'b1;
+    first = 1'b1;
+    for (int beat = 0; beat < int'(counts[0]); beat++) begin
+      while (chest2_line < int'(counts[5]) && longint'(chest2_at[chest2_line]) <= beat) begin
+        if (header && chest2_lines[chest2_line][63:60] inside {4'h1, 4'h2}) begin
+          stale[chest2_lines[chest2_line][4:0]] = 1'b1;
+        end
+        header = chest2_lines[chest2_line][64];
+        chest2_line++;
+      end
+      if (first) begin
+        slot = int'(smp_lines[beat][69:65]);
+        if (!in_group[slot]) begin
+          in_group[slot] = 1'b1;
+          opened[slot]++;
+        end
+        if (stale[slot]) begin
+          stale[slot] = 1'b0;
+          group_passes[slot * 65536 + opened[slot] - 1] = 1'b1;
+        end
+        if (smp_lines[beat][76]) begin
+          in_group[slot] = 1'b0;
+        end
+        if (smp_lines[beat][77]) begin
+          foreach (in_group[index]) begin
+            in_group[index] = 1'b0;
+          end
+        end
+      end
+      first = smp_lines[beat][64];
+    end
+  endfunction
+
+  // throughput: full rounds without gain passes that follow a full round are
+  // the steady state. The first round of a symbol after a short round starts
+  // behind partition 0's back-to-back tones, so it is reported and held to the
+  // symbol budget, as are rounds with gain passes. A round with passes that
+  // follows a full round may take the passes' 9 tone slots more, and one tone
+  // slot of slack for the pipeline.
   task automatic report_interval();
     int     round_end [0:MAX_ROUNDS-1];
     bit     round_full [0:MAX_ROUNDS-1];
+    bit     round_passes [0:MAX_ROUNDS-1];
     int     round_tones [0:MAX_ROUNDS-1];
+    int     symbol_passes [0:3];
+    int     opened [0:31];
     int     rounds;
     int     groups;
     int     partitions;
@@ -1127,15 +1254,21 @@ module kdet_top_tb;
     longint tones;
     longint interval;
     longint symbol_worst;
+    longint reload_worst;
     int     symbol_last;
     logic [16:0] user;
     logic [16:0] previous;
+    mark_pass_groups();
+    foreach (opened[slot]) begin
+      opened[slot] = 0;
+    end
     rounds = 0;
     groups = 0;
     partitions = 0;
     group_tones = 0;
     full = 1'b1;
     previous = '0;
+    round_passes[0] = 1'b0;
     for (int tone = 0; tone < tone_total; tone++) begin
       user = llr_lines[tone*BEATS][81:65];
       if (tone == 0 || user[4:0] != previous[4:0] || previous[11]) begin
@@ -1147,6 +1280,7 @@ module kdet_top_tb;
             round_end[rounds] = tone - 1;
             round_full[rounds] = full && groups == 4;
             rounds++;
+            round_passes[rounds] = 1'b0;
           end
           groups = 0;
           partitions = 0;
@@ -1156,6 +1290,10 @@ module kdet_top_tb;
         groups++;
         partitions[user[1:0]] = 1'b1;
         group_tones = 0;
+        if (group_passes.exists(int'(user[4:0]) * 65536 + opened[user[4:0]])) begin
+          round_passes[rounds] = 1'b1;
+        end
+        opened[user[4:0]]++;
       end
       group_tones++;
       round_tones[rounds]++;
@@ -1167,34 +1305,73 @@ module kdet_top_tb;
 
     span = 0;
     tones = 0;
+    reload_worst = -1;
     for (int round = 1; round < rounds; round++) begin
       longint cycles;
+      longint plain;
+      string  passes;
       cycles = tone_done_cycle[round_end[round]] - tone_done_cycle[round_end[round-1]];
-      if (round_full[round] && round_full[round-1]) begin
+      plain = longint'(round_tones[round] / 4) * PART_TONE_CYCLES;
+      passes = round_passes[round] ? ", with gain passes" : "";
+      if (round_full[round] && round_full[round-1] && !round_passes[round]) begin
         $display("workload: round %0d, %0d tones in %0d cycles", round, round_tones[round], cycles);
         span += cycles;
         tones += round_tones[round];
+      end else if (round_full[round] && round_full[round-1]) begin
+        $display("workload: round %0d, %0d tones in %0d cycles%s", round, round_tones[round], cycles, passes);
+        if (cycles - plain > reload_worst) begin
+          reload_worst = cycles - plain;
+        end
+        if (cycles > plain + PASS_CYCLES + PART_TONE_CYCLES) begin
+          report($sformatf("round %0d with gain passes took %0d cycles, over %0d for its tones, the passes' %0d and one tone slot",
+                           round, cycles, plain, PASS_CYCLES));
+        end
       end else if (round_full[round]) begin
-        $display("workload: round %0d, %0d tones in %0d cycles, first full round after a short one", round, round_tones[round], cycles);
+        $display("workload: round %0d, %0d tones in %0d cycles, first full round after a short one%s", round, round_tones[round], cycles, passes);
       end else begin
-        $display("workload: round %0d, %0d tones in %0d cycles, not a full round", round, round_tones[round], cycles);
+        $display("workload: round %0d, %0d tones in %0d cycles, not a full round%s", round, round_tones[round], cycles, passes);
       end
+    end
+    if (reload_worst >= 0) begin
+      $display("FIGURE reload_cycles %0d", reload_worst);
     end
 
     // symbol budget: 35,714 core cycles a symbol at 30 kHz
     symbol_worst = 0;
     symbol_last = -1;
+    foreach (opened[slot]) begin
+      opened[slot] = 0;
+    end
+    foreach (symbol_passes[part]) begin
+      symbol_passes[part] = 0;
+    end
+    previous = '0;
     for (int tone = 0; tone < tone_total; tone++) begin
-      if (llr_lines[tone*BEATS][77]) begin
+      user = llr_lines[tone*BEATS][81:65];
+      if (tone == 0 || user[4:0] != previous[4:0] || previous[11]) begin
+        if (group_passes.exists(int'(user[4:0]) * 65536 + opened[user[4:0]])) begin
+          symbol_passes[user[1:0]]++;
+        end
+        opened[user[4:0]]++;
+      end
+      previous = user;
+      if (user[12]) begin
         if (symbol_last >= 0) begin
           longint cycles;
           cycles = tone_done_cycle[tone] - tone_done_cycle[symbol_last];
-          $display("workload: symbol ending at tone %0d took %0d cycles", tone, cycles);
+          $display("workload: symbol ending at tone %0d took %0d cycles, with gain passes for %0d, %0d, %0d and %0d groups of partitions 0 to 3",
+                   tone, cycles, symbol_passes[0], symbol_passes[1], symbol_passes[2], symbol_passes[3]);
           if (cycles > symbol_worst) begin
             symbol_worst = cycles;
           end
+        end else begin
+          $display("workload: first symbol, ending at tone %0d, with gain passes for %0d, %0d, %0d and %0d groups of partitions 0 to 3",
+                   tone, symbol_passes[0], symbol_passes[1], symbol_passes[2], symbol_passes[3]);
         end
         symbol_last = tone;
+        foreach (symbol_passes[part]) begin
+          symbol_passes[part] = 0;
+        end
       end
     end
     if (symbol_worst > 0) begin
@@ -1202,11 +1379,12 @@ module kdet_top_tb;
       if (symbol_worst > SYMBOL_CYCLES) begin
         report($sformatf("a symbol took %0d cycles, over the budget of %0d", symbol_worst, SYMBOL_CYCLES));
       end
+    end else begin
+      report("the case has no symbol after its first, so no symbol was timed");
     end
     if (tones == 0) begin
-      span = tone_done_cycle[3 * tone_total / 4] - tone_done_cycle[tone_total / 4];
-      tones = 3 * tone_total / 4 - tone_total / 4;
-      $display("workload: no full round after the first, so the middle half of the tones is measured");
+      report("the case has no full round without gain passes after a full round, so the tone interval was not measured");
+      return;
     end
     // nearest whole cycle; the exact mean is printed beside it
     interval = (2 * span + tones) / (2 * tones);
@@ -1558,7 +1736,7 @@ module kdet_top_tb;
         run_case();
         report_interval();
       end
-      "corners", "symbol24", "malformed", "rewrite", "sparse": begin
+      "corners", "symbol24", "malformed", "rewrite", "sparse", "coupled", "coupled_random": begin
         power_on();
         run_case();
         if (test_name == "corners") begin
