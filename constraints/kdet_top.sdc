@@ -68,10 +68,10 @@ set_output_delay {*}$smp -max $sample_budget [get_ports s_smp_tready]
 set_output_delay {*}$smp -min 0 [get_ports s_smp_tready]
 
 # sample-domain scan chain
-set_input_delay {*}$smp -max $smp_scan [get_ports {scan_in[18]}]
-set_input_delay {*}$smp -min 0 [get_ports {scan_in[18]}]
-set_output_delay {*}$smp -max $smp_scan [get_ports {scan_out[18]}]
-set_output_delay {*}$smp -min 0 [get_ports {scan_out[18]}]
+set_input_delay {*}$smp -max $smp_scan [get_ports {scan_in[23]}]
+set_input_delay {*}$smp -min 0 [get_ports {scan_in[23]}]
+set_output_delay {*}$smp -max $smp_scan [get_ports {scan_out[23]}]
+set_output_delay {*}$smp -min 0 [get_ports {scan_out[23]}]
 
 # channel estimates, clk_core
 set chest_budget [expr {$shift ? 2000 : 400}]
@@ -87,9 +87,9 @@ set_output_delay {*}$core -min 0 [get_ports {m_llr_tdata[*] m_llr_tuser[*] m_llr
 set_input_delay {*}$core -max $llr_budget [get_ports m_llr_tready]
 set_input_delay {*}$core -min 0 [get_ports m_llr_tready]
 
-# core-domain scan chains: 0 to 15 through the partitions, 16 and 17 the top's
-set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17]}]
-set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17]}]
+# core-domain scan chains: 0 to 15 through the partitions, 16 to 22 the top's
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22]}]
 set_input_delay {*}$core -max $core_scan $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
 set_output_delay {*}$core -max $core_scan $core_scan_out
@@ -106,6 +106,10 @@ set_input_delay {*}$core -min 0 [get_ports rst_core_n]
 set_input_delay {*}$smp -max $reset_budget [get_ports rst_smp_n]
 set_input_delay {*}$smp -min 0 [get_ports rst_smp_n]
 if {$mode eq "flow"} {
+    # The LLR merge's write grant drives the 128-bit data select and the
+    # address select together; at 56 loads its net took 184 ps of wire at SS
+    # (kdet_top 10). The flow keeps every net to 32 loads.
+    set_max_fanout 32 [current_design]
     set_input_delay {*}$core -max 0 [get_ports {test_mode scan_en}]
     set_input_delay {*}$core -min 0 [get_ports {test_mode scan_en}]
     # The test controls and the synchronizer bypass of the resets change only
@@ -174,10 +178,11 @@ set_false_path -hold -from $core_to_smp -to $smp_stages
 if {!$shift} {
     # An asynchronous reset reaches its synchronizer within one core period.
     set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_core_n] -to $core_stages
-    # The reset is asynchronous, so there is no hold relation.
-    set_false_path -hold -from [get_ports rst_core_n] -to $core_stages
-    # An asynchronous reset reaches its synchronizer within one core period.
     set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_smp_n] -to $smp_stages
-    # The reset is asynchronous, so there is no hold relation.
+}
+if {$mode eq "func"} {
+    # The reset is asynchronous, so there is no hold relation. The flow keeps
+    # the hold that shift mode times from the same ports, so it repairs it.
+    set_false_path -hold -from [get_ports rst_core_n] -to $core_stages
     set_false_path -hold -from [get_ports rst_smp_n] -to $smp_stages
 }

@@ -48,10 +48,10 @@ Ports
      - scan shift enable
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 19
+     - 24
      -
-     - chains 0 to 15 are partition ``c div 4``'s chain ``c mod 4``, 16 and
-       17 the top's core chains, 18 the top's sample chain
+     - chains 0 to 15 are partition ``c div 4``'s chain ``c mod 4``, 16 to
+       22 the top's core chains from west to east, 23 the top's sample chain
    * - ``s_smp_tdata``
      - in
      - 64

@@ -207,6 +207,16 @@ foreach spec [setting KDET_SCAN_CHAINS] {
         lappend chain_lengths "$index:$length"
     }
 }
+# No chain of the level may be longer than KDET_SCAN_MAX_LENGTH, where set,
+# so that the top's chains shift no longer than the partitions'.
+if {[info exists ::env(KDET_SCAN_MAX_LENGTH)]} {
+    set longest 0
+    foreach entry $chain_lengths {
+        set longest [expr {max($longest, [lindex [split $entry :] 1])}]
+    }
+    check "scan chain length" [expr {$longest > 0 && $longest <= $::env(KDET_SCAN_MAX_LENGTH)}] \
+        "longest chain $longest flops, limit $::env(KDET_SCAN_MAX_LENGTH)"
+}
 set off_chain [expr {$scan - [dict size $on_chain]}]
 check "scan chains" [expr {$scan > 0 && [llength $chain_problems] == 0 && $off_chain == 0}] \
     "lengths [join $chain_lengths {, }], $off_chain flops on no chain[expr {[llength $chain_problems] ? ", [join [lrange $chain_problems 0 2] {; }]" : ""}]"

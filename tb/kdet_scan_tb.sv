@@ -5,7 +5,7 @@
 module kdet_scan_tb;
 
 `ifdef KDET_SCAN_TOP
-  localparam int CHAINS = 19;
+  localparam int CHAINS = 24;
 `else
   localparam int CHAINS = 4;
 `endif

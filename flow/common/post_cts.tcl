@@ -30,6 +30,12 @@ proc kdet_ungated_leaves {block port_name} {
     return $leaves
 }
 
+# At the top, the taps are delayed until the top's registers meet the
+# partitions' registers.
+if {[info exists ::env(KDET_CLOCK_BALANCE_TCL)]} {
+    source $::env(KDET_CLOCK_BALANCE_TCL)
+}
+
 set block [ord::get_db_block]
 if {![info exists ::kdet_macro_clock_pins]} {
     error "post_cts.tcl: pre_cts.tcl has not run"
@@ -102,6 +108,9 @@ estimate_parasitics -placement
 if {[info exists ::env(KDET_SCAN_RESTITCH_TCL)]} {
     sta::worst_slack_cmd max
     source $::env(KDET_SCAN_RESTITCH_TCL)
+    estimate_parasitics -placement
+    # the new scan hops get their slew and load repaired
+    repair_design_helper
     estimate_parasitics -placement
 }
 

@@ -25,3 +25,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 puts "pre_cts: [llength $::kdet_macro_clock_pins] macro clock pins taken off the clock root"
+
+# At the top, the trunk and the region taps are built here, and the tree
+# builder works only below them.
+if {[info exists ::env(KDET_CLOCK_TRUNK_TCL)]} {
+    source $::env(KDET_CLOCK_TRUNK_TCL)
+}

@@ -31,6 +31,28 @@ if {[info exists ::env(KDET_VIEW_SPEF)] && $::env(KDET_VIEW_SPEF) ne ""} {
     estimate_parasitics -placement
 }
 
+# The partition's own clock insertion at this corner, from the clock pin to
+# its registers, for the top's clock balance. The model's clock tree path
+# arcs are no use for it (0 ps and 1.9 ns at the slow corner).
+set arrivals {}
+foreach register [get_cells -hierarchical -filter "ref_name =~ SDFH*"] {
+    set arrival [get_property [get_pins -of_objects $register -filter "lib_pin_name == CLK"] arrival_max_rise]
+    if {$arrival ne "" && $arrival ne "INF" && $arrival ne "-INF"} {
+        lappend arrivals $arrival
+    }
+}
+if {[llength $arrivals] == 0} {
+    error "views.tcl: no clock arrival at any register"
+}
+set arrivals [lsort -real $arrivals]
+set sum 0.0
+foreach arrival $arrivals {
+    set sum [expr {$sum + $arrival}]
+}
+set stream [open $views/$::env(DESIGN_NAME)_$corner.latency w]
+puts $stream "[format %.1f [expr {$sum / [llength $arrivals]}]] [format %.1f [lindex $arrivals 0]] [format %.1f [lindex $arrivals end]] [llength $arrivals]"
+close $stream
+
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) $views/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef

@@ -37,8 +37,11 @@ export MACRO_PLACEMENT_TCL = $(KDET_ROOT)/flow/top/macros.tcl
 export PDN_TCL = $(KDET_ROOT)/flow/top/pdn.tcl
 export MAX_ROUTING_LAYER = M7
 
-# scan: the core domain in a west and an east chain, the sample domain in one
-export KDET_SCAN_CHAINS = clk_core:16,17 clk_smp:18
+# scan: the core domain in seven chains from west to east, the sample domain
+# in one; no chain may be longer than a partition's (1,651 flops in
+# kdet_part 07), so that the partitions' chains set the shift time
+export KDET_SCAN_CHAINS = clk_core:16,17,18,19,20,21,22 clk_smp:23
+export KDET_SCAN_MAX_LENGTH = 1651
 # in columns, so that no scan hop crosses a partition
 export KDET_SCAN_ORDER = columns
 # and once the tree is built, in the order of a walk down the tree
@@ -46,6 +49,10 @@ export KDET_SCAN_RESTITCH_TCL = $(KDET_ROOT)/flow/common/scan_restitch.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
+# Repair keeps slew and load 20% inside the limits, because 25 pins were over
+# 320 ps at SS after routing with no margin (kdet_top 10).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # clock tree
 # A hold margin of 5 ps: with the flow's 15 ps, repair after global routing
@@ -60,5 +67,10 @@ export HOLD_SLACK_MARGIN = 5
 # A leaf may span at most 30 um: one that took registers on both sides of P3
 # had to route around the partition and left its register 67 ps of hold
 # that repair could not mend (kdet_top 06).
+# The trunk, the partition taps and the region taps are placed by script
+# before the tree builder, which builds only the region and gated trees
+# below them; the taps are then balanced against the partitions' own delay.
+export KDET_CLOCK_TRUNK_TCL = $(KDET_ROOT)/flow/top/clock_trunk.tcl
+export KDET_CLOCK_BALANCE_TCL = $(KDET_ROOT)/flow/top/clock_balance.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -apply_ndr none \
 	-sink_clustering_max_diameter 30

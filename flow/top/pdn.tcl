@@ -32,5 +32,7 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x64 f
 add_pdn_connect -grid sram -layers {M4 M5}
 
 # partitions: their M6 supply pins meet the top's M7 straps
-define_pdn_grid -name partition -voltage_domains CORE -macro -cells kdet_part -halo {1.08 1.08 1.08 1.08}
+# No halo on the north side: the first row above a partition has its rail
+# 1.08 um above the partition, and the M5 straps must reach it.
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells kdet_part -halo {1.08 1.08 1.08 0}
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}

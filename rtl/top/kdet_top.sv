@@ -8,8 +8,8 @@ module kdet_top
   input  logic        rst_smp_n,
   input  logic        test_mode,
   input  logic        scan_en,
-  input  logic [18:0] scan_in,
-  output logic [18:0] scan_out,
+  input  logic [23:0] scan_in,
+  output logic [23:0] scan_out,
 
   // antenna samples, clk_smp
   input  logic [63:0] s_smp_tdata,
@@ -249,8 +249,8 @@ module kdet_top
     .tw_data         (tw_data)
   );
 
-  // The top's own chains 16 to 18 are stitched by the flow.
-  assign scan_out[18:16] = '0;
+  // The top's own chains 16 to 23 are stitched by the flow.
+  assign scan_out[23:16] = '0;
 
   // partitions, each behind its top-side pin registers
   logic        part0_rst_n;
