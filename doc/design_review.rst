@@ -5,7 +5,9 @@ Design review
 The plan was reviewed before design work by engineers who had no part in it
 and were given only the requirements and the plan. They worked concrete cases
 through it and recomputed its budgets. A second review of the plan added cases
-C1 to C5 later. The table keeps each finding, its severity, the fix that went
+C1 to C5 later. The fix of C1, made after RTL freeze, was reviewed the same
+way from the requirements and the changed sections of the specification, and
+gave G1 to G5. The table keeps each finding, its severity, the fix that went
 into the specification, and the test or run that covers it. Run names are the
 testbench's ``+test=`` runs of ``kdet_top``.
 
@@ -146,10 +148,11 @@ testbench's ``+test=`` runs of ``kdet_top``.
        64-QAM level of 7 arrives as 5.25 and is decided as 5. The SINR has the
        same fault.
      - serious
-     - Open. The fix is to run the Richardson lanes on each column of A - N0 I
-       after a table load and take g and the residual interference from the
-       results. The model shows the error (``model/test_model.py``).
-     - listed in ``signoff/pending``
+     - Fixed after RTL freeze. The partition runs eight gain passes of the
+       Richardson unit on the columns of A - N0 I after a table write, and
+       takes g and the residual interference from them (specification,
+       Gain passes). Reviewed again as G1 to G5.
+     - ``coupled``, ``coupled_random``; ``model/test_model.py``
    * - C2
      - The table copy overwrote H and G while tones dispatched during the Gram
        computation still read them.
@@ -180,3 +183,54 @@ testbench's ``+test=`` runs of ``kdet_top``.
        when a tone passes to post-detection.
      - ``corners`` (groups of different steps follow each other in a
        partition)
+   * - G1
+     - A configuration packet that changes K during a slot's gain passes
+       would be lost if the stale mark were cleared at their end, and the
+       tones would run at the new K with the old gain (K = 3 to 1, w = 0.5:
+       16-QAM level 3 decoded with the wrong amplitude bit).
+     - serious
+     - No fault as built, but unstated: the top writes a slot only while
+       none of its tones is in flight, and the tone that calls the passes is
+       in flight until after them. The mark is cleared when the passes
+       start. Both are now in the specification.
+     - ``rewrite`` (rewrites racing dispatches), ``workload`` (reloads that
+       change K and w in traffic)
+   * - G2
+     - s' leaves out the noise that the steps carry over from other users'
+       matched-filter outputs, so it reads high for strongly coupled users
+       at K of 2 or more: correlation 0.8, 20 dB, K = 2, w = 1 gives 19.8 dB
+       against 15.6 dB, and 0.9 gives 19.2 against 13.0 dB.
+     - serious
+     - Open. The fix needs eight more passes on the unit vectors and a
+       matrix product on the lanes, about two more tone slots a reload. The
+       LLRs' signs are right and their scale is high by the ratio above.
+       The specification states the limit.
+     - none yet; listed in ``signoff/pending`` as ``gain_noise``
+   * - G3
+     - Users dropped by a configuration packet without a new H keep their
+       columns in A, and all eight columns counted as interference: with
+       correlation 0.5 at 20 dB and the user count cut from 2 to 1, the
+       remaining user's s' read 5.8 dB at K = 1.
+     - serious
+     - The interference sums only over users below the user count.
+     - ``coupled_random`` (inactive users with H columns);
+       ``model/test_model.py``
+   * - G4
+     - The budget counted reloads, but every table event, a configuration
+       packet too, calls the passes, and a slot's passes wait for its next
+       tone, so a symbol can meet the passes of the symbol before: four
+       batches give 35,328 cycles, not 33,024.
+     - serious
+     - The rate is stated in table events (at most two a partition a
+       symbol) and the budget counts four batches, 35,328 of 35,714 cycles.
+     - ``workload`` (18 groups reloaded in traffic, two a partition a
+       symbol, ``FIGURE symbol_cycles``)
+   * - G5
+     - s clips at 0xFFFF from A / N0 of 257 on, not only at N0 = 0, and a
+       clipped s was taken as no noise: with P / I = 256 and s clipped at
+       true 256, s' read 0xFFFF (24.1 dB) for 128 (21.1 dB).
+     - minor
+     - Only N0 = 0 drops the noise term.
+     - ``coupled_random`` (N0 = 0 slots);
+       ``model/test_model.py``
+

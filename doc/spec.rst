@@ -183,28 +183,42 @@ alone and no noise::
 Then, for each user ``u``::
 
     g[u]   = usat(Re T[u][u], 13)                                      UQ1.12
-    I[u]   = sum over v != u of (Re T[u][v]^2 + Im T[u][v]^2)         exact, Q.24
+    I[u]   = sum over v != u, v < n of (Re T[u][v]^2 + Im T[u][v]^2)  exact, Q.24
     P      = g[u]^2                                                   Q.24
     s'[u]  = 0                                      if P = 0
-    s'[u]  = 0xFFFF                                 if s[u] = 0xFFFF and I[u] = 0
-    s'[u]  = min(0xFFFF, floor(P * 2^8 / I[u]))     if s[u] = 0xFFFF, otherwise
+    s'[u]  = 0xFFFF                                 if N0 = 0 and I[u] = 0
+    s'[u]  = min(0xFFFF, floor(P * 2^8 / I[u]))     if N0 = 0, otherwise
     s'[u]  = floor(s[u] * P / (P + rnd(s[u] * I[u], 8)))   otherwise   UQ8.8
+
+where ``n`` is the slot's user count.
 
 ``s'`` is the SINR of the estimate, ``1 / (I / g^2 + 1 / s)``, which adds the
 residual interference to the noise-limited SINR ``s`` of the Gram engine.
-``s = 0xFFFF`` stands for negligible noise, so only the interference counts.
+Only ``N0 = 0`` drops the noise term. A clipped ``s`` of 0xFFFF still counts
+as noise, so that ``s'`` never reads higher than the clipped ``s`` allows.
 With orthogonal columns ``T`` is diagonal, ``g`` is ``(1 - (1 - w)^K) mu``
-within rounding and ``s' = s``. The noise that the steps add from other
-users' columns is left out.
+within rounding and ``s' = s``.
 
-All eight columns are run whatever the user count. The upstream sends zero H
-columns for users that it does not schedule, so their columns of ``A - N0 I``
-are zero and they add no interference. In the ECO revision the passes use the
-halved steps too, so the gain follows the ECO with no change of its own.
+``s'`` leaves out the noise that the steps carry over from other users'
+matched-filter outputs, so it reads high where users are strongly coupled
+and ``K`` is 2 or more: at a correlation of 0.8 and 20 dB, ``K = 2`` and
+``w = 1`` it reads 19.8 dB against 15.6 dB. The LLRs are then too large by
+that ratio, while their signs are right. Computing that noise needs eight
+more passes on the unit vectors and a matrix product on the lanes, which
+the present budget does not hold.
+
+All eight columns are run whatever the user count, and users at or above the
+count add no interference, because they do not transmit. A user that leaves
+by a configuration packet keeps its H column in ``A`` until the next H
+packet. In the ECO revision the passes use the halved steps too, so the gain
+follows the ECO with no change of its own.
 
 A table write to a local slot (a G word of the slot or its configuration)
 marks the slot's gains stale. Before the Richardson unit takes the next tone
-of a stale slot, it runs the slot's eight passes. Post-detection receives
+of a stale slot, it clears the mark and runs the slot's eight passes. No
+table write can reach the slot meanwhile, because the top writes a slot only
+while none of its tones is in flight, and the tone that called the passes is
+in flight until its slot release, which comes after the passes' last read. Post-detection receives
 each pass's ``x`` in place of a tone, accumulates ``g`` and ``I``, computes
 ``s'`` and stores ``g`` and ``s'`` for the slot (29 bits for each of the 48
 users of the six slots). The tone then follows with its slot's new gains. A
@@ -213,11 +227,14 @@ tone slot of 128 cycles in the Richardson unit and in post-detection, and
 the division for ``s'`` fits post-detection's slot after the last pass, so a
 reload costs the partition at most 9 tone slots, 1,152 cycles.
 
-The upstream may reload each partition at most twice in a symbol, so the
-whole quarter carrier (18 groups) can be reloaded every three symbols, well
-above the one reload of every group in each slot of 14 symbols that the
-block needs. Partition 0 then needs 30,720 + 2 x 1,152 = 33,024 of the 35,714
-cycles of a symbol.
+The upstream may send each partition at most two table events in a symbol,
+an H packet or a configuration packet each, so the whole quarter carrier (18
+groups) can be reloaded every three symbols, well above the one reload of
+every group in each slot of 14 symbols that the block needs. Since a slot's
+passes wait for its next tone, a symbol can meet the passes of two events of
+the symbol before as well as its own. Partition 0 then needs at most 30,720 +
+4 x 1,152 = 35,328 of the 35,714 cycles of a symbol. The workload run
+measures 31,904 cycles in its slowest symbol with two reloads a partition.
 
 Post-detection and LLRs (partition)
 -----------------------------------
@@ -466,7 +483,7 @@ are held at 0. In ``shift`` ``scan_en`` and ``test_mode`` are 1 and both
 clocks run at 10 ns.
 
 Every flip-flop is a scan flip-flop of the kit. Scan chains stay in one clock
-domain: four chains in each partition and three at the top (two on
+domain: four chains in each partition and eight at the top (seven on
 ``clk_core``, one on ``clk_smp``). No chain ends on the first stage of a
 synchronizer. Clock gates are the kit's ICG cell behind ``kdet_clock_gate``,
 whose test enable is ``scan_en``, so every register shifts in ``shift``.
@@ -680,11 +697,11 @@ the rising edge, so no lockup latch is needed.
      - ``clk_core``
      - 1,651 each
    * - ``kdet_top``
-     - 16 (west half), 17 (east half)
+     - 16 to 22, west to east
      - ``clk_core``
-     - 5,255 and 5,250
+     - about 1,500 each
    * - ``kdet_top``
-     - 18
+     - 23
      - ``clk_smp``
      - 290
 
@@ -696,17 +713,17 @@ Once the tree is built, the top's chains are put in a new order before any
 hold is repaired. Each chain keeps its flip-flops and its ports, and visits
 them in the order of a walk down the clock tree: a leaf's registers in
 columns, then the branches below each buffer or clock gate, the one of latest
-mean arrival first. The reason is the top's insertion delay of 700 to 800 ps
-at the slow corner, which it needs to meet the partitions' own. With a 5%
-derate, a hop between two registers whose clock paths part near the root
-sees 60 to 90 ps of hold against it, whatever their latencies. Ordered by
-location alone, the chains made thousands of such hops and took 13,287 hold
-buffers (run kdet_top 08). Ordered along the tree, neighbours share their
-clock path down to the leaf or close to it.
+mean arrival first. With a 5% derate, a hop between two registers whose
+clock paths part near the root sees hold against it whatever their mean
+latencies, so neighbours on a chain should share their clock path down to the
+leaf or close to it. Ordered by location alone, the chains took 13,287 hold
+buffers (run kdet_top 08).
 
 The top's ports ``scan_in[15:0]`` and ``scan_out[15:0]`` go straight to the
-partitions' chains, four a partition. The longest chain, 5,255 stages at the
-top, sets the shift time of a pattern (52.6 us at 10 ns). The kit's scan
+partitions' chains, four a partition. No chain of the top is longer than a
+partition's, so the partitions' chains set the shift time of a pattern
+(1,651 stages, 16.5 us at 10 ns, in kdet_part 07). The floorplan check holds
+the top's longest chain to that length. The kit's scan
 flip-flop has only an inverted output, so every stage of a chain inverts.
 Each ``scan_in`` and ``scan_out`` has a buffer beside its pin.
 

@@ -152,12 +152,13 @@ def richardson(A, d, yMF, w_per_user, K):
 
 # gain passes
 
-def gain_passes(A, d, s, N0, w_per_user, K):
+def gain_passes(A, d, s, N0, w_per_user, K, users=USERS):
     """Returns g and s_eff of the eight users of a slot, from the eight
     Richardson runs on the columns of A - N0 I.
 
     T[u][v] is the estimate of user u for a unit symbol of user v alone and
-    no noise, through the same steps that a tone takes."""
+    no noise, through the same steps that a tone takes. Only users below the
+    user count transmit, so only their columns count as interference."""
     T = [[None] * USERS for _ in range(USERS)]
     for v in range(USERS):
         column = []
@@ -175,12 +176,12 @@ def gain_passes(A, d, s, N0, w_per_user, K):
     for u in range(USERS):
         gain_u = usat(T[u][u][0], 13)
         interference = sum(T[u][v][0] ** 2 + T[u][v][1] ** 2
-                           for v in range(USERS) if v != u)
+                           for v in range(users) if v != u)
         power = gain_u * gain_u
         if power == 0:
             sinr = 0
-        elif s[u] == 0xFFFF:
-            # noise negligible: signal to interference alone
+        elif N0 == 0:
+            # no noise: signal to interference alone
             if interference == 0:
                 sinr = 0xFFFF
             else:
@@ -391,9 +392,9 @@ class Slot:
         steps = [w] * USERS
         # The partition reruns the passes after every table or configuration
         # write to the slot; they depend only on the tables, K and the steps.
-        key = (id(self.tables), K, tuple(steps))
+        key = (id(self.tables), K, tuple(steps), users)
         if self.gains is None or self.gains[0] != key:
-            self.gains = (key, gain_passes(A, d, s, self.N0, steps, K))
+            self.gains = (key, gain_passes(A, d, s, self.N0, steps, K, users))
         g, s_eff = self.gains[1]
         x = richardson(A, d, matched_filter(self.H, y), steps, K)
         llrs = postdet(x, g, s_eff, mods, users)

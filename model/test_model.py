@@ -134,15 +134,24 @@ def test_coupled_users_gain():
 
 def test_coupled_users_sinr():
     # After one step x = A s, so each user keeps gain 1 and sees the other at
-    # 0.5: with N0 negligible the SINR is 1 / 0.25 = 4.
+    # 0.5: with no noise the SINR is 1 / 0.25 = 4.
     H = coupled_pair()
-    N0 = 1
-    A, d, s, d_sat, s_sat = km.gram(H, N0)
+    A, d, s, d_sat, s_sat = km.gram(H, 0)
+    g, s_eff = km.gain_passes(A, d, s, 0, [0x80] * 8, 1, 2)
+    assert g[0] == 4096, g[0]
+    assert s_eff[0] == 4 * 256 and s_eff[1] == s_eff[0], s_eff[:2]
+
+    # With N0 at one step of its format, s clips at 0xFFFF but still counts
+    # as noise: 1 / (0.25 + 1 / 256) reads 3.94.
+    A, d, s, d_sat, s_sat = km.gram(H, 1)
     assert s[0] == 0xFFFF
-    g, s_eff = km.gain_passes(A, d, s, N0, [0x80] * 8, 1)
-    assert abs(g[0] - 4096) <= 1, g[0]
-    assert abs(s_eff[0] / 256 - 4.0) < 0.02, s_eff[0] / 256
-    assert s_eff[1] == s_eff[0]
+    g, s_eff = km.gain_passes(A, d, s, 1, [0x80] * 8, 1, 2)
+    assert abs(s_eff[0] / 256 - 1 / (0.25 + 1 / 256)) < 0.01, s_eff[0] / 256
+
+    # A user that leaves the slot by a configuration packet, with its H
+    # column still in A, no longer counts as interference.
+    g, s_eff = km.gain_passes(A, d, s, 1, [0x80] * 8, 1, 1)
+    assert s_eff[0] == 0xFFFF, s_eff[0]
 
 
 def test_uncoupled_gain_matches_diagonal_formula():

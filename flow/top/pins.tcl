@@ -52,10 +52,11 @@ foreach pins $buses {
 }
 
 # west edge, M4, from the top of the strip down
-set west_pins [concat clk_core clk_smp rst_core_n rst_smp_n test_mode scan_en [bus scan_in 19] [bus scan_out 19]]
+set west_pins [concat clk_core clk_smp rst_core_n rst_smp_n test_mode scan_en [bus scan_in 24] [bus scan_out 24]]
 set m4_offset 0.012
 set m4_pitch 0.048
-set west_pitch [expr {20 * $m4_pitch}]
+# 54 pins at ten tracks stay within the strip, clear of P0
+set west_pitch [expr {10 * $m4_pitch}]
 set start [on_track [expr {$die_north - 4.0}] $m4_offset $m4_pitch]
 place_row $west_pins M4 $start [expr {-$west_pitch}] {0.192 0.024} $die_west 1
 

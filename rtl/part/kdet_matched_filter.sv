@@ -15,6 +15,7 @@ module kdet_matched_filter
   input  logic [47:0]  smp_data,
   input  logic [15:0]  smp_tag,
   output logic         tone_free,
+  output logic         idle,
 
   input  logic         h_write,
   input  logic [9:0]   h_write_address,
@@ -94,6 +95,7 @@ module kdet_matched_filter
   assign start       = (!busy || finishing) && tones_ready != 4'd0;
   assign start_tone  = busy ? read_tone + 3'd1 : read_tone;
   assign tone_free   = finishing;
+  assign idle        = !busy && tones_ready == 4'd0;
 
   always_ff @(posedge clk) begin
     if (reset) begin

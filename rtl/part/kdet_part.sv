@@ -99,6 +99,7 @@ module kdet_part
 
   // matched filter
   logic         tone_free;
+  logic         mf_idle;
   logic         mf_valid;
   logic         mf_take;
   logic [255:0] mf_ymf;
@@ -113,6 +114,7 @@ module kdet_part
     .smp_data       (smp_data_q),
     .smp_tag        (smp_tag_q),
     .tone_free      (tone_free),
+    .idle           (mf_idle),
     .h_write        (h_write),
     .h_write_address(tw_addr_q),
     .h_write_data   (tw_data_q),
@@ -127,14 +129,13 @@ module kdet_part
   logic [2:0]   release_slot;
   logic         ri_done;
   logic         pd_capture;
+  logic         ri_gain;
+  logic [2:0]   ri_column;
   logic [255:0] x_final;
-  logic [63:0]  step_user;
-  logic [127:0] d_user;
   logic [127:0] s_user;
+  logic         noise_zero;
   logic [7:0]   d_sat;
   logic [7:0]   s_sat;
-  logic [15:0]  n0;
-  logic [1:0]   iterations;
   logic [3:0]   users;
   logic [23:0]  modulation;
   logic [15:0]  ri_tag;
@@ -144,6 +145,7 @@ module kdet_part
     .reset            (reset_ri),
     .scan_en          (scan_en),
     .mf_valid         (mf_valid),
+    .mf_idle          (mf_idle),
     .mf_take          (mf_take),
     .mf_ymf           (mf_ymf),
     .mf_tag           (mf_tag),
@@ -157,14 +159,13 @@ module kdet_part
     .release_slot     (release_slot),
     .done             (ri_done),
     .capture          (pd_capture),
+    .gain_pass        (ri_gain),
+    .gain_column      (ri_column),
     .x_final          (x_final),
-    .step_user        (step_user),
-    .d_user           (d_user),
     .s_user           (s_user),
+    .noise_zero       (noise_zero),
     .d_sat            (d_sat),
     .s_sat            (s_sat),
-    .n0               (n0),
-    .iterations       (iterations),
     .users            (users),
     .modulation       (modulation),
     .tag              (ri_tag)
@@ -186,14 +187,13 @@ module kdet_part
     .scan_en     (scan_en),
     .ri_done     (ri_done),
     .capture     (pd_capture),
+    .ri_gain     (ri_gain),
+    .ri_column   (ri_column),
     .x_final     (x_final),
-    .step_user   (step_user),
-    .d_user      (d_user),
     .s_user      (s_user),
+    .noise_zero  (noise_zero),
     .d_sat       (d_sat),
     .s_sat       (s_sat),
-    .n0          (n0),
-    .iterations  (iterations),
     .users       (users),
     .modulation  (modulation),
     .tag         (ri_tag),

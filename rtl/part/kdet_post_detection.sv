@@ -1,8 +1,10 @@
 // Post-detection of one tone. The state of the tone is captured from the
-// Richardson unit and held until its record has been sent. A gain pipeline
-// forms mu, g, den and the LLR scale kk of each user in two cycles, and each
-// den starts its own reciprocal divider. The LLR pipeline then takes two soft
-// bits of one dimension of one user a cycle and fills the 384-bit record.
+// Richardson unit and held until its record has been sent. The LLR pipeline
+// takes two soft bits of one dimension of one user a cycle, with inv and kk
+// read from the slot's store, and fills the 384-bit record. A gain pass comes
+// in place of a tone. Its column of T adds to the users' interference sums
+// and gives one user's g and inv, and after the eighth pass two serial
+// dividers form s' and so kk of the eight users.
 module kdet_post_detection
   import kdet_pkg::*;
 (
@@ -12,14 +14,13 @@ module kdet_post_detection
 
   input  logic         ri_done,
   output logic         capture,
+  input  logic         ri_gain,
+  input  logic [2:0]   ri_column,
   input  logic [255:0] x_final,
-  input  logic [63:0]  step_user,
-  input  logic [127:0] d_user,
   input  logic [127:0] s_user,
+  input  logic         noise_zero,
   input  logic [7:0]   d_sat,
   input  logic [7:0]   s_sat,
-  input  logic [15:0]  n0,
-  input  logic [1:0]   iterations,
   input  logic [3:0]   users,
   input  logic [23:0]  modulation,
   input  logic [15:0]  tag,
@@ -59,25 +60,25 @@ module kdet_post_detection
 
   typedef enum logic [2:0] {
     PD_IDLE,
-    PD_GAIN,
-    PD_DIVIDE,
+    PD_WAIT,
     PD_LLR,
     PD_DRAIN,
-    PD_SEND
+    PD_SEND,
+    PD_SQUARE,
+    PD_SINR
   } pd_state_t;
 
   pd_state_t state;
-  logic [4:0] count;
+  logic [5:0] count;
+  logic [3:0] sinr_user;
 
-  // captured tone
+  // captured tone or gain pass
   logic         tone_clk;
   logic [255:0] x;
-  logic [63:0]  w;
-  logic [127:0] d;
   logic [127:0] s;
+  logic         noiseless;
+  logic [2:0]   column;
   logic [7:0]   saturated;
-  logic [15:0]  noise;
-  logic [1:0]   k;
   logic [3:0]   user_count;
   logic [23:0]  bits_code;
   logic [7:0]   active;
@@ -95,12 +96,10 @@ module kdet_post_detection
 
   always_ff @(posedge tone_clk) begin
     x          <= x_final;
-    w          <= step_user;
-    d          <= d_user;
     s          <= s_user;
+    noiseless  <= noise_zero;
+    column     <= ri_column;
     saturated  <= d_sat | s_sat;
-    noise      <= n0;
-    k          <= iterations;
     user_count <= users;
     bits_code  <= modulation;
     record_tag <= tag;
@@ -118,42 +117,43 @@ module kdet_post_detection
   assign record_sat = |(saturated & active) && !record_tag[3];
 
   // sequencing
-  logic       gain_issue;
-  logic       llr_issue;
-  logic       gain_busy;
-  logic       llr_busy;
-  logic [7:0] dividers_busy;
+  logic llr_issue;
+  logic square_issue;
+  logic sinr_issue;
+  logic llr_busy;
+  logic square_busy;
+  logic sinr_busy;
 
-  assign gain_issue = state == PD_GAIN;
-  assign llr_issue  = state == PD_LLR;
+  assign llr_issue    = state == PD_LLR;
+  assign square_issue = state == PD_SQUARE && !count[4];
+  assign sinr_issue   = state == PD_SINR && count == 6'd0 && !sinr_user[3];
 
+  // A tone waits 42 cycles between its capture and its first LLR, the gain
+  // phase of the tone timeline, so that every tone keeps the latency that the
+  // top was built around.
   always_ff @(posedge clk) begin
     if (reset) begin
-      state <= PD_IDLE;
-      count <= '0;
+      state     <= PD_IDLE;
+      count     <= '0;
+      sinr_user <= '0;
     end else begin
       case (state)
         PD_IDLE: begin
           if (capture) begin
-            state <= PD_GAIN;
+            state <= ri_gain ? PD_SQUARE : PD_WAIT;
             count <= '0;
           end
         end
-        PD_GAIN: begin
-          count <= count + 5'd1;
-          if (count == 5'd15) begin
-            state <= PD_DIVIDE;
-          end
-        end
-        PD_DIVIDE: begin
-          if (!gain_busy && dividers_busy == '0) begin
+        PD_WAIT: begin
+          count <= count + 6'd1;
+          if (count == 6'd40) begin
             state <= PD_LLR;
             count <= '0;
           end
         end
         PD_LLR: begin
-          count <= count + 5'd1;
-          if (count == 5'd31) begin
+          count <= count + 6'd1;
+          if (count == 6'd31) begin
             state <= PD_DRAIN;
           end
         end
@@ -163,10 +163,32 @@ module kdet_post_detection
             count <= '0;
           end
         end
+        PD_SQUARE: begin
+          if (!count[4]) begin
+            count <= count + 6'd1;
+          end else if (!square_busy) begin
+            state     <= column == 3'd7 ? PD_SINR : PD_IDLE;
+            count     <= '0;
+            sinr_user <= '0;
+          end
+        end
+        PD_SINR: begin
+          if (count == 6'd8) begin
+            count <= '0;
+            if (!sinr_user[3]) begin
+              sinr_user <= sinr_user + 4'd1;
+            end
+          end else begin
+            count <= count + 6'd1;
+          end
+          if (sinr_user[3] && !sinr_busy) begin
+            state <= PD_IDLE;
+          end
+        end
         default: begin
           if (beat_send) begin
-            count <= count + 5'd1;
-            if (count == 5'd5) begin
+            count <= count + 6'd1;
+            if (count == 6'd5) begin
               state <= PD_IDLE;
             end
           end
@@ -175,204 +197,257 @@ module kdet_post_detection
     end
   end
 
-  // Gain pipeline. Each user takes two slots of the first multiplier, N0 d
-  // for mu and then s SCALE for kk.
-  logic [2:0]         gain_user;
-  logic               gain_scale;
-  logic [7:0]         gain_valid;
-  logic [7:0]         scale_pipe;
-  logic [2:0]         gain_user_pipe [8];
-  logic [1:0]         k_pipe [3];
-  logic [2:0]         bits_pipe [6];
+  // Squares of a gain pass, |T[u][v]|^2 a part a cycle through the first
+  // multiplier, from user v on, so that g[v] = usat(Re T[v][v], 13) comes
+  // first and its reciprocal has the rest of the pass.
+  logic [2:0]  x_user;
+  logic        x_imag;
+  logic [15:0] x_select;
+  logic [15:0] x_magnitude;
+  logic [12:0] x_gain;
+
+  assign x_user      = state == PD_SQUARE ? column + count[3:1] : count[4:2];
+  assign x_imag      = state == PD_SQUARE ? count[0] : count[1];
+  assign x_select    = x[{x_user, x_imag, 4'h0}+:16];
+  assign x_magnitude = x_select[15] ? 16'(-x_select) : x_select;
+
+  always_comb begin
+    if (x_select[15]) begin
+      x_gain = '0;
+    end else if (x_select[14:13] != 2'd0) begin
+      x_gain = 13'h1fff;
+    end else begin
+      x_gain = x_select[12:0];
+    end
+  end
+
+  // first multiplier: squares, or s' SCALE for kk
+  logic [15:0]        first_a;
+  logic [15:0]        first_b;
   logic signed [25:0] first_high;
   logic signed [25:0] first_low;
   logic [33:0]        first_product;
-  logic [19:0]        noise_d_round;
-  logic [17:0]        kk_round;
-  logic signed [8:0]  t_1;
-  logic signed [8:0]  t_2;
-  logic signed [8:0]  t_3;
-  logic [14:0]        t_square_2;
-  logic [14:0]        t_square_3;
-  logic signed [23:0] t_cube_3;
-  logic [12:0]        mu_2;
-  logic [12:0]        mu_3;
-  logic [12:0]        mu_4;
-  logic [23:0]        power_difference;
-  logic [13:0]        gw_4;
-  logic signed [22:0] gain_high;
-  logic signed [21:0] gain_low;
-  logic [13:0]        g_6;
-  logic signed [23:0] den_high;
-  logic signed [23:0] den_low;
-  logic [13:0]        den_8;
-  logic [15:0]        kk_value [USERS];
-
-  // operands
-  logic        gain_operand_valid;
-  logic [2:0]  gain_operand_user;
-  logic        gain_operand_scale;
-  logic [2:0]  gain_operand_bits;
-  logic [15:0] gain_operand_a;
-  logic [15:0] gain_operand_b;
-  logic [7:0]  gain_operand_w;
-
-  assign gain_user  = count[3:1];
-  assign gain_scale = count[0];
+  logic [15:0]        sinr_value;
+  logic [2:0]         sinr_value_user;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      gain_operand_valid <= 1'b0;
-    end else begin
-      gain_operand_valid <= gain_issue;
-    end
-    gain_operand_user  <= gain_user;
-    gain_operand_scale <= gain_scale;
-    gain_operand_bits  <= bits_code[3*gain_user+:3];
-    gain_operand_a     <= gain_scale ? s[16*gain_user+:16] : noise;
-    gain_operand_b     <= gain_scale ? llr_scale(bits_code[3*gain_user+:3]) : d[16*gain_user+:16];
-    gain_operand_w     <= w[8*gain_user+:8];
+    first_a <= square_issue ? x_magnitude : sinr_value;
+    first_b <= square_issue ? x_magnitude : llr_scale(bits_code[3*sinr_value_user+:3]);
   end
 
   kdet_mul #(.A_WIDTH(16), .B_WIDTH(16), .A_SIGNED(1'b0), .B_SIGNED(1'b0)) u_mul_first (
     .clk (clk),
-    .a   (gain_operand_a),
-    .b   (gain_operand_b),
+    .a   (first_a),
+    .b   (first_b),
     .high(first_high),
     .low (first_low)
   );
 
+  assign first_product = 34'((34'(first_high) <<< 8) + 34'(first_low));
+
+  logic [2:0]  square_valid;
+  logic [2:0]  square_user [3];
+  logic [2:0]  square_imag;
+  logic [2:0]  square_diagonal;
+  logic [30:0] square;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      gain_valid <= '0;
+      square_valid <= '0;
     end else begin
-      gain_valid <= {gain_valid[6:0], gain_operand_valid};
+      square_valid <= {square_valid[1:0], square_issue};
     end
-    scale_pipe        <= {scale_pipe[6:0], gain_operand_scale};
-    gain_user_pipe[0] <= gain_operand_user;
-    bits_pipe[0]      <= gain_operand_bits;
-    k_pipe[0]         <= k;
-    for (int i = 1; i < 8; i++) begin
-      gain_user_pipe[i] <= gain_user_pipe[i-1];
-    end
-    for (int i = 1; i < 6; i++) begin
-      bits_pipe[i] <= bits_pipe[i-1];
-    end
-    for (int i = 1; i < 3; i++) begin
-      k_pipe[i] <= k_pipe[i-1];
-    end
+    square_user[0]  <= x_user;
+    square_user[1]  <= square_user[0];
+    square_user[2]  <= square_user[1];
+    square_imag     <= {square_imag[1:0], x_imag};
+    square_diagonal <= {square_diagonal[1:0], x_user == column};
+    square          <= first_product[30:0];
   end
 
-  // stage 1: t = 1 - w in Q2.7
-  always_ff @(posedge clk) begin
-    t_1 <= 9'sd128 - $signed({1'b0, gain_operand_w});
-  end
+  // Interference sums, restarted by the real part of column 0. Columns of
+  // users at or above the user count add nothing, because those users do
+  // not transmit.
+  logic [33:0] interference [USERS];
+  logic [2:0]  interference_index;
+  logic [33:0] interference_read;
+  logic [33:0] interference_base;
+  logic        interference_adds;
+  logic [33:0] interference_sum;
 
-  // stage 2: mu = min(4096, max(0, 4096 - rnd(N0 d, 12))), kk = usat(rnd(s SCALE, 14), 16)
-  assign first_product = 34'((34'(first_high) <<< 8) + 34'(first_low));
-  assign noise_d_round = 20'((first_product + 34'd2048) >> 12);
-  assign kk_round      = 18'((first_product + 34'd8192) >> 14);
+  assign interference_index = state == PD_SINR ? sinr_user[2:0] : square_user[2];
+  assign interference_read  = interference[interference_index];
+  assign interference_base  = column == 3'd0 && !square_imag[2] ? '0 : interference_read;
+  assign interference_adds  = !square_diagonal[2] && user_count > 4'(column);
+  assign interference_sum   = interference_base + (interference_adds ? 34'(square) : 34'd0);
 
-  always_ff @(posedge clk) begin
-    if (noise_d_round >= 20'd4096) begin
-      mu_2 <= '0;
-    end else begin
-      mu_2 <= 13'd4096 - 13'(noise_d_round);
-    end
-    t_2        <= t_1;
-    t_square_2 <= 15'(18'(t_1) * 18'(t_1));
-  end
-
-  for (genvar u = 0; u < USERS; u++) begin : g_scale
-    logic        scale_clk;
-    logic [15:0] value;
+  for (genvar u = 0; u < USERS; u++) begin : g_interference
+    logic        sum_clk;
+    logic [33:0] value;
 
     kdet_clock_gate u_gate (
       .clk      (clk),
-      .enable   (gain_valid[0] && scale_pipe[0] && gain_user_pipe[0] == 3'(u)),
+      .enable   (square_valid[2] && square_user[2] == 3'(u)),
       .reset    (reset),
       .scan_en  (scan_en),
-      .gated_clk(scale_clk)
+      .gated_clk(sum_clk)
     );
 
-    always_ff @(posedge scale_clk) begin
-      value <= kk_round > 18'd65535 ? 16'hffff : kk_round[15:0];
+    always_ff @(posedge sum_clk) begin
+      value <= interference_sum;
     end
 
-    assign kk_value[u] = value;
+    assign interference[u] = value;
   end
 
-  // stage 3: t^3
-  always_ff @(posedge clk) begin
-    mu_3       <= mu_2;
-    t_3        <= t_2;
-    t_square_3 <= t_square_2;
-    t_cube_3   <= $signed({1'b0, t_square_2}) * t_2;
-  end
-
-  // stage 4: gw = rnd((2^7K - t^K) 2^12, 7K), which is 32 (1 - t) for K = 1
-  always_comb begin
-    case (k_pipe[2])
-      2'd2:    power_difference = 24'd16384 - 24'(t_square_3);
-      2'd3:    power_difference = 24'd2097152 - 24'(t_cube_3);
-      default: power_difference = 24'd128 - 24'(t_3);
-    endcase
-  end
+  // den = rnd(g AMP, 16) of user v and its reciprocal inv. In the s'
+  // sequence the same multiplier forms P = g^2.
+  logic [12:0]        g_2;
+  logic signed [22:0] den_high;
+  logic signed [22:0] den_low;
+  logic [29:0]        den_sum;
+  logic [29:0]        den_sum_q;
+  logic [2:0]         den_valid;
+  logic               reciprocal_busy;
+  logic               reciprocal_busy_q;
+  logic               inv_write;
+  logic [15:0]        inv_value;
+  logic [15:0]        kk_read;
 
   always_ff @(posedge clk) begin
-    mu_4 <= mu_3;
-    case (k_pipe[2])
-      2'd2:    gw_4 <= 14'((power_difference + 24'd2) >> 2);
-      2'd3:    gw_4 <= 14'((power_difference + 24'd256) >> 9);
-      default: gw_4 <= 14'(power_difference << 5);
-    endcase
+    if (reset) begin
+      den_valid         <= '0;
+      reciprocal_busy_q <= 1'b0;
+    end else begin
+      den_valid         <= {den_valid[1:0], square_issue && count == 6'd0};
+      reciprocal_busy_q <= reciprocal_busy;
+    end
+    g_2 <= state == PD_SINR ? kk_read[12:0] : x_gain;
   end
 
-  // stages 5 and 6: g = rnd(gw mu, 12)
-  kdet_mul #(.A_WIDTH(14), .B_WIDTH(13), .A_SIGNED(1'b0), .B_SIGNED(1'b0)) u_mul_gain (
+  kdet_mul #(.A_WIDTH(13), .B_WIDTH(16), .A_SIGNED(1'b0), .B_SIGNED(1'b0)) u_mul_den (
     .clk (clk),
-    .a   (gw_4),
-    .b   (mu_4),
-    .high(gain_high),
-    .low (gain_low)
-  );
-
-  always_ff @(posedge clk) begin
-    g_6 <= 14'(((28'(gain_high) <<< 6) + 28'(gain_low) + 28'sd2048) >>> 12);
-  end
-
-  // stages 7 and 8: den = rnd(g AMP, 16)
-  kdet_mul #(.A_WIDTH(14), .B_WIDTH(16), .A_SIGNED(1'b0), .B_SIGNED(1'b0)) u_mul_den (
-    .clk (clk),
-    .a   (g_6),
-    .b   (amplitude(bits_pipe[5])),
+    .a   (g_2),
+    .b   (state == PD_SINR ? {3'b000, g_2} : amplitude(bits_code[3*column+:3])),
     .high(den_high),
     .low (den_low)
   );
 
+  assign den_sum = 30'((30'(den_high) <<< 8) + 30'(den_low) + (state == PD_SINR ? 30'd0 : 30'd32768));
+
   always_ff @(posedge clk) begin
-    den_8 <= 14'(((31'(den_high) <<< 8) + 31'(den_low) + 31'sd32768) >>> 16);
+    den_sum_q <= den_sum;
   end
 
-  assign gain_busy = gain_operand_valid || gain_valid != '0;
+  kdet_reciprocal u_reciprocal (
+    .clk  (clk),
+    .reset(reset),
+    .start(den_valid[2]),
+    .den  (den_sum_q[29:16]),
+    .busy (reciprocal_busy),
+    .inv  (inv_value)
+  );
 
-  // reciprocals
-  logic [15:0] inv [USERS];
+  assign inv_write   = reciprocal_busy_q && !reciprocal_busy;
+  assign square_busy = square_valid != '0 || den_valid != '0 || reciprocal_busy || inv_write;
 
-  for (genvar u = 0; u < USERS; u++) begin : g_divider
-    kdet_reciprocal u_reciprocal (
-      .clk  (clk),
-      .reset(reset),
-      .start(gain_valid[7] && !scale_pipe[7] && gain_user_pipe[7] == 3'(u)),
-      .den  (den_8),
-      .busy (dividers_busy[u]),
-      .inv  (inv[u])
-    );
+  // s' sequence: one user every 9 cycles, alternately to the two dividers
+  logic [3:0]  sinr_valid;
+  logic [2:0]  sinr_user_pipe [4];
+  logic [15:0] sinr_s;
+
+  assign sinr_s = s[16*sinr_user[2:0]+:16];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sinr_valid <= '0;
+    end else begin
+      sinr_valid <= {sinr_valid[2:0], sinr_issue};
+    end
+    sinr_user_pipe[0] <= sinr_user[2:0];
+    for (int i = 1; i < 4; i++) begin
+      sinr_user_pipe[i] <= sinr_user_pipe[i-1];
+    end
+  end
+
+  // kk = usat(rnd(s' SCALE, 14), 16) of a finished division
+  logic [1:0]  kk_valid;
+  logic [2:0]  kk_user [2];
+  logic [17:0] kk_round;
+  logic        kk_write_valid;
+  logic [2:0]  kk_write_user;
+  logic [15:0] kk_write_value;
+  logic [1:0]  divider_finished;
+
+  assign kk_round = 18'((first_product + 34'd8192) >> 14);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      kk_valid       <= '0;
+      kk_write_valid <= 1'b0;
+    end else begin
+      kk_valid       <= {kk_valid[0], divider_finished != '0};
+      kk_write_valid <= kk_valid[1] || (square_issue && count == 6'd0);
+    end
+    kk_user[0] <= sinr_value_user;
+    kk_user[1] <= kk_user[0];
+    // g[v] waits in the kk field of its user until the s' sequence reads it
+    if (state == PD_SQUARE) begin
+      kk_write_user  <= column;
+      kk_write_value <= 16'(x_gain);
+    end else begin
+      kk_write_user  <= kk_user[1];
+      kk_write_value <= kk_round > 18'd65535 ? 16'hffff : kk_round[15:0];
+    end
+  end
+
+  // inv and kk of the six slots, 32 bits for each user
+  logic [15:0] inv_store [8][USERS];
+  logic [15:0] kk_store [8][USERS];
+
+  for (genvar l = 0; l < 8; l++) begin : g_store_slot
+    for (genvar u = 0; u < USERS; u++) begin : g_store_user
+      if (l < LOCAL_SLOTS) begin : g_kept
+        logic        inv_clk;
+        logic        kk_clk;
+        logic [15:0] inv_entry;
+        logic [15:0] kk_entry;
+
+        kdet_clock_gate u_inv_gate (
+          .clk      (clk),
+          .enable   (inv_write && record_tag[2:0] == 3'(l) && column == 3'(u)),
+          .reset    (reset),
+          .scan_en  (scan_en),
+          .gated_clk(inv_clk)
+        );
+
+        kdet_clock_gate u_kk_gate (
+          .clk      (clk),
+          .enable   (kk_write_valid && record_tag[2:0] == 3'(l) && kk_write_user == 3'(u)),
+          .reset    (reset),
+          .scan_en  (scan_en),
+          .gated_clk(kk_clk)
+        );
+
+        always_ff @(posedge inv_clk) begin
+          inv_entry <= inv_value;
+        end
+
+        always_ff @(posedge kk_clk) begin
+          kk_entry <= kk_write_value;
+        end
+
+        assign inv_store[l][u] = inv_entry;
+        assign kk_store[l][u]  = kk_entry;
+      end else begin : g_none
+        assign inv_store[l][u] = '0;
+        assign kk_store[l][u]  = '0;
+      end
+    end
   end
 
   // LLR pipeline, soft bits 2h and 2h + 1 of one dimension a cycle
   logic [2:0]         llr_user;
-  logic               llr_quadrature;
   logic               llr_half;
   logic [15:0]        x_part;
   logic [5:0]         llr_valid;
@@ -393,6 +468,8 @@ module kdet_post_detection
   logic signed [18:0] f_3 [2];
   logic signed [18:0] f_4 [2];
   logic signed [5:0]  llr_6 [2];
+  logic signed [28:0] llr_high [2];
+  logic signed [25:0] llr_low [2];
 
   // operands
   logic        llr_operand_valid;
@@ -403,10 +480,12 @@ module kdet_post_detection
   logic        llr_operand_silent;
   logic [15:0] llr_operand_inv;
   logic [15:0] llr_operand_kk;
+  logic [15:0] inv_read;
 
-  assign llr_user       = count[4:2];
-  assign llr_quadrature = count[1];
-  assign llr_half       = count[0];
+  assign llr_user = count[4:2];
+  assign llr_half = count[0];
+  assign inv_read = inv_store[record_tag[2:0]][llr_user];
+  assign kk_read  = kk_store[record_tag[2:0]][state == PD_SINR ? sinr_user[2:0] : llr_user];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -415,13 +494,13 @@ module kdet_post_detection
       llr_operand_valid <= llr_issue;
     end
     llr_operand_user       <= llr_user;
-    llr_operand_quadrature <= llr_quadrature;
+    llr_operand_quadrature <= x_imag;
     llr_operand_half       <= llr_half;
     llr_operand_bits       <= bits_code[3*llr_user+:3];
     llr_operand_silent     <= silent[llr_user];
-    llr_operand_inv        <= inv[llr_user];
-    llr_operand_kk         <= kk_value[llr_user];
-    x_part                 <= llr_quadrature ? x[32*llr_user+16+:16] : x[32*llr_user+:16];
+    llr_operand_inv        <= inv_read;
+    llr_operand_kk         <= kk_read;
+    x_part                 <= x_select;
   end
 
   always_ff @(posedge clk) begin
@@ -445,7 +524,11 @@ module kdet_post_detection
     kk_1 <= llr_operand_kk;
     kk_2 <= kk_1;
     kk_3 <= kk_2;
-    kk_4 <= kk_3;
+    if (sinr_issue) begin
+      kk_4 <= noiseless ? 16'd256 : sinr_s;
+    end else if (state != PD_SINR) begin
+      kk_4 <= kk_3;
+    end
   end
 
   assign llr_busy = llr_operand_valid || llr_valid != '0;
@@ -493,8 +576,16 @@ module kdet_post_detection
     f_3[1] <= fold(level[1], 19'(z_2));
   end
 
+  // The s' sequence loads I and then P into the LLR multipliers, in halves of
+  // 17 bits, with s or 256 as the other operand.
   always_ff @(posedge clk) begin
-    if (half_pipe[2]) begin
+    if (sinr_issue) begin
+      f_4[0] <= 19'(interference_read[33:17]);
+      f_4[1] <= 19'(interference_read[16:0]);
+    end else if (sinr_valid[1]) begin
+      f_4[0] <= 19'(den_sum[25:17]);
+      f_4[1] <= 19'(den_sum[16:0]);
+    end else if (half_pipe[2]) begin
       f_4[0] <= fold(level[2], f_3[1]);
       f_4[1] <= fold(level[3], fold(level[2], f_3[1]));
     end else begin
@@ -505,8 +596,6 @@ module kdet_post_detection
 
   // stages 5 and 6: LLR = sat(rnd(kk f, 20), 6)
   for (genvar b = 0; b < 2; b++) begin : g_soft_bit
-    logic signed [28:0] llr_high;
-    logic signed [25:0] llr_low;
     logic signed [15:0] llr_round;
     logic [2:0]         bit_index;
 
@@ -514,11 +603,11 @@ module kdet_post_detection
       .clk (clk),
       .a   (kk_4),
       .b   (f_4[b]),
-      .high(llr_high),
-      .low (llr_low)
+      .high(llr_high[b]),
+      .low (llr_low[b])
     );
 
-    assign llr_round = 16'(((37'(llr_high) <<< 8) + 37'(llr_low) + 37'sd524288) >>> 20);
+    assign llr_round = 16'(((37'(llr_high[b]) <<< 8) + 37'(llr_low[b]) + 37'sd524288) >>> 20);
     assign bit_index = {half_pipe[4], 1'b0} + 3'(b);
 
     always_ff @(posedge clk) begin
@@ -533,6 +622,58 @@ module kdet_post_detection
       end
     end
   end
+
+  // s' operands. Stage 2 sums and rounds s I (256 I for N0 = 0, which rounds
+  // back to I), stage 3 forms the divisor and the clip and zero cases, and
+  // stage 4 sums the numerator s P (or 256 P) straight into a divider.
+  logic [49:0] sinr_product;
+  logic [41:0] scaled_3;
+  logic [41:0] divisor_4;
+  logic        clip_4;
+  logic        zero_4;
+  logic [1:0]  divider_start;
+  logic [1:0]  divider_busy;
+  logic [15:0] divider_sinr [2];
+  logic [2:0]  divider_user [2];
+
+  assign sinr_product = (50'(llr_high[0]) <<< 25) + (50'(llr_low[0]) <<< 17) + (50'(llr_high[1]) <<< 8)
+                      + 50'(llr_low[1]) + (sinr_valid[1] ? 50'd128 : 50'd0);
+
+  always_ff @(posedge clk) begin
+    scaled_3  <= sinr_product[49:8];
+    divisor_4 <= (noiseless ? 42'd0 : 42'(den_sum_q[25:0])) + scaled_3;
+    clip_4    <= noiseless && scaled_3 <= 42'(den_sum_q[25:8]);
+    zero_4    <= den_sum_q[25:0] == '0;
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : g_sinr_divider
+    assign divider_start[h] = sinr_valid[3] && sinr_user_pipe[3][0] == 1'(h);
+
+    kdet_sinr_divider u_divider (
+      .clk      (clk),
+      .reset    (reset),
+      .start    (divider_start[h]),
+      .numerator(sinr_product[41:0]),
+      .divisor  (divisor_4),
+      .clip     (clip_4),
+      .zero     (zero_4),
+      .busy     (divider_busy[h]),
+      .finished (divider_finished[h]),
+      .sinr     (divider_sinr[h])
+    );
+
+    always_ff @(posedge clk) begin
+      if (divider_start[h]) begin
+        divider_user[h] <= sinr_user_pipe[3];
+      end
+    end
+  end
+
+  // The two dividers finish 9 cycles apart, so one kk pipeline serves both.
+  assign sinr_value      = divider_finished[0] ? divider_sinr[0] : divider_sinr[1];
+  assign sinr_value_user = divider_finished[0] ? divider_user[0] : divider_user[1];
+  assign sinr_busy       = sinr_valid != '0 || divider_busy != '0 || divider_finished != '0 || kk_valid != '0
+                        || kk_write_valid;
 
   // record: the soft bits of a user are collected and its 48 bits written
   // together with the last pair, LLR e being in-phase bit e below m and
@@ -597,6 +738,6 @@ module kdet_post_detection
   // beats
   assign record_valid = state == PD_SEND;
   assign beat_data    = record[64*count[2:0]+:64];
-  assign beat_last    = count == 5'd5;
+  assign beat_last    = count == 6'd5;
 
 endmodule

@@ -3,6 +3,9 @@
 // registers. Step 0 needs no MAC pass because x(0) = 0. Each later step reads
 // the 32 G words once, lane l forming rows u + 4l of A x, and every finished
 // row goes through the turnaround into the other half of the x buffer.
+// The same runs serve the eight gain passes of a slot whose tables changed,
+// each with column v of A - N0 I as yMF, read as four more G words after the
+// load.
 module kdet_richardson
   import kdet_pkg::*;
 (
@@ -11,6 +14,7 @@ module kdet_richardson
   input  logic         scan_en,
 
   input  logic         mf_valid,
+  input  logic         mf_idle,
   output logic         mf_take,
   input  logic [255:0] mf_ymf,
   input  logic [15:0]  mf_tag,
@@ -27,14 +31,13 @@ module kdet_richardson
 
   output logic         done,
   input  logic         capture,
+  output logic         gain_pass,
+  output logic [2:0]   gain_column,
   output logic [255:0] x_final,
-  output logic [63:0]  step_user,
-  output logic [127:0] d_user,
   output logic [127:0] s_user,
+  output logic         noise_zero,
   output logic [7:0]   d_sat,
   output logic [7:0]   s_sat,
-  output logic [15:0]  n0,
-  output logic [1:0]   iterations,
   output logic [3:0]   users,
   output logic [23:0]  modulation,
   output logic [15:0]  tag
@@ -66,6 +69,38 @@ module kdet_richardson
     assign slot_config[s] = value;
   end
 
+  // Gains go stale at reset and on any G or configuration write to the slot,
+  // and a pass of column 0 clears the flag. A write in the same cycle keeps
+  // it, so the passes run again.
+  logic [LOCAL_SLOTS-1:0] stale;
+  logic [LOCAL_SLOTS-1:0] slot_written;
+  logic [2:0]             g_write_slot;
+  logic                   gain_start;
+  logic [2:0]             gain_slot;
+  logic [2:0]             start_column;
+
+  // G words 240 to 255 belong to no slot
+  always_comb begin
+    g_write_slot = 3'd7;
+    for (int s = LOCAL_SLOTS - 1; s >= 0; s--) begin
+      if (g_write_address < 8'(40 * s + 40)) begin
+        g_write_slot = 3'(s);
+      end
+    end
+  end
+
+  for (genvar s = 0; s < LOCAL_SLOTS; s++) begin : g_stale
+    assign slot_written[s] = (g_write && g_write_slot == 3'(s)) || (config_write && config_write_slot == 3'(s));
+
+    always_ff @(posedge clk) begin
+      if (reset || slot_written[s]) begin
+        stale[s] <= 1'b1;
+      end else if (gain_start && start_column == 3'd0 && gain_slot == 3'(s)) begin
+        stale[s] <= 1'b0;
+      end
+    end
+  end
+
   // tone registers
   typedef enum logic [2:0] {
     RI_IDLE,
@@ -78,47 +113,125 @@ module kdet_richardson
   } ri_state_t;
 
   ri_state_t   state;
+  logic        ready;
   logic        take;
-  logic [37:0] take_config;
+  logic [2:0]  mf_slot;
+  logic [2:0]  run_slot;
+  logic [37:0] run_config;
   logic        tone_clk;
-  logic [255:0] ymf;
+  logic [31:0] ymf [USERS];
   logic [7:0]  base_address;
   logic [7:0]  step;
   logic [2:0]  slot;
 
-  assign mf_take = mf_valid && (state == RI_IDLE || (state == RI_DONE && capture));
-  assign take    = mf_take;
+  // gain pass sequence
+  logic        sequence_active;
+  logic [2:0]  sequence_slot;
+  logic [2:0]  sequence_column;
+  logic        sequence_restart;
+  logic        tone_stale;
+  logic        tone_held;
+  logic        tone_next;
+  logic        any_stale;
+  logic [2:0]  first_stale;
+  logic        gain;
+  logic [2:0]  column;
+
+  assign mf_slot = mf_tag[2:0];
 
   always_comb begin
-    take_config = '0;
+    tone_stale       = 1'b0;
+    sequence_restart = 1'b0;
+    first_stale      = '0;
+    for (int s = LOCAL_SLOTS - 1; s >= 0; s--) begin
+      if (mf_slot == 3'(s)) begin
+        tone_stale = stale[s];
+      end
+      if (sequence_slot == 3'(s)) begin
+        sequence_restart = stale[s];
+      end
+      if (stale[s]) begin
+        first_stale = 3'(s);
+      end
+    end
+  end
+
+  // A tone of a stale slot, or of the slot whose passes are under way, waits
+  // in the matched filter's result register while the passes run. Any other
+  // tone goes first, and the passes go on between tones. Without a tone the
+  // passes run only while the matched filter is idle, because a new tone
+  // then needs more than 128 cycles and a pass is shorter.
+  assign any_stale    = stale != '0;
+  assign tone_held    = tone_stale || (sequence_active && sequence_slot == mf_slot);
+  assign ready        = state == RI_IDLE || (state == RI_DONE && capture);
+  assign take         = ready && mf_valid && !tone_held;
+  assign mf_take      = take;
+  assign gain_start   = ready && !take && (mf_valid || (mf_idle && (sequence_active || any_stale)));
+  assign start_column = sequence_active && !sequence_restart ? sequence_column : 3'd0;
+
+  always_comb begin
+    if (sequence_active) begin
+      gain_slot = sequence_slot;
+    end else if (mf_valid) begin
+      gain_slot = mf_slot;
+    end else begin
+      gain_slot = first_stale;
+    end
+  end
+
+  // slot of the run that starts, chosen without waiting for capture
+  assign tone_next = mf_valid && !tone_held;
+  assign run_slot  = tone_next ? mf_slot : gain_slot;
+
+  always_comb begin
+    run_config = '0;
     for (int s = 0; s < LOCAL_SLOTS; s++) begin
-      if (mf_tag[2:0] == 3'(s)) begin
-        take_config = slot_config[s];
+      if (run_slot == 3'(s)) begin
+        run_config = slot_config[s];
       end
     end
   end
 
   kdet_clock_gate u_tone_gate (
     .clk      (clk),
-    .enable   (take),
+    .enable   (take || gain_start),
     .reset    (reset),
     .scan_en  (scan_en),
     .gated_clk(tone_clk)
   );
 
+  // A gain pass carries its slot in the tag, for post-detection's store.
   always_ff @(posedge tone_clk) begin
-    ymf          <= mf_ymf;
-    tag          <= mf_tag;
-    slot         <= mf_tag[2:0];
-    base_address <= 8'(mf_tag[2:0]) * 8'd40;
-    users        <= take_config[3:0];
-    iterations   <= take_config[5:4] == 2'd0 ? 2'd1 : take_config[5:4];
-    step         <= take_config[13:6];
-    modulation   <= take_config[37:14];
+    tag          <= tone_next ? mf_tag : 16'(gain_slot);
+    slot         <= run_slot;
+    base_address <= 8'(run_slot) * 8'd40;
+    users        <= run_config[3:0];
+    step         <= run_config[13:6];
+    modulation   <= run_config[37:14];
+    column       <= start_column;
   end
 
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      gain            <= 1'b0;
+      sequence_active <= 1'b0;
+      sequence_slot   <= '0;
+      sequence_column <= '0;
+    end else if (gain_start) begin
+      gain            <= 1'b1;
+      sequence_active <= start_column != 3'd7;
+      sequence_slot   <= gain_slot;
+      sequence_column <= start_column + 3'd1;
+    end else if (take) begin
+      gain <= 1'b0;
+    end
+  end
+
+  assign gain_pass   = gain;
+  assign gain_column = column;
+
   // sequencing
-  logic [2:0]            load_index;
+  logic [3:0]            load_index;
   logic                  loads_issued;
   logic [2:0]            feed_index;
   logic [INDEX_BITS-1:0] issue_index;
@@ -140,7 +253,7 @@ module kdet_richardson
   assign load_issue     = state == RI_LOAD && !loads_issued && !g_write;
   assign pass_issue     = (state == RI_ISSUE || pass_start) && !g_write;
   assign read_issue     = load_issue || pass_issue;
-  assign last_load      = load_issue && load_index == 3'd7;
+  assign last_load      = load_issue && load_index == (gain ? 4'd11 : 4'd7);
   assign last_pass_read = pass_issue && read_index == INDEX_BITS'(PASS_READS - 1);
 
   always_ff @(posedge clk) begin
@@ -155,8 +268,8 @@ module kdet_richardson
       case (state)
         RI_LOAD: begin
           if (load_issue) begin
-            load_index   <= load_index + 3'd1;
-            loads_issued <= load_index == 3'd7;
+            load_index   <= load_index + 4'd1;
+            loads_issued <= last_load;
           end
           if (load_arrived) begin
             state      <= RI_FEED;
@@ -194,11 +307,11 @@ module kdet_richardson
           end
         end
         default: begin
-          if (take) begin
+          if (take || gain_start) begin
             state        <= RI_LOAD;
             load_index   <= '0;
             loads_issued <= 1'b0;
-            steps_left   <= take_config[5:4] == 2'd0 ? 2'd0 : take_config[5:4] - 2'd1;
+            steps_left   <= run_config[5:4] == 2'd0 ? 2'd0 : run_config[5:4] - 2'd1;
           end else if (state == RI_DONE && capture) begin
             state <= RI_IDLE;
           end
@@ -209,11 +322,13 @@ module kdet_richardson
 
   // The slot is free once its last G word has been read, which is the last
   // load for one iteration and the last read of the final pass otherwise.
+  // Gain passes release nothing, because a waiting tone releases its slot
+  // on its own run, after them.
   always_ff @(posedge clk) begin
     if (reset) begin
       release_valid <= 1'b0;
     end else begin
-      release_valid <= (last_load && steps_left == 2'd0) || (last_pass_read && steps_left == 2'd1);
+      release_valid <= !gain && ((last_load && steps_left == 2'd0) || (last_pass_read && steps_left == 2'd1));
     end
     release_slot <= slot;
   end
@@ -225,9 +340,20 @@ module kdet_richardson
   logic [63:0] g_data_q;
   logic [63:0] g_read_data;
   logic [7:0]  read_address;
+  logic [5:0]  read_offset;
 
-  assign read_address = load_issue ? base_address + 8'd32 + 8'(load_index)
-                                   : base_address + 8'(read_index[4:0]);
+  // loads 0 to 7 read words 32 to 39, loads 8 to 11 of a gain pass word 8u + v
+  always_comb begin
+    if (!load_issue) begin
+      read_offset = 6'(read_index[4:0]);
+    end else if (load_index[3]) begin
+      read_offset = {1'b0, load_index[1:0], column};
+    end else begin
+      read_offset = {3'b100, load_index[2:0]};
+    end
+  end
+
+  assign read_address = base_address + 8'(read_offset);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -286,7 +412,7 @@ module kdet_richardson
     g_q     <= half_m ? {g_read_data[31:0], g_read_data[63:32]} : g_read_data;
   end
 
-  assign load_arrived = valid_2 && load_2 && index_2[2:0] == 3'd7;
+  assign load_arrived = valid_2 && load_2 && index_2 == INDEX_BITS'(gain ? 11 : 7);
 
   // per-user constants of the slot
   logic [15:0] d_value [USERS];
@@ -306,7 +432,7 @@ module kdet_richardson
 
     kdet_clock_gate u_gate (
       .clk      (clk),
-      .enable   (valid_2 && load_2 && index_2[2:0] == 3'(u)),
+      .enable   (valid_2 && load_2 && index_2 == INDEX_BITS'(u)),
       .reset    (reset),
       .scan_en  (scan_en),
       .gated_clk(user_clk)
@@ -325,15 +451,63 @@ module kdet_richardson
     assign d_sat[u]   = sat_bits[0];
     assign s_sat[u]   = sat_bits[1];
 
-    assign d_user[16*u+:16]  = d_value[u];
-    assign s_user[16*u+:16]  = s_value[u];
-    assign step_user[8*u+:8] = w_value[u];
+    assign s_user[16*u+:16] = s_value[u];
   end
 
+  logic [15:0] noise;
+
   always_ff @(posedge clk) begin
-    if (valid_2 && load_2 && index_2[2:0] == 3'd0) begin
-      n0 <= g_q[47:32];
+    if (valid_2 && load_2 && index_2 == '0) begin
+      noise <= g_q[47:32];
     end
+  end
+
+  assign noise_zero = noise == '0;
+
+  // yMF rows: the tone's from the matched filter, or a column of A - N0 I.
+  // Word 8u + v holds rows u and u + 4 of column v, and the diagonal entry
+  // becomes (sat(Re A[v][v] - N0, 16), 0).
+  logic               column_arrived;
+  logic               diagonal_here;
+  logic signed [17:0] diagonal_difference;
+  logic [15:0]        diagonal;
+  logic [31:0]        column_half [2];
+
+  assign column_arrived      = valid_2 && load_2 && index_2[3];
+  assign diagonal_here       = index_2[1:0] == column[1:0];
+  assign diagonal_difference = 18'($signed(column[2] ? g_q[47:32] : g_q[15:0])) - $signed({2'b00, noise});
+
+  always_comb begin
+    if (diagonal_difference < -18'sd32768) begin
+      diagonal = 16'h8000;
+    end else begin
+      diagonal = diagonal_difference[15:0];
+    end
+  end
+
+  assign column_half[0] = diagonal_here && !column[2] ? {16'h0000, diagonal} : g_q[31:0];
+  assign column_half[1] = diagonal_here && column[2] ? {16'h0000, diagonal} : g_q[63:32];
+
+  for (genvar u = 0; u < USERS; u++) begin : g_ymf
+    logic        row_write;
+    logic        row_clk;
+    logic [31:0] value;
+
+    assign row_write = take || (column_arrived && index_2[1:0] == 2'(u % 4));
+
+    kdet_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (row_write),
+      .reset    (reset),
+      .scan_en  (scan_en),
+      .gated_clk(row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      value <= state == RI_LOAD ? column_half[u / 4] : mf_ymf[32*u+:32];
+    end
+
+    assign ymf[u] = value;
   end
 
   // lanes
@@ -424,7 +598,7 @@ module kdet_richardson
     assign turn_valid[l] = feed_valid ? l == 0 : row_end_pipe[2];
 
     always_ff @(posedge clk) begin
-      turn_ymf[l] <= ymf[32*next_row+:32];
+      turn_ymf[l] <= ymf[next_row];
       turn_d[l]   <= d_value[next_row];
       turn_w[l]   <= w_value[next_row];
     end
