@@ -214,18 +214,27 @@ packet. In the ECO revision the passes use the halved steps too, so the gain
 follows the ECO with no change of its own.
 
 A table write to a local slot (a G word of the slot or its configuration)
-marks the slot's gains stale. Before the Richardson unit takes the next tone
-of a stale slot, it clears the mark and runs the slot's eight passes. No
-table write can reach the slot meanwhile, because the top writes a slot only
-while none of its tones is in flight, and the tone that called the passes is
-in flight until its slot release, which comes after the passes' last read. Post-detection receives
-each pass's ``x`` in place of a tone, accumulates ``g`` and ``I``, computes
-``s'`` and stores ``g`` and ``s'`` for the slot (29 bits for each of the 48
-users of the six slots). The tone then follows with its slot's new gains. A
-tone whose slot was not rewritten meets no pass. Each pass takes at most one
-tone slot of 128 cycles in the Richardson unit and in post-detection, and
-the division for ``s'`` fits post-detection's slot after the last pass, so a
-reload costs the partition at most 9 tone slots, 1,152 cycles.
+marks the slot's gains stale. The Richardson unit runs the eight passes of a
+stale slot before it takes the slot's next tone, and also on its own while
+no tone is waiting and the matched filter is idle, between other slots'
+tones. A write to the slot while its passes run starts them again from the
+first column, so the stored values always follow the last write. While a
+tone of the slot waits for the passes it stays in flight, so the top cannot
+write the slot, and its slot release comes after the passes' last read.
+
+Post-detection takes each pass's ``x`` in place of a tone and accumulates
+``g`` and ``I``. After the last pass it computes ``s'`` with two serial
+dividers and stores, for each of the 48 users of the six slots, the two
+values that the tones use: the reciprocal ``inv`` of ``g`` for the user's
+modulation and the LLR scale ``kk`` (16 bits each, as defined below). A
+configuration write changes the modulation, so it marks the slot stale too.
+
+A pass takes 29, 69 or 109 cycles in the Richardson unit for ``K`` of 1, 2
+or 3, and 23 cycles in post-detection, and the store is complete 112 cycles
+after the last pass. A tone that waits for its slot's passes leaves 319, 599
+or 879 cycles later than one that does not, so a reload costs the partition
+at most 9 tone slots, 1,152 cycles. A tone whose slot has not been written
+meets no pass.
 
 The upstream may send each partition at most two table events in a symbol,
 an H packet or a configuration packet each, so the whole quarter carrier (18
@@ -233,15 +242,16 @@ groups) can be reloaded every three symbols, well above the one reload of
 every group in each slot of 14 symbols that the block needs. Since a slot's
 passes wait for its next tone, a symbol can meet the passes of two events of
 the symbol before as well as its own. Partition 0 then needs at most 30,720 +
-4 x 1,152 = 35,328 of the 35,714 cycles of a symbol. The workload run
-measures 31,904 cycles in its slowest symbol with two reloads a partition.
+4 x 1,152 = 35,328 of the 35,714 cycles of a symbol. The testbench's
+``workload`` run measures 31,904 cycles in its slowest symbol with two
+reloads a partition, and at most 928 cycles of passes in a round.
 
 Post-detection and LLRs (partition)
 -----------------------------------
 
 For each active user (``u`` below the slot's user count) with ``m`` bits per
 dimension (QPSK 1, 16-QAM 2, 64-QAM 3, 256-QAM 4), with the slot's ``g`` and
-``s'`` from the gain passes::
+``s'`` from the gain passes (``inv`` and ``kk`` are stored once a slot)::
 
     den   = rnd(g[u] * AMP[m], 16)                                    Q.12
     inv   = 0xFFFF                                 if den = 0
@@ -576,6 +586,40 @@ cycles, so ``LANES`` stays at 2. No function was added or cut to move the
 count. Less buffers and ties, the counts are 67,639 and 38,674 cells, under
 the size check's bound of 1.5 times the limits' cell ceilings (78,000 and
 42,000).
+
+The gain passes after RTL freeze (design review C1) added 48 stored
+reciprocals and LLR scales, eight interference sums and two dividers to the
+partition, and removed the per-tone gain pipeline and seven of the eight
+per-tone reciprocals. To weigh ``LANES`` again, the partition was
+synthesized with both settings at the same commit (ORFS, slow corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``kdet_part``
+     - cells
+     - less buffers and ties
+     - cell and macro area
+     - flip-flops
+     - tone interval of the block
+   * - ``LANES = 2``
+     - 75,101
+     - 71,015
+     - 12,459 um2
+     - 8,072
+     - 32 cycles
+   * - ``LANES = 1``
+     - 57,270
+     - 54,041
+     - 10,358 um2
+     - 7,189
+     - 64 cycles
+
+``LANES = 1`` saves 18,000 cells a partition, a quarter, but halves the rate
+to one tone every 64 cycles, below the 23 Mtone/s the carrier needs (31.25
+Mtone/s at 32 cycles). ``LANES`` stays at 2. The 71,015 cells stay under the
+size check's bound of 78,000, and cells and macros fill 55% of the frozen
+outline's core before placement, against 52% at freeze.
 
 RTL freeze
 ==========

@@ -13,6 +13,8 @@ module kdet_part_tb;
   localparam int MAX_ERRORS  = 20;
   localparam int TONE_CYCLES = 128;
   localparam int RESET_CYCLES = 32;
+  // a slot's gain passes after a table write cost at most 9 tone slots
+  localparam int RELOAD_CYCLES = 9 * TONE_CYCLES;
 
   // run settings
   string test_name = "";
@@ -514,6 +516,30 @@ module kdet_part_tb;
     end
   endtask
 
+  // A configuration write makes the next tone of its slot wait for the
+  // slot's gain passes, within the reload budget.
+  task automatic check_reload();
+    int     before;
+    int     after;
+    longint base;
+    longint delay;
+    before = tones_sent - 1;
+    base = record_start[before] - tone_end[before];
+    table_write(2'd2, tone_tag[before][2:0], config_words[tone_tag[before][2:0]]);
+    send_tone(tone_tag[before][2:0], 0, 1'b0, 1'b0);
+    after = tones_sent - 1;
+    wait_records(tones_sent);
+    delay = record_start[after] - tone_end[after];
+    $display("timeline: a tone after a configuration write left %0d cycles after its last word, %0d without", delay, base);
+    if (delay <= base || delay > base + RELOAD_CYCLES) begin
+      report($sformatf("a tone after a configuration write took %0d cycles, not more than %0d and at most %0d",
+                       delay, base, base + RELOAD_CYCLES));
+    end
+    repeat (64) begin
+      next_cycle();
+    end
+  endtask
+
   // back-to-back tones of one slot leave exactly one tone slot apart
   task automatic check_rate(input int first, input int count);
     for (int tone = first + 1; tone < first + count; tone++) begin
@@ -547,7 +573,8 @@ module kdet_part_tb;
 
     apply_reset(RESET_CYCLES);
     load_all();
-    repeat (16) begin
+    // every slot's gain passes are done within their budget
+    repeat (SLOTS * RELOAD_CYCLES) begin
       next_cycle();
     end
 
@@ -558,6 +585,7 @@ module kdet_part_tb;
     send_alone(5, 1, 1'b1);
     send_alone(2, 0, 1'b0);
     check_latency();
+    check_reload();
 
     // back-to-back tones of one slot, then of all six
     first = tones_sent;

@@ -37,6 +37,11 @@ export MACRO_PLACEMENT_TCL = $(KDET_ROOT)/flow/top/macros.tcl
 export PDN_TCL = $(KDET_ROOT)/flow/top/pdn.tcl
 export MAX_ROUTING_LAYER = M7
 
+# routing
+# The last violations are repaired on the routed database, on extracted
+# wires, with incremental placement and routing (eco.tcl).
+export POST_DETAIL_ROUTE_TCL = $(KDET_ROOT)/flow/common/eco.tcl
+
 # scan: the core domain in seven chains from west to east, the sample domain
 # in one; no chain may be longer than a partition's (1,651 flops in
 # kdet_part 07), so that the partitions' chains set the shift time
