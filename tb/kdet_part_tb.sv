@@ -519,20 +519,20 @@ module kdet_part_tb;
   // A configuration write makes the next tone of its slot wait for the
   // slot's gain passes, within the reload budget.
   task automatic check_reload();
-    int     before;
-    int     after;
+    int     quiet_tone;
+    int     reload_tone;
     longint base;
     longint delay;
-    before = tones_sent - 1;
-    base = record_start[before] - tone_end[before];
-    table_write(2'd2, tone_tag[before][2:0], config_words[tone_tag[before][2:0]]);
-    send_tone(tone_tag[before][2:0], 0, 1'b0, 1'b0);
-    after = tones_sent - 1;
+    quiet_tone = tones_sent - 1;
+    base = record_start[quiet_tone] - tone_end[quiet_tone];
+    table_write(2'd2, tone_tag[quiet_tone][2:0], config_words[tone_tag[quiet_tone][2:0]]);
+    send_tone(tone_tag[quiet_tone][2:0], 0, 1'b0, 1'b0);
+    reload_tone = tones_sent - 1;
     wait_records(tones_sent);
-    delay = record_start[after] - tone_end[after];
-    $display("timeline: a tone after a configuration write left %0d cycles after its last word, %0d without", delay, base);
+    delay = record_start[reload_tone] - tone_end[reload_tone];
+    $display("timeline: a tone reload_tone a configuration write left %0d cycles reload_tone its last word, %0d without", delay, base);
     if (delay <= base || delay > base + RELOAD_CYCLES) begin
-      report($sformatf("a tone after a configuration write took %0d cycles, not more than %0d and at most %0d",
+      report($sformatf("a tone reload_tone a configuration write took %0d cycles, not more than %0d and at most %0d",
                        delay, base, base + RELOAD_CYCLES));
     end
     repeat (64) begin
