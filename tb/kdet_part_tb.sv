@@ -530,9 +530,9 @@ module kdet_part_tb;
     reload_tone = tones_sent - 1;
     wait_records(tones_sent);
     delay = record_start[reload_tone] - tone_end[reload_tone];
-    $display("timeline: a tone reload_tone a configuration write left %0d cycles reload_tone its last word, %0d without", delay, base);
+    $display("timeline: a tone after a configuration write left %0d cycles after its last word, %0d without", delay, base);
     if (delay <= base || delay > base + RELOAD_CYCLES) begin
-      report($sformatf("a tone reload_tone a configuration write took %0d cycles, not more than %0d and at most %0d",
+      report($sformatf("a tone after a configuration write took %0d cycles, not more than %0d and at most %0d",
                        delay, base, base + RELOAD_CYCLES));
     end
     repeat (64) begin
