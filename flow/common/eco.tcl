@@ -1,8 +1,10 @@
 # ECO on the routed level: the last slew, hold and setup misses, repaired on
-# extracted wires, then placed and routed incrementally
+# extracted wires, then placed and routed again
 #
 # Runs after detailed routing, before fill. Only new and resized cells move;
-# every other cell stays where it was routed.
+# every other cell stays where it was routed. Repair inside an incremental
+# global route legalized after every move and took minutes an iteration at
+# the top, so the level is routed again once the repairs are made.
 
 proc kdet_eco_figures {label} {
     set setup [sta::worst_slack_cmd max]
@@ -14,9 +16,17 @@ proc kdet_eco_figures {label} {
     return [list $setup $hold $slew $cap]
 }
 
+# The extraction is written out and read back, so that both corners get it,
+# as in the flow's final report.
+proc kdet_eco_extract {} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/5_eco.spef
+    read_spef $::env(RESULTS_DIR)/5_eco.spef
+}
+
 set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+kdet_eco_extract
 lassign [kdet_eco_figures before] setup hold slew cap
 if {$setup >= 0 && $hold >= 0 && $slew == 0 && $cap == 0} {
     puts "eco: nothing to repair"
@@ -28,8 +38,8 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-global_route -start_incremental
-repair_design_helper
+# slew and load keep a fifth of their limits in hand, as at the top
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing_helper -hold
 repair_timing_helper -setup
 
@@ -56,9 +66,17 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 global_connect
-global_route -end_incremental
 puts "eco: $added cells added, $changed resized"
 
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# every signal wire goes, the new guides stay
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+kdet_eco_extract
 kdet_eco_figures after
