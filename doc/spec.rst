@@ -739,11 +739,11 @@ the rising edge, so no lockup latch is needed.
    * - ``kdet_part``
      - 0 to 3, west to east
      - ``clk_core``
-     - 1,651 each
+     - 2,012 each
    * - ``kdet_top``
      - 16 to 22, west to east
      - ``clk_core``
-     - about 1,500 each
+     - 1,500 to 1,506
    * - ``kdet_top``
      - 23
      - ``clk_smp``
@@ -766,7 +766,7 @@ buffers (run kdet_top 08).
 The top's ports ``scan_in[15:0]`` and ``scan_out[15:0]`` go straight to the
 partitions' chains, four a partition. No chain of the top is longer than a
 partition's, so the partitions' chains set the shift time of a pattern
-(1,651 stages, 16.5 us at 10 ns, in kdet_part 07). The floorplan check holds
+(2,012 stages, 20.1 us at 10 ns, in kdet_part 08). The floorplan check holds
 the top's longest chain to that length. The kit's scan
 flip-flop has only an inverted output, so every stage of a chain inverts.
 Each ``scan_in`` and ``scan_out`` has a buffer beside its pin.
@@ -774,18 +774,43 @@ Each ``scan_in`` and ``scan_out`` has a buffer beside its pin.
 Clock trees
 -----------
 
-Each level's tree is built from its ``clk_core`` and ``clk_smp`` pins with
-BUFx12 cells, and its wires are estimated on M5, where the tree is routed.
-The tree builder would put the SRAMs and register files on a macro tree of
-their own, clocked well apart from the registers that talk to them. Their
-clock pins are therefore taken off the clock before the tree is built. After
-it, each macro gets a BUFx12 of its own beside its clock pins, fed from the
-input of the leaf buffer that serves the nearest register without a clock
-gate, so that the macro is clocked with that leaf but does not load it. At
-the top, the four partitions are sinks of the tree with the insertion delay
-that their timing views give, so that the top's registers are balanced
-against the partitions' registers. The top's trees are routed without a
-non-default rule, and no leaf spans more than 30 um, so that no leaf reaches
-across a partition. Timing is
-repaired at both corners once the tree is built, after the SDC is read again
-with the tree's mean arrival as the reference of the port budgets.
+Each partition builds its own tree from its ``clk_core`` pin with BUFx12
+cells, and its wires are estimated on M5, where the tree is routed. The tree
+builder would put the SRAMs and register files on a macro tree of their own,
+clocked well apart from the registers that talk to them. Their clock pins are
+therefore taken off the clock before the tree is built. After it, each macro
+gets a BUFx12 of its own beside its clock pins, fed from the input of the
+leaf buffer that serves the nearest register without a clock gate, so that
+the macro is clocked with that leaf but does not load it. The partition's
+registers are clocked 297 ps after its pin on the mean at SS (260 to 336 ps,
+kdet_part 07), and the views record this delay for each corner.
+
+The top's ``clk_core`` is built in two parts (``flow/top/clock_trunk.tcl``
+and ``clock_balance.tcl``). A trunk of BUFx12 runs from the west pin along
+the middle of the strip to a root above the middle of the partition row,
+where it splits into a west and an east buffer. Each of these drives the
+taps of its half: one tap beside each partition's ``clk_core`` pin, all four
+at the same wire length from the root, and one tap for each group of the
+top's sinks. The groups are the registers of each column of the strip (split
+at the channel centres), the clock gates of each column with small (up to 32
+registers) and large branches, and the port registers of each bus
+(``m_llr_*`` and ``s_chest_*``). The tree builder then builds only below the
+taps and the gates. Last, each tap gets BUFx4 delay cells until the mean
+arrival of its registers at SS meets that of the latest group, a
+partition's registers counting at their tap's arrival plus the partition's
+own delay.
+
+The targets follow from the 5% derate and the hold margin. A path between
+two registers is derated over the part of their clock paths that they do not
+share, so with clock paths parting at the side buffers the derate costs about
+0.05 x 2 x 430 ps = 43 ps of hold or setup, against 60 to 90 ps when the
+paths part near a 700 to 860 ps root (run kdet_top 10). The group means must
+lie within a few ps of each other, well inside the 5 ps hold margin of the
+top's repair plus the 8 ps uncertainty, and each bus's port registers within
+30 ps of their mean. On the top of run kdet_top 11 the group means at SS lay
+within 662 to 678 ps, the LLR port registers within 11 ps, and repair after
+the tree needed 1,117 hold buffers against 3,880 to 4,225 before.
+``clk_smp`` keeps a small tree of its own in the north-west (190 to 197 ps at
+its port registers). Timing is repaired at both corners once the tree is
+built, after the SDC is read again with the tree's mean arrival as the
+reference of the port budgets.

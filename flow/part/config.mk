@@ -34,8 +34,3 @@ export KDET_SCAN_CHAINS = clk_core:0,1,2,3
 # placement
 export PLACE_DENSITY = 0.62
 
-# routing
-# The last violations are repaired on the routed database, on extracted
-# wires (eco.tcl): at global routing kdet_part 08 had 47 pins of one net in
-# post-detection at 552 ps of slew.
-export POST_DETAIL_ROUTE_TCL = $(KDET_ROOT)/flow/common/eco.tcl

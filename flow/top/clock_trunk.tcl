@@ -162,6 +162,11 @@ foreach {bus outputs inputs} {
     }
 }
 proc kdet_gate_bus {gate bus_of} {
+    # a gate whose enable comes from the bus, or that clocks a bus register
+    set name [string map {\\ ""} [$gate getName]]
+    if {[dict exists $bus_of $name]} {
+        return [dict get $bus_of $name]
+    }
     foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
         set name [string map {\\ ""} [[$iterm getInst] getName]]
         if {[$iterm isInputSignal] && [dict exists $bus_of $name]} {

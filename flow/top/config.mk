@@ -37,16 +37,11 @@ export MACRO_PLACEMENT_TCL = $(KDET_ROOT)/flow/top/macros.tcl
 export PDN_TCL = $(KDET_ROOT)/flow/top/pdn.tcl
 export MAX_ROUTING_LAYER = M7
 
-# routing
-# The last violations are repaired on the routed database, on extracted
-# wires, with incremental placement and routing (eco.tcl).
-export POST_DETAIL_ROUTE_TCL = $(KDET_ROOT)/flow/common/eco.tcl
-
 # scan: the core domain in seven chains from west to east, the sample domain
-# in one; no chain may be longer than a partition's (1,651 flops in
-# kdet_part 07), so that the partitions' chains set the shift time
+# in one; no chain may be longer than a partition's (2,012 flops in
+# kdet_part 08), so that the partitions' chains set the shift time
 export KDET_SCAN_CHAINS = clk_core:16,17,18,19,20,21,22 clk_smp:23
-export KDET_SCAN_MAX_LENGTH = 1651
+export KDET_SCAN_MAX_LENGTH = 2012
 # in columns, so that no scan hop crosses a partition
 export KDET_SCAN_ORDER = columns
 # and once the tree is built, in the order of a walk down the tree
@@ -71,11 +66,13 @@ export HOLD_SLACK_MARGIN = 5
 # (kdet_top 05), so the top's trees are routed without a non-default rule.
 # A leaf may span at most 30 um: one that took registers on both sides of P3
 # had to route around the partition and left its register 67 ps of hold
-# that repair could not mend (kdet_top 06).
+# that repair could not mend (kdet_top 06). A leaf drives at most 16 sinks:
+# with the default, leaves of 25 had 79 ps of clock slew at TT after
+# routing, against 60 (kdet_top 11).
 # The trunk, the partition taps and the region taps are placed by script
 # before the tree builder, which builds only the region and gated trees
 # below them; the taps are then balanced against the partitions' own delay.
 export KDET_CLOCK_TRUNK_TCL = $(KDET_ROOT)/flow/top/clock_trunk.tcl
 export KDET_CLOCK_BALANCE_TCL = $(KDET_ROOT)/flow/top/clock_balance.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -apply_ndr none \
-	-sink_clustering_max_diameter 30
+	-sink_clustering_max_diameter 30 -sink_clustering_size 16
