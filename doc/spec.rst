@@ -698,9 +698,12 @@ staging SRAM and the Gram engine in the middle, the LLR merge in the east. The
 die is 461.808 x 288.63 um (1.60:1). The north edge carries the three buses
 west to east, samples, channel estimates, LLRs, each with bit 0 furthest west
 and its handshake after its data; the west edge carries the clocks, resets,
-test controls and scan. The grid adds M7 straps every 10.8 um over the
-partitions' M6 pins and M8 and M9 at a pitch of 40 um, the bump sites. The top
-routes on M2 to M7.
+test controls and scan. The grid adds M7 straps every 5.4 um over the
+partitions' M6 pins, M8 every 20 um and M9 every 40 um, which carries the bump
+sites on a 40 um array. M8 is that dense so that the M9 straps, which end at
+the last M8 strap they meet, reach over the strip of top logic. The SRAMs get
+M5 straps every 2.16 um across their M4 supply bars. The top routes on M2 to
+M7.
 
 Port budgets
 ------------
