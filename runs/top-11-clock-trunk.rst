@@ -114,11 +114,12 @@ grid                                                    VDD     VSS
 this run (M8 every 40 um, M7 every 10.8 um)             5.31%   4.32%
 M8 every 33 um, so that M9 and its bumps reach y = 278  3.52%   3.54%
 and M8 every 20 um, M7 every 5.4 um                     2.50%   2.96%
+and M5 every 2.16 um and M6 over the SRAMs              2.09%   2.52%
 ======================================================  ======  ======
 
-The worst point stays at the FIFO's register file (17.5 mV on VDD in the
-third grid), whose M4 supply bars meet few M5 straps, with the cells in the
-row above it next (11.7 mV, VSS 15.8 mV).
+The worst point stays at the FIFO's register file (14.6 mV on VDD in the
+last grid), whose M4 supply bars meet few M5 straps; in the third grid the
+cells in the row above it came next (11.7 mV, VSS 15.8 mV).
 
 What followed: leaves of at most 16 sinks for the clock slew; a gate whose
-enable comes from a bus joins the bus's port group; the third grid.
+enable comes from a bus joins the bus's port group; the last grid.
