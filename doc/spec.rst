@@ -651,8 +651,17 @@ The partition's outline at freeze is the one that the 52% starting
 utilization gives: a core of 98.064 x 231.39 um inside a die of 100.224 x
 233.55 um, for 8,803 um2 of cells and 3,090 um2 of SRAMs. This outline never
 grows. Later RTL changes need a reason from a report, a review or a failing
-test. One is already known: the LLR gain ignores coupling between users
-(design review C1), which the model's own test shows and which stays open.
+test. Two have been made since, both after the top's first full pass:
+
+* The LLR gain ignored coupling between users (design review C1), which the
+  model's own test showed. The partition now measures the gain with its gain
+  passes (see Gain passes), reviewed again as G1 to G5. Synthesis grew from
+  71,500 to 75,101 cells at the same settings, and the outline stays.
+* The top's two core scan chains of 5,255 flops set every pattern's shift
+  time at three times the partitions'. The top now declares 24 scan ports in
+  the RTL, so that its seven core chains are no longer than a partition's.
+  The ports are tied to 0 in the RTL and stitched by the flow, so the
+  synthesized logic is unchanged.
 
 Floorplan
 =========
