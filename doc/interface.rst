@@ -259,6 +259,13 @@ copy into the partition waits until the count of ``s`` is zero, and dispatch
 of ``s`` resumes when the copy ends. When a dispatch and a packet for the same
 slot meet in one cycle, the dispatch goes first.
 
+After each H packet or configuration packet the slot's partition measures the
+slot's LLR gains again, before the slot's next tone, which then leaves up to
+879 cycles later (``K = 3``). The upstream may send each partition at most two
+such table events in a symbol. At that rate the quarter carrier still keeps
+its rate: a symbol takes at most 35,328 of its 35,714 cycles in partition 0,
+and at most 31,904 cycles in the testbench's ``workload`` run.
+
 Malformed input
 ===============
 
