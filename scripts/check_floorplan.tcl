@@ -365,8 +365,14 @@ if {$design eq "kdet_part"} {
     }
     set core_area [expr {($core_east - $core_west) * ($core_north - $core_south)}]
     set utilization [expr {100 * $synth_area / $core_area}]
-    check "starting utilization" [near $utilization 52 1.0] \
-        "[format %.1f $synth_area] um2 of cells and macros over [format %.1f $core_area] um2: [format %.2f $utilization]%, planned 52 +- 1"
+    # The outline was fixed at RTL freeze by a starting utilization of 52%,
+    # and never grows. Later RTL changes may fill it further, up to 5 points
+    # under the placement density, which leaves room for the tree and repair.
+    check "frozen outline" [expr {[near $width 100.224 0.001] && [near $height 233.55 0.001]}] \
+        "die [format %.3f $width] x [format %.3f $height] um, frozen at 100.224 x 233.55"
+    set ceiling [expr {100 * [setting PLACE_DENSITY] - 5}]
+    check "starting utilization" [expr {$utilization <= $ceiling}] \
+        "[format %.1f $synth_area] um2 of cells and macros over [format %.1f $core_area] um2: [format %.2f $utilization]%, 52 at RTL freeze, at most [format %.0f $ceiling]"
     check "outline" [expr {$height > $width}] "[format %.3f $width] x [format %.3f $height] um, taller than wide"
 
     # macro roles and places
