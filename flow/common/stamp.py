@@ -20,9 +20,11 @@ names = [name for name in names if name != "NUM_CORES"]
 # The project's own settings count too, except those that only name what a
 # check, a view or the own scripts read, and so does the script that every
 # stage loads first.
+# The flow's own SPEF, which the flat timing script may read, is a result of
+# the final stage, so naming it would make every stage stale after each final.
 names += sorted(name for name in os.environ if name.startswith("KDET_")
                 and not name.startswith(("KDET_CHECK", "KDET_VIEW", "KDET_DEF"))
-                and not name.endswith(("_NETLIST", "_PARASITICS")))
+                and not name.endswith(("_NETLIST", "_PARASITICS", "_SPEF")))
 names.append("PLATFORM_TCL")
 
 lines = []
