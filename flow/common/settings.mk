@@ -38,6 +38,7 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 # floorplan
 export MIN_ROUTING_LAYER = M2
 export PRE_FLOORPLAN_TCL = $(KDET_ROOT)/flow/common/vt_cap.tcl
+export KDET_TIE_CONSTANTS = $(KDET_ROOT)/flow/common/tie_constants.tcl
 export POST_FLOORPLAN_TCL = $(KDET_ROOT)/flow/common/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08

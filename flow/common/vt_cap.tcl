@@ -17,3 +17,6 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr swapped
 }
 puts "vt_cap: $swapped SLVT cells now LVT"
+
+# constants behind inverters and buffers, before the flow splits the ties
+source $::env(KDET_TIE_CONSTANTS)
