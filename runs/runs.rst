@@ -10,7 +10,8 @@ at the slow corner for setup and the fast corner for hold, with 5% OCV and the
 specification's uncertainty, from ``flow/common/timing_report.tcl``. The SRAM
 views are typical only. The early top runs timed each partition by the views
 of its placed database, kdet_top 06 to 08 by those of the routed kdet_part
-05, and kdet_top 09 and 10 by those of kdet_part 06, so the top's figures
+05, kdet_top 09 and 10 by those of kdet_part 06 and kdet_top 11 by those of
+kdet_part 07, so the top's figures
 leave out the paths inside the partitions. Overflow is that of global placement (target
 0.10), with the placer's weighted congestion, unless the column names global
 routing. A hold figure names the worst corner and mode where it differs.
@@ -320,6 +321,68 @@ macros, both over the core.
      - n/a
      - n/a
      - this table
+   * - kdet_top 11
+     - GDS on kdet_part 07's views, clock trunk; sign-off without DRC
+     - -16.5 (sign-off, SS)
+     - -31.7 (flow)
+     - -22.4 (sign-off, FF)
+     - 0 (global route)
+     - 0 router markers, DRC not finished
+     - not taken
+     - 80% with the partitions (flow)
+     - top-11-clock-trunk
+   * - kdet_part 08
+     - GDS with the gain passes, sign-off
+     - +16.0 (sign-off, SS)
+     - 0
+     - +2.5 (sign-off, FF)
+     - 0 (global route)
+     - 0 router markers, DRC not finished
+     - not taken
+     - 58% (flow)
+     - part-08-gain-passes
+   * - kdet_top 12
+     - global route on kdet_part 08's views, in detailed routing
+     - 0.0 (flow)
+     - 0 (flow)
+     - +4.8 (flow)
+     - 0 (global route)
+     - not routed
+     - not taken
+     - not taken
+     - top-11-clock-trunk
+   * - CI 10
+     - landing checks from a clean clone of 4e547b4, stopped after the
+       function steps (11 and 23 min on a loaded machine)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - n/a
+     - n/a
+     - this table
+   * - CI 11
+     - the flow steps from a clone of 12f9975
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - n/a
+     - n/a
+     - this table
+
+Run CI 10 ran ``.ci/run`` from a clean clone of commit 4e547b4 while a
+partition's routing and a sign-off run shared the machine: model, cases,
+lock, four-state, and both levels' bench, coverage and mutants passed (686
+and 1,355 s); it was stopped in the partition's flow step to give the router
+the cores. Run CI 11 ran the remaining steps from a clone of commit 12f9975:
+the partition's flow through global placement with its checks (the
+floorplan check of 52 +- 1% starting utilization had failed on the first
+clone, at 55.2%, and was changed), both early sign-off runs and the top's
+synthesis passed. No run of all ten steps in one piece was made in this
+pass.
 
 Run CI 07, from a clean clone of commit d510efd, failed its four-state step:
 Yosys crashed with a segmentation fault while parsing the RTL, as it had in

@@ -123,3 +123,12 @@ cells in the row above it came next (11.7 mV, VSS 15.8 mV).
 
 What followed: leaves of at most 16 sinks for the clock slew; a gate whose
 enable comes from a bus joins the bus's port group; the last grid.
+
+Run kdet_top 12 repeated the top from synthesis on kdet_part 08's views with
+the present grid, leaves of at most 16 sinks and the bus gates in the port
+groups (flow of commit c47344c). At the tree the group means lay within 677
+to 699 ps at SS (the partitions' own delay is now 320.5 ps), and repair
+inserted 1,016 hold buffers for 469 endpoints; global routing had no
+overflow (13.8%, 541 mm), setup and slew met by the flow's estimate and hold
++4.8 ps. It was in detailed routing when this record was written, so it has
+no sign-off figures.
