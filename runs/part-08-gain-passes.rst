@@ -34,8 +34,8 @@ final                         setup, hold, slew, load and fanout: no
 Sign-off (``signoff run --record`` at commit c47344c, four threads, while
 the top was built beside it) passed lock, placement, size, structure, grid,
 design, equivalence, crossings, LVS, parasitics, slack, corners, macros,
-rtl, exceptions, constraints, clocks, SDC, bench, power, coverage, IR drop
-and routing. DRC, mutants, gate-level simulation, faults and the record had
+rtl, exceptions, constraints, clocks, SDC, bench, power, coverage, IR drop,
+routing and DRC. Mutants, gate-level simulation, faults and the record had
 not finished when the run record was committed. Figures:
 
 ===========================  ==============  ==============

@@ -337,7 +337,7 @@ macros, both over the core.
      - 0
      - +2.5 (sign-off, FF)
      - 0 (global route)
-     - 0 router markers, DRC not finished
+     - 0 router markers, DRC passed
      - not taken
      - 58% (flow)
      - part-08-gain-passes

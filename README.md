@@ -16,10 +16,10 @@ partition (design review C1, after RTL freeze), a designed clock trunk at the
 top, a denser top grid and eight top scan chains. The partition with the gain
 passes (run kdet_part 08) was built from synthesis to GDS and signed off
 alone: setup +16.0 ps, hold +2.5 ps, clocks, IR drop (0.59%), RTL
-comparison, LVS, routing, bench and coverage pass, and signal slew fails on
-one constant net (47 pins at 551 ps), whose fix is in the flow but not yet
-built; DRC, mutants, gate-level simulation and the planted faults of that run
-had not finished when this commit was made. The top was last signed off as
+comparison, DRC, LVS, routing, bench and coverage pass, and signal slew
+fails on one constant net (47 pins at 551 ps), whose fix is in the flow but
+not yet built; mutants, gate-level simulation and the planted faults of that
+run had not finished when this commit was made. The top was last signed off as
 run kdet_top 11, on the views of the previous partition (kdet_part 07), where
 the trunk took setup from -49.5 to -16.5 ps and left hold at FF (-22.4 ps),
 the IR drop (5.3%), clock slew (79 ps at TT on 10 pins), port skew (one
@@ -64,7 +64,7 @@ by the partition's views. `runs/` holds the run table and records, and
 | clocks, `kdet_part` | 60 ps clock slew at TT, port skew | pass (all 10 items) | kdet_part 08 |
 | signal slew, `kdet_part` | 320 ps | 551 ps on 47 pins of one constant net (open) | kdet_part 08 |
 | static IR drop, `kdet_part` | 0.75% in the partition | 0.59% | kdet_part 08 |
-| RTL comparison, LVS, crossings, equivalence, `kdet_part` | sign-off's | pass | kdet_part 08 |
+| RTL comparison, DRC, LVS, crossings, equivalence, `kdet_part` | sign-off's | pass | kdet_part 08 |
 | coverage, `kdet_part` | 90% lines and branches | 100% lines, 99.4% branches | kdet_part 08 |
 | setup, `kdet_top` | 0 ps | -16.5 ps (func, SS, 2 endpoints, open) | kdet_top 11 |
 | hold, `kdet_top` | 0 ps | -22.4 ps (FF, 125 endpoints, func and shift; open) | kdet_top 11 |
