@@ -35,8 +35,10 @@ Sign-off (``signoff run --record`` at commit c47344c, four threads, while
 the top was built beside it) passed lock, placement, size, structure, grid,
 design, equivalence, crossings, LVS, parasitics, slack, corners, macros,
 rtl, exceptions, constraints, clocks, SDC, bench, power, coverage, IR drop,
-routing, DRC and gate-level simulation (24 items). Mutants, faults and the
-record had not finished when the run record was committed. Figures:
+routing, DRC, gate-level simulation, mutants and the outline goal, and
+renewed ``runs/signoff.csv``::
+
+    SIGNOFF FAIL kdet_part (not signed off): 27 passed; failed: electrical Figures:
 
 ===========================  ==============  ==============
 figure                       kdet_part 07    kdet_part 08

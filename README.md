@@ -16,10 +16,10 @@ partition (design review C1, after RTL freeze), a designed clock trunk at the
 top, a denser top grid and eight top scan chains. The partition with the gain
 passes (run kdet_part 08) was built from synthesis to GDS and signed off
 alone: setup +16.0 ps, hold +2.5 ps, clocks, IR drop (0.59%), RTL
-comparison, DRC, LVS, routing, bench, coverage and gate-level simulation
-pass, and signal slew fails on one constant net (47 pins at 551 ps), whose
-fix is in the flow but not yet built; mutants and the planted faults of that
-run had not finished when this commit was made. The top was last signed off as
+comparison, DRC, LVS, routing, bench, coverage, mutants, gate-level
+simulation and the frozen outline pass (27 checks), and signal slew fails on
+one constant net (47 pins at 551 ps), whose fix is in the flow but not yet
+built: `SIGNOFF FAIL kdet_part`, electrical only. The top was last signed off as
 run kdet_top 11, on the views of the previous partition (kdet_part 07), where
 the trunk took setup from -49.5 to -16.5 ps and left hold at FF (-22.4 ps),
 the IR drop (5.3%), clock slew (79 ps at TT on 10 pins), port skew (one
