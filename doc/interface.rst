@@ -472,3 +472,21 @@ of its two rows.
 A sample beat that is accepted after a reset pin falls and before
 ``s_smp_tready`` goes to 0 belongs to the dropped tone. No port accepts a
 transfer while the logic behind it is in reset.
+
+ECO revision
+============
+
+The ECO revision of the block has the same ports, packet formats, flags,
+output order and reset behaviour as the base revision, and keeps its rate of
+one tone every 32 cycles and the cost of a reload. Only LLR values differ.
+
+A user whose Gram diagonal is 0.25 or less (a reciprocal of 4.0 or more,
+``0x4000`` included) is refined with half the configured step, and its LLR
+gain is measured with that half step. Such users are weak ones, received at
+a quarter of unit power or less, or users with a zero H column. The LLRs of
+these users, and of the users coupled to them, change when the slot has 2 or
+3 iterations. With 1 iteration they agree with the base revision up to
+rounding, and users with a zero H column keep LLRs of 0. The step field of
+the configuration packet keeps its meaning, and the block halves it for each
+such user on its own. The specification's ECO revision section gives the
+exact rule.

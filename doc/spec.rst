@@ -157,7 +157,8 @@ needs no MAC pass, because ``x(0) = 0``.
 
 In the ECO revision a user whose reciprocal is 4.0 or more updates with half
 the step: ``w[u] = w >> 1`` when ``d[u] >= 0x4000``, else ``w``. The same
-``w[u]`` is used in the gain passes.
+``w[u]`` is used in the gain passes. The ECO revision section below gives
+the comparison bit by bit and what it changes at the ports.
 
 Gain passes (partition)
 -----------------------
@@ -826,3 +827,71 @@ the tree needed 1,117 hold buffers against 3,880 to 4,225 before.
 its port registers). Timing is repaired at both corners once the tree is
 built, after the SDC is read again with the tree's mean arrival as the
 reference of the port budgets.
+
+ECO revision
+============
+
+The ECO revision changes one rule of the Richardson refinement. A user whose
+reciprocal is 4.0 or more updates with half the slot's step, in the tones and
+in the gain passes alike::
+
+    w[u] = w >> 1      if d[u] >= 0x4000
+    w[u] = w           otherwise
+
+``d`` is UQ4.12, so 4.0 is ``0x4000`` exactly and takes the half step. The
+comparison is therefore true when bit 15 or bit 14 of ``d[u]`` is set, and
+the partition tests exactly these two bits of the G word that loads the
+user's reciprocal. In terms of the Gram diagonal, a user takes the half step
+when ``0 < A[u][u] <= 1024`` (0.25) and when ``A[u][u] <= 0``, where ``d`` is
+clipped to ``0xFFFF``. A diagonal of 1025 gives ``d = 0x3FF0`` and the whole
+step, while 1024 and 1023 give ``0x4000`` and ``0x4010`` and half the step.
+The shift drops the last bit of the step, so a step of ``0xFF`` becomes
+``0x7F`` for such a user.
+
+The Richardson unit picks ``w[u]`` when it loads the slot's constants for a
+tone or a gain pass, in the same cycle as ``d[u]``. A gain pass therefore
+runs with the same ``w[u]`` as the slot's tones, and ``g`` and ``s'``
+measure the halved step. Nothing else in the arithmetic changes.
+
+At the ports the revision changes LLR values and nothing else. The users
+concerned are the active users with ``d[u] >= 0x4000`` and the users coupled
+to them through ``A``, whose estimates and gains each step mixes. With ``K = 1`` the
+half step scales a user's estimate and its measured gain alike, so the LLRs
+agree with the base revision up to rounding. A user with a zero H column
+keeps an estimate of 0 whatever its step, so its LLRs do not change either.
+There is no new port or field, and the flags, the output order, the latency,
+the cycle counts and the cost of a reload are those of the base revision. The
+new gates lie between two registers inside the Richardson unit, the G read
+register and the user's step register, so no path to or from a pin changes
+and the partition's port budgets stand as they are.
+
+The ECO configurations of both levels run the base testbench on the patched
+RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - runs
+     - case
+     - what they cover
+   * - ``workload``, ``corners``, ``symbol24``, ``malformed``, ``rewrite``,
+       ``sparse``, ``backpressure``, ``scan``, ``coupled``,
+       ``coupled_random``
+     - the base cases as they stand
+     - every base run on the ECO RTL, the tone interval of 32 cycles
+       included. No base case has an active user with ``d >= 0x4000`` and
+       a non-zero H column, so the model gives the same LLRs in both
+       revisions, and the case check fails if that ever stops being true.
+   * - ``resets``
+     - ``reset``
+     - the two base reset runs as one run with twice the sweeps (68 sample,
+       12 core and 12 joint resets, every cycle of a sample transfer),
+       because sign-off takes at most twelve runs
+   * - ``eco_steps``
+     - ``eco/eco_steps``
+     - in every partition, every ``K`` and every step from ``0x40`` to
+       ``0xC0``, with users at ``d`` of ``0x3FF0``, ``0x4000`` and
+       ``0x4010`` and one at ``0x8000`` or ``0xCCCC``, each coupled to a
+       stronger user, at 16-QAM to 256-QAM. Every tone of a slot with ``K``
+       of 2 or 3 has other LLRs in the base revision, so the run fails on
+       the base RTL.

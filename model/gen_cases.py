@@ -29,8 +29,9 @@ def noise_code(n0):
 
 
 class Case:
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, eco=False):
         self.name = name
+        self.eco = eco
         self.rng = random.Random(seed)
         self.chest = []
         self.chest2 = []
@@ -668,7 +669,96 @@ def sparse():
     return case
 
 
+# ECO revision
+
+ECO_DIAGONALS = (1025, 1024, 1023)
+ECO_PAIRS = ((0, 3), (1, 4), (2, 5), (6, 7))
+
+
+def weak_column_tuned(H, u, target, rng):
+    """Nudges column u one unit at a time until its diagonal rnd(P, 10) is
+    target. A unit moves P by about 2 |entry| + 1, well under the 1024 of
+    one step of the diagonal, so the walk cannot jump over the target."""
+    while True:
+        power = sum(H[a][u][0] ** 2 + H[a][u][1] ** 2 for a in range(km.ANTENNAS))
+        diagonal = km.rnd(power, 10)
+        if diagonal == target:
+            return
+        a = rng.randrange(km.ANTENNAS)
+        part = rng.randrange(2)
+        entry = list(H[a][u])
+        sign = 1 if entry[part] >= 0 else -1
+        entry[part] += sign if diagonal < target else -sign
+        H[a][u] = (entry[0], entry[1])
+
+
+def eco_channel(rng, n0, faint):
+    """Users 0 to 2 weak, with diagonals of exactly 1025, 1024 and 1023 (d
+    just below, at and just above 4.0), and user 6 fainter still, with the
+    diagonal faint (d of 0x8000 and up). Each is coupled to one of the strong
+    users 3, 4, 5 and 7, and to no other user, because every column is built
+    from Walsh vectors: one shared by the pair and one of its own."""
+    vectors = list(range(km.ANTENNAS))
+    rng.shuffle(vectors)
+
+    def walsh_vector():
+        turn = cmath.exp(2j * math.pi * rng.random())
+        return [turn * value for value in walsh(vectors.pop())]
+
+    diagonals = dict(zip((0, 1, 2, 6), ECO_DIAGONALS + (faint,)))
+    columns = {}
+    for pair in ECO_PAIRS:
+        rho = rng.uniform(0.1, 0.3)
+        base = walsh_vector()
+        for u in pair:
+            own = walsh_vector()
+            columns[u] = [math.sqrt(rho) * b + math.sqrt(1 - rho) * o for b, o in zip(base, own)]
+
+    H = [[(0, 0)] * km.USERS for _ in range(km.ANTENNAS)]
+    for u, column in columns.items():
+        target = diagonals[u] - n0 if u in diagonals else 2048 * rng.uniform(0.8, 1.25)
+        scale = math.sqrt(target * 1024 / sum(abs(value) ** 2 for value in column))
+        for a, value in enumerate(column):
+            H[a][u] = (quantize(scale * value.real), quantize(scale * value.imag))
+    for u, diagonal in diagonals.items():
+        weak_column_tuned(H, u, diagonal - n0, rng)
+
+    A, d, _, d_sat, s_sat = km.gram(H, n0)
+    assert all(A[u][u][0] == diagonal for u, diagonal in diagonals.items())
+    assert d[:3] == [0x3FF0, 0x4000, 0x4010] and d[6] >= 0x8000, [hex(value) for value in d]
+    assert all(d[u] < 0x4000 for u in (3, 4, 5, 7)) and not any(d_sat) and not any(s_sat)
+    return H
+
+
+def eco_steps():
+    case = Case("eco_steps", 1313, eco=True)
+    rng = case.rng
+
+    # Pair i of K = i mod 3 + 1 and w = STEPS[i mod 5] runs over all 15
+    # pairs. Six slots in a row give each partition every K and every step,
+    # and the 24 slots hold every pair.
+    for slot in range(km.SLOTS):
+        partition = slot % km.PARTITIONS
+        local = slot // km.PARTITIONS
+        pair = (6 * partition + local) % 15
+        K = pair % 3 + 1
+        w = STEPS[pair % 5]
+        mods = [2 + (slot + u) % 3 for u in range(3)] + [rng.randint(2, 4) for _ in range(5)]
+        n0 = case.random_n0(0.005, 0.012)
+        # d of 0x8000 sets bit 15 alone, and 0xCCCC both top bits
+        faint = 512 if slot % 2 == 0 else 320
+        case.load(slot, n0, eco_channel(rng, n0, faint))
+        case.configure(slot, km.USERS, K, w, mods)
+
+    rounds = [[(4 * r + p, 8) for p in range(km.PARTITIONS)] for r in range(6)]
+    case.symbol(rounds[:3])
+    case.symbol(rounds[3:], shuffle=True)
+    return case
+
+
 CASES = (workload, corners, symbol24, malformed, rewrite, reset, sparse, coupled, coupled_random)
+ECO_CASES = (eco_steps,)
+ECO_FOLDER = "eco"
 
 
 # files
@@ -683,10 +773,11 @@ def wait_cycles(chest):
     return 2000 * headers + 1000
 
 
-def expected(chest, smp, chest2=None, at=None):
+def expected(chest, smp, chest2=None, at=None, eco=False):
     """With at, each beat of chest2 is written when the samples reach beat
-    at[j]; without, chest2 is written ahead of every sample."""
-    detector = km.Detector()
+    at[j]; without, chest2 is written ahead of every sample. eco gives the
+    ECO revision's output."""
+    detector = km.Detector(eco)
     detector.chest([(data, last) for data, last, _ in chest])
     touched = set()
     if chest2 and at is None:
@@ -713,9 +804,9 @@ def llr_lines(beats):
 def build(case):
     """Returns the file contents of a case as {name: [int, ...]}."""
     if case.in_order:
-        llr, _ = expected(case.chest, case.smp, case.chest2, case.chest2_at)
+        llr, _ = expected(case.chest, case.smp, case.chest2, case.chest2_at, case.eco)
     else:
-        llr, _ = expected(case.chest, case.smp)
+        llr, _ = expected(case.chest, case.smp, eco=case.eco)
     files = {
         "smp.hex": [(gap << 78) | (tuser << 65) | (last << 64) | data
                     for data, tuser, last, gap in case.smp],
@@ -727,7 +818,7 @@ def build(case):
                                for data, last, gap in case.chest2]
         files["chest2_at.hex"] = list(case.chest2_at)
     if case.chest2 and not case.in_order:
-        alt, touched = expected(case.chest, case.smp, case.chest2)
+        alt, touched = expected(case.chest, case.smp, case.chest2, eco=case.eco)
         files["llr_alt.hex"] = llr_lines(alt)
         check_alternative(llr, alt, touched)
 
@@ -790,7 +881,10 @@ def read(folder, file_name):
 
 def check(root, name, case=None):
     """Rebuilds the expected output from the files of a case alone, and checks
-    the decisions that the case's generator asks for."""
+    the decisions that the case's generator asks for. A base case must give
+    the same output in the ECO revision, which runs it as it stands, and an
+    ECO case must give other LLRs in the base revision."""
+    eco = case is not None and case.eco
     folder = os.path.join(root, name)
     counts = read(folder, "counts.hex")
     if len(counts) != 8:
@@ -825,13 +919,21 @@ def check(root, name, case=None):
                         "from the start beat of counts.hex")
         return problems, counts
 
-    model, _ = expected(chest, smp, chest2, at) if in_order else expected(chest, smp)
+    def model_output(revision_eco):
+        if in_order:
+            return expected(chest, smp, chest2, at, revision_eco)[0], None, None
+        model = expected(chest, smp, eco=revision_eco)[0]
+        if not chest2:
+            return model, None, None
+        alt, touched = expected(chest, smp, chest2, eco=revision_eco)
+        return model, alt, touched
+
+    model, alt, touched = model_output(eco)
     if llr_lines(model) != llr:
         first = next((i for i, (a, b) in enumerate(zip(llr_lines(model), llr)) if a != b),
                      min(len(model), len(llr)))
         problems.append(f"llr.hex differs from the model from line {first + 1}")
-    if chest2 and not in_order:
-        alt, touched = expected(chest, smp, chest2)
+    if alt is not None:
         if llr_lines(alt) != alt_lines:
             problems.append("llr_alt.hex differs from the model")
         try:
@@ -840,7 +942,36 @@ def check(root, name, case=None):
             problems.append(str(error))
     if case is not None and case.decisions:
         problems += check_decisions(case.decisions, llr)
+
+    other, other_alt, _ = model_output(not eco)
+    if eco:
+        problems += check_eco_differs(llr, llr_lines(other), chest)
+    elif llr_lines(other) != llr or (alt is not None and llr_lines(other_alt) != alt_lines):
+        problems.append("the ECO revision's model gives other LLRs, so the ECO runs need a copy of this case")
     return problems, counts
+
+
+def check_eco_differs(llr, base, chest):
+    """Every slot of an ECO case with K of 2 or 3 must have tones whose LLRs
+    the base revision gets wrong, so that the case fails on the base RTL.
+    With K = 1 the half step scales a user's estimate and its measured gain
+    alike, so the LLRs of the two revisions agree up to rounding."""
+    iterations = {}
+    header = True
+    for data, last, _ in chest:
+        if header and data >> 60 == km.PKT_CONFIG:
+            iterations[data & 0x1F] = km.decode_config(data)[1]
+        header = bool(last)
+    differing = {}
+    for first in range(0, len(llr), km.RECORD_BEATS):
+        slot = (llr[first] >> 65) & 0x1F
+        changed = llr[first:first + km.RECORD_BEATS] != base[first:first + km.RECORD_BEATS]
+        differing[slot] = differing.get(slot, 0) + int(changed)
+    problems = [f"slot {slot}: no tone whose LLRs differ in the base revision"
+                for slot, count in sorted(differing.items()) if count == 0 and iterations.get(slot, 1) > 1]
+    if not any(iterations.get(slot, 1) > 1 for slot in differing):
+        problems.append("no slot with K of 2 or 3")
+    return problems
 
 
 def check_decisions(decisions, llr):
@@ -888,21 +1019,24 @@ def main():
     parser.add_argument("cases", nargs="*", help="case names (default: all)")
     args = parser.parse_args()
 
-    names = [maker.__name__ for maker in CASES]
+    # ECO cases live in their own folder, since only the ECO revision runs them
+    makers = [(maker, args.out) for maker in CASES]
+    makers += [(maker, os.path.join(args.out, ECO_FOLDER)) for maker in ECO_CASES]
+    names = [maker.__name__ for maker, _ in makers]
     chosen = args.cases or names
     unknown = set(chosen) - set(names)
     if unknown:
         parser.error(f"unknown case {sorted(unknown)}")
 
     failed = 0
-    for maker in CASES:
+    for maker, root in makers:
         if maker.__name__ not in chosen:
             continue
         case = maker()
         if not args.check:
-            write(args.out, maker.__name__, build(case))
+            write(root, maker.__name__, build(case))
         try:
-            problems, counts = check(args.out, maker.__name__, case)
+            problems, counts = check(root, maker.__name__, case)
         except (OSError, ValueError) as error:
             problems, counts = [str(error)], None
         if problems:
@@ -911,7 +1045,7 @@ def main():
                 print(f"{maker.__name__}: {problem}")
         else:
             print(summary(maker.__name__, counts,
-                          read(os.path.join(args.out, maker.__name__), "llr.hex")))
+                          read(os.path.join(root, maker.__name__), "llr.hex")))
     print(f"{len(chosen) - failed} passed, {failed} failed")
     return 1 if failed else 0
 

@@ -23,6 +23,7 @@ AMP = {1: 46341, 2: 20724, 3: 10112, 4: 5026}
 SCALE = {1: 32768, 2: 6554, 3: 1560, 4: 386}
 GROUP_LIMIT = 54
 LEVEL = 4096
+ECO_HALF_STEP_FROM = 0x4000
 
 MASK64 = (1 << 64) - 1
 
@@ -120,9 +121,18 @@ def matched_filter(H, y):
 
 # Richardson refinement
 
-def richardson(A, d, yMF, w_per_user, K):
+def user_steps(w_per_user, d, eco=False):
+    """Steps that the update applies. In the ECO revision a user whose
+    reciprocal is 4.0 or more (d of 0x4000 and up) takes half its step."""
+    if not eco:
+        return list(w_per_user)
+    return [w >> 1 if d[u] >= ECO_HALF_STEP_FROM else w for u, w in enumerate(w_per_user)]
+
+
+def richardson(A, d, yMF, w_per_user, K, eco=False):
     # Every one of the eight users takes part, whatever the user count, so H
     # columns of inactive users still couple into the active ones.
+    steps = user_steps(w_per_user, d, eco)
     x = [(0, 0)] * USERS
     for k in range(K):
         updated = []
@@ -143,8 +153,8 @@ def richardson(A, d, yMF, w_per_user, K):
             ri = sat(yMF[u][1] - zi, 16)
             pr = sat(rnd(d[u] * rr, 12), 20)
             pi = sat(rnd(d[u] * ri, 12), 20)
-            qr = rnd(w_per_user[u] * pr, 7)
-            qi = rnd(w_per_user[u] * pi, 7)
+            qr = rnd(steps[u] * pr, 7)
+            qi = rnd(steps[u] * pi, 7)
             updated.append((sat(x[u][0] + qr, 16), sat(x[u][1] + qi, 16)))
         x = updated
     return x
@@ -152,13 +162,14 @@ def richardson(A, d, yMF, w_per_user, K):
 
 # gain passes
 
-def gain_passes(A, d, s, N0, w_per_user, K, users=USERS):
+def gain_passes(A, d, s, N0, w_per_user, K, users=USERS, eco=False):
     """Returns g and s_eff of the eight users of a slot, from the eight
     Richardson runs on the columns of A - N0 I.
 
     T[u][v] is the estimate of user u for a unit symbol of user v alone and
-    no noise, through the same steps that a tone takes. Only users below the
-    user count transmit, so only their columns count as interference."""
+    no noise, through the same steps that a tone takes, the ECO's halved
+    steps included. Only users below the user count transmit, so only their
+    columns count as interference."""
     T = [[None] * USERS for _ in range(USERS)]
     for v in range(USERS):
         column = []
@@ -167,7 +178,7 @@ def gain_passes(A, d, s, N0, w_per_user, K, users=USERS):
                 column.append((sat(A[v][v][0] - N0, 16), 0))
             else:
                 column.append(A[u][v])
-        x = richardson(A, d, column, w_per_user, K)
+        x = richardson(A, d, column, w_per_user, K, eco)
         for u in range(USERS):
             T[u][v] = x[u]
 
@@ -368,7 +379,8 @@ def decode_config(word):
 
 
 class Slot:
-    def __init__(self):
+    def __init__(self, eco=False):
+        self.eco = eco
         self.H = None
         self.N0 = 0
         self.tables = None
@@ -394,9 +406,9 @@ class Slot:
         # write to the slot; they depend only on the tables, K and the steps.
         key = (id(self.tables), K, tuple(steps), users)
         if self.gains is None or self.gains[0] != key:
-            self.gains = (key, gain_passes(A, d, s, self.N0, steps, K, users))
+            self.gains = (key, gain_passes(A, d, s, self.N0, steps, K, users, self.eco))
         g, s_eff = self.gains[1]
-        x = richardson(A, d, matched_filter(self.H, y), steps, K)
+        x = richardson(A, d, matched_filter(self.H, y), steps, K, self.eco)
         llrs = postdet(x, g, s_eff, mods, users)
         saturated = any(d_sat[u] or s_sat[u] for u in range(users))
         return llrs, saturated
@@ -425,10 +437,12 @@ class Group:
 
 class Detector:
     """Block-level model: feed channel-estimate and sample beats in arrival
-    order, then read the LLR beats with output()."""
+    order, then read the LLR beats with output(). eco=True models the ECO
+    revision."""
 
-    def __init__(self):
-        self.slots = [Slot() for _ in range(SLOTS)]
+    def __init__(self, eco=False):
+        self.eco = eco
+        self.slots = [Slot(eco) for _ in range(SLOTS)]
         self.touched = set()
         self.groups = []
         self.round = None
@@ -444,7 +458,7 @@ class Detector:
 
     def core_reset(self):
         """Slots invalid, every tone not yet output dropped."""
-        self.__init__()
+        self.__init__(self.eco)
 
     def sample_reset(self):
         """Drops the tone being received. Feed only the tones that the core had
@@ -589,8 +603,8 @@ class Detector:
         return beats
 
 
-def run(chest_beats, smp_beats):
-    detector = Detector()
+def run(chest_beats, smp_beats, eco=False):
+    detector = Detector(eco)
     detector.chest(chest_beats)
     detector.samples(smp_beats)
     return detector.output()

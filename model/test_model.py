@@ -170,6 +170,61 @@ def test_uncoupled_gain_matches_diagonal_formula():
             assert abs(s_eff[0] - s[0]) <= 2, (K, w, s_eff[0], s[0])
 
 
+def diagonal_channel(diagonals, N0):
+    """Orthogonal Walsh columns whose Gram diagonals are exactly the given
+    values once N0 is added."""
+    H = [[(0, 0)] * km.USERS for _ in range(km.ANTENNAS)]
+    for u, diagonal in enumerate(diagonals):
+        # rnd(32 (cI^2 + cQ^2), 10) must equal diagonal - N0
+        target = diagonal - N0
+        cI, cQ = next((i, q) for i in range(1, 512) for q in (math.isqrt(max(0, 32 * target - i * i)),)
+                      if km.rnd(32 * (i * i + q * q), 10) == target)
+        for a in range(km.ANTENNAS):
+            H[a][u] = (cI * walsh(u)[a], cQ * walsh(u + 8)[a])
+    return H
+
+
+def test_eco_step_threshold():
+    # Users 0 to 2 sit just below, at and above a reciprocal of 4.0. Only
+    # users 1 and 2 take half the step, user 0 keeps the whole step.
+    N0 = 25
+    H = diagonal_channel([1025, 1024, 1023, 4096, 4096, 4096, 4096, 4096], N0)
+    A, d, s, d_sat, s_sat = km.gram(H, N0)
+    assert [A[u][u][0] for u in range(3)] == [1025, 1024, 1023], A[:3]
+    assert d[:3] == [0x3FF0, 0x4000, 0x4010], [hex(value) for value in d[:3]]
+
+    amplitude = km.AMP[2] / 65536
+    y = transmit(H, [complex(3, -1) * amplitude] * km.USERS, 0.0, random.Random(0))
+    yMF = km.matched_filter(H, y)
+    w = 0x80
+    halved = [w, w >> 1, w >> 1] + [w] * 5
+    for K in (1, 2, 3):
+        eco = km.richardson(A, d, yMF, [w] * 8, K, eco=True)
+        base = km.richardson(A, d, yMF, [w] * 8, K)
+        assert eco == km.richardson(A, d, yMF, halved, K), K
+        assert eco[0] == base[0], (K, eco[0], base[0])
+        for u in (1, 2):
+            assert eco[u] != base[u], (K, u, eco[u])
+
+
+def test_eco_gain_passes_see_half_step():
+    # A lone user at d = 0x4000 with a step of 1.0. The base revision
+    # measures a gain of mu at every K, and the ECO revision
+    # (1 - 2^-K) mu from the halved step.
+    N0 = 25
+    H = diagonal_channel([1024] + [4096] * 7, N0)
+    A, d, s, d_sat, s_sat = km.gram(H, N0)
+    assert d[0] == 0x4000
+    mu = 1 - N0 / 1024
+    for K in (1, 2, 3):
+        g_base, _ = km.gain_passes(A, d, s, N0, [0x80] * 8, K, 1)
+        g_eco, _ = km.gain_passes(A, d, s, N0, [0x80] * 8, K, 1, eco=True)
+        assert abs(g_base[0] - mu * 4096) <= 2, (K, g_base[0])
+        expected = (1 - 0.5 ** K) * mu * 4096
+        assert abs(g_eco[0] - expected) <= 2, (K, g_eco[0], expected)
+        assert g_eco[1:] == g_base[1:], K
+
+
 if __name__ == "__main__":
     failed = 0
     tests = [name for name in dir() if name.startswith("test_")]

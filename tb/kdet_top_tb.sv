@@ -1736,7 +1736,7 @@ module kdet_top_tb;
         run_case();
         report_interval();
       end
-      "corners", "symbol24", "malformed", "rewrite", "sparse", "coupled", "coupled_random": begin
+      "corners", "symbol24", "malformed", "rewrite", "sparse", "coupled", "coupled_random", "eco_steps": begin
         power_on();
         run_case();
         if (test_name == "corners") begin

@@ -1,0 +1,1152 @@
+000000fc3000000004004
+000007e03ff85000ffef0
+00000fc203c040fbb0000
+00000091f0000c1e010c6
+0000001000040000000c6
+00001fc3fc908013c0000
+00040103e000000f87082
+0004081000081000fbdec
+00040fc100400107d0000
+00040f3ac000f78bc0ef2
+00040fe00003f000000a5
+00041fc3ff8fbde7103ff
+00080ef460000000ff043
+00080bbfc1003000fc203
+0008000004203f08103ff
+00080e354000083ebcdd2
+00080fe0000400000003e
+00081080f3403ee8effff
+000c00ffd0000000ffffa
+000c0fd03ff85000ffd14
+000c0001043ffef39001f
+000c0bc9f0000431bde2f
+000c00100003f00000032
+000c100208603e1be0000
+001000041000000083ec9
+001007e001ffd000fc200
+00100001fc4040f850010
+001008b20000f78bc4ff6
+001003f00003f00000064
+00101fc3fc80410fc0000
+001400fbc000000fc50c1
+0014080000081000001fc
+00140ffef07fff0c003f0
+001400d1f000100240144
+001403f000fc2000000ee
+001410410c5ffde4f0000
+00180107e00000003cf09
+001804103ffbc00003ff4
+00180040f86ffef470000
+001800e5f000f0903d201
+001803fffff83000000c2
+00181041f4bf7bdd10000
+011c01002000000ec9ec9
+011c0c3001fc3000fc200
+011c003ff47fbdec8001f
+011c0f219000f0900013b
+011c00100004000000095
+011c1fc307903ee8e0000
+00002ffbb000ffeefef45
+0000200deaeae000ffc03
+00002040ffcffef460000
+00002046200000054c268
+000020100000100000092
+00003000ff48080ed0000
+00042ff45000ffef00fc3
+00042001091fa03f0c0ff
+00042ffef7affef060000
+00042f6d3000000b20a9f
+0004200000fc1000000a1
+000430000c8343e1d0000
+00082ff85000fc200103e
+00082002fe08afff0c003
+0008203f0c000103e0000
+0008289df0000005b4355
+0008200fc000100000059
+0008300004a2c22740000
+000c20fc400003ff41042
+000c200f8e28204004104
+000c2040ffc03f0800000
+000c20526000000c20c5f
+000c20004004000000092
+000c3000089cc6ee60000
+00102107e00003ef0007f
+0010200f4f08bffef7a00
+00102fff0c003f0810000
+001020c5f0000009e050e
+001023ffffffe000000a6
+00103000242b38b600000
+001420ffc00000104007f
+00142001c513800007e04
+00142fc103d0010420000
+001427526000000c5f5f6
+0014200fc004000000056
+00143000dec838b600000
+001820fc4000001040ffd
+00182002be244001ffd04
+00182001042000fbc0000
+00182fca0000000532c5f
+0018200fc0001000000b5
+0018300023d63f2f60000
+011c21003000001fc1002
+011c200ed1fb200100200
+011c200007e03ff850000
+011c207cd000000219ca0
+011c200040001000000ce
+011c30000367fd3870000
+00004ded203f040000040
+00004400fef7a000000ee
+00004000000d9fd9f0000
+00004ce730000003f334f
+000040003fffffc303afb
+00005000000ed81300000
+00044c244ffff8300003e
+000443f13f0c00000002b
+00044000000210e1f0000
+000440103000000bdfca0
+00044c1000000f3be0f04
+0004500000014ef28000f
+0008482fd00003e00003e
+0008402fc107e000000d5
+000840000003341ef0000
+000840f36000000b5ff1f
+0008400000fff0400fd04
+00085000000d9e1710000
+000c47109000fc200003e
+000c4bd181fc40000001c
+000c400000034be9f000f
+000c430060000003703f3
+000c401000001040f49fc
+000c500000047d3ba0000
+00104bed2000ffe00003f
+00104c200100300000008
+00104000000ba0be0000f
+001042fc8000000b9f538
+001043f00000103f13e00
+001050000001cdddc0000
+00144e23a00103fffffbd
+00144c3001ffc000000fc
+00144000000333ba0000f
+001441084000000214b20
+0014400000fff002fc704
+001450000002c81310000
+0018431b9000040000fc2
+0018441f8007f000000e9
+00184000000ca034b0000
+00184f1020000001963ce
+001843f000fc1040f7703
+001850000001b214f0000
+011c47301000fc2000041
+011c40108107e00000017
+011c400000063fda00000
+011c400fd0000004b6c20
+011c401000000041f8904
+011c5000000e5bf280000
+00006103c000000f7a0ff
+00006fe00000100007ff0
+00006000004f410bc000f
+000068ff1000000fd4345
+000063f000000000000da
+0000700000022c2d00000
+000460fc50000000c0004
+0004640000040000041f4
+0004600008214303a0000
+0004621f9000000d6318d
+0004600000000000000f1
+000470000003f348a0000
+00086200400000007e003
+00086bd000001000002f8
+0008600003c282ff8ffff
+00086823a0000002b7d1f
+0008600000001000000da
+00087000000d201180000
+000c600be0000000c1082
+000c64000004000003ee8
+000c6000f4603e1bf0000
+000c6be6b00000024a20a
+000c63f03ffff0000000c
+000c7000000d204350000
+0010600820000000420bf
+00106c200003f00007f14
+001060000c0e41fb7ffff
+0010692c300000009114e
+00106c1000001000000d9
+00107000000c20434000f
+001461ffc0000000c0fbb
+0014601000000000f8400
+00146000003f030390000
+00146d2fd000000132306
+001463f000fff00000033
+0014700000033144a0000
+00186007e000000f79f46
+001860100000100003ee8
+001860000ffe030060000
+00186ff6e0000000f1236
+00186000000000000003b
+0018700000038d5390000
+011c6008200000007e043
+011c63f00004000007fec
+011c6000f470030390000
+011c6a1b7000000288276
+011c60100000100000023
+011c7000000b5ff1f0000
+00008100300007e1c1083
+0000800e56da704008100
+0000803e1be0020ba0000
+00008f13e000000adf228
+0000800ef7004ffeeb403
+00009fbdeb40400c20000
+00048203d000080ec107c
+0004800f2d3bf03ff46fc
+00048fc3fc903eeb20000
+000481fb7000000c5f9a0
+0004800f87ffbffde8d04
+00049fc300607f1020000
+000881ffc000080efff37
+000880027ade804007e00
+0008803eeb2fbce300000
+000880f36000000353297
+00088000fff8703eecc04
+00089fc3005040f770000
+000c8f0bf000ffd23f101
+000c80018938000103c03
+000c807fecd080f340000
+000c8de8d0000006c5d60
+000c8000430fe03fecbff
+000c9fc300603f1020000
+001080081000fc3081f86
+0010800e6ae6a040fc500
+00108002fb60410fb0000
+00108eef50000003d26c5
+0010800eb5f79041f4903
+00109fc303b07f1020000
+00148ff7a0000bfe82044
+00148001762bbfbdf38ff
+001480801040020ba0000
+001482fc8000000a60f60
+0014800e75ffb0400c3fc
+0014903ff3603f1020000
+001881043000f7a2c1f87
+0018800e29ed4040ffb00
+0018803e1befc3ff70000
+0018810c4000000124adf
+0018800f86ec903fef504
+00189ffe140ffe1410000
+011c8ff7a000fbc242005
+011c800de8207000fbb03
+011c8080f340410c50000
+011c8d180000000be04b1
+011c80000513f0800c3ff
+011c9041fb8002fc70000
+0000a9ce3fc203b001ffb
+0000a7a342fc8000000dd
+0000affcdd403ee13000f
+0000a92ea000f769c1eab
+0000a400810010000006f
+0000b041f890400fd0000
+0004a9d9a07ff470400be
+0004a85fc3007000000dd
+0004afc3fb307e23d000f
+0004a4609000f0b13acdc
+0004a01fc10020000005b
+0004bffdeb400207b0000
+0008a7e97001ffbfc2004
+0008a7edc3039000000e5
+0008a07ee6ef7ad290000
+0008af4ce000e4effb37e
+0008ac2000ffd000000cd
+0008bf7be32f7ce32000f
+000ca91b603ef38fc2004
+000ca3dd810fc000000e1
+000ca0411390420c80000
+000cabb9f0000fb53b303
+000ca400bf08000000036
+000cb0020bb0400fd0000
+0010a6e5700107c040fba
+0010a040fce720000002c
+0010a042f3107ee6e0000
+0010af705000fb760704e
+0010a3ff40fc3000000a1
+0010bfc207b03e1420000
+0014a5e57fc203cfbdef6
+0014a030c304600000030
+0014afc4fb3003f4e0000
+0014a02d70001c1c84f52
+0014a3ff7ffbc000000e2
+0014b07ff3603e17e0000
+0018aa2870400be07f0c2
+0018a38c83039000000d9
+0018a041f0f081107000f
+0018a06fa00007aafbcdc
+0018a40f8100200000092
+0018b03e17e0410c40000
+011caceaaffe10003f0c1
+011ca85083ff900000014
+011caffd27e042f0f000f
+011caec60000e4efc7031
+011ca3f0c007f0000004c
+011cb0800c3040f770000
+0000c9ca2000000148f70
+0000c3c03e182000ecd0b
+0000c000243afdc600801
+0000cd2bbf47fef0821b5
+0000c4703f0c103d2fc07
+0000d000000a1ff2003ff
+0004ccd25000000c23e93
+0004cc107fef400017d4f
+0004c000e2c7f463fffd1
+0004c700ef47fd2f8608e
+0004c3d00107d004f6ef4
+0004d0000009e0820fc10
+0008ced9a000000dd6033
+0008c4a001f8a0001c13f
+0008c000dea80b097041f
+0008c9380f08010004133
+0008cba040f85fc5f91f7
+0008d000000b5f69e040f
+000cc604e000000ed2f11
+000cc8efc3079000f3594
+000cc000f10dfd3caffee
+000ccd28503cd1df38400
+000ccc103ff79f0700f07
+000cd0000007ee7d603f0
+0010c214a000000e16eee
+0010c350400c4000f7568
+0010c00004b384230080f
+0010c1e9403cd2313fdd9
+0010c43ffe100004f1208
+0010d00000099fadf0010
+0014cd2c5000000e94f11
+0014c04fc3ff8000f8aeb
+0014c000e5318c0180801
+0014c1189f384010beda6
+0014c86000ffbf8604d08
+0014d0000007ef3a0040f
+0018c6faf0000001b8eee
+0018cb6040f75000143cc
+0018c000d57fc51ef001f
+0018c40f5fbaca20ffda6
+0018cc4040fba081eab00
+0018d000000960a5f001f
+011cca3be000000fb12c2
+011cc890400c4000f3473
+011cc0002be947153002f
+011ccc2fc0ff247f38bdf
+011cc7e03ff79ffc33d03
+011cd0000007ea81f0010
+0000e2fb6000001040001
+0000e003f44c8080f0b00
+0000e00003c33f1430000
+0000e22740001fc67cc60
+0000e000fae8f000eaf7c
+0000f0bed5b082ea90000
+0004ee1be00003ff7f040
+0004e00156b6003eecd03
+0004e0000041040090000
+0004efd5f000e2d83ecdf
+0004e00e8ef74000e5113
+0004ff86fadf47fd20000
+0008e0104000001ffffbc
+0008e004353cb03ee8e08
+0008e00007d2c01040000
+0008e418f000e6e83bc5f
+0008e000c613b0001fda0
+0008fffb37df86fae0000
+000cee1820000400bff84
+000ce00cdf117041f4b03
+000ce000100203ff70000
+000cebc5f0002c0abdc9f
+000ce00009104000281b3
+000cf0c11f6fba3820000
+0010ede71000fc203ffbd
+0010e00436bdf002fb6ff
+0010e000083e80f0c0000
+0010e9fd600023d9c1d9f
+0010e00ecdeb2000203b8
+0010f08218a0ffde60000
+0014eff34000001fff040
+0014e00291ca0ffd1c107
+0014e0000821ffecd0000
+0014e94bc0001463f7b1f
+0014e00ef30fb000f4ee3
+0014ff8608f0431750000
+0018e40390000400bef7c
+0018e001ed4c8041f4bf8
+0018e000fbacbee8e0000
+0018eac1f0001fc9c4e63
+0018e00f33fb50000f973
+0018fffb34307d2fb0000
+011ce4007000001fc103e
+011ce002afcdf080f34f8
+011ce0000ff27f17d0000
+011ce51b1000e2e838b5f
+011ce000481c2000ef07c
+011cf0c11f7004f150000
+00010b3fffc200303f0ff
+00010fb33eeb3000000ee
+00010000000ca021d000f
+00010ac9f0410bb03eecc
+0001041fbdf080001c243
+00011000eb39401c60000
+00050218a03f0ff001043
+00050c0e3de4e000000f5
+00050000000512a9f0000
+000500de6fbde4e041f76
+00050c3040081000ecd10
+00051000f7663f206000f
+000908dd9f7dec903ff46
+000908214304700000023
+000900000006cb3980000
+000901237fc3fc8fbce0f
+000907ff3ff850001bd50
+00091000e329393800000
+000d0f0f400107d000fc5
+000d0fb33fecc00000000
+000d0000000a1f68c000f
+000d08fd20800c4fc3046
+000d0bd1bf0bf0001beb0
+000d1000f0b0fd2bc000f
+0011022080400bf001ffb
+001103cd400c4000000f9
+00110000000e9f7fa0000
+00110ac5fffde72ffd181
+0011040f01003000e8ef7
+00111000fb75c3f2e0000
+001509e1703f0c1040fbb
+0015038c42086000000dd
+00150000000b1f416000f
+001507bdf07fef4001085
+0015001f8104300023fbb
+001510000fcbbacdb0000
+001906e1703ff4703f0c1
+0019046ffeeb3000000da
+001900000001de3a9000f
+001901237001fb7ffd1c0
+001903f14203d00017c54
+00191000ef49811880000
+011d02d66000f8603f0ff
+011d086f81f4a0000000b
+011d0000000adf416000f
+011d0608ff84039001f89
+011d0c3fc0fbb000f0cec
+011d10001032fdda8000f
+0001231750000004763cc
+000123c0400fc0001c1c8
+000120000007db8a00801
+00012ac9df860f2f79c61
+0001200fb4f73f86fd1fb
+000130be2450ff2390000
+000525f6e000000c6034d
+00052f40400fc000e3084
+0005200000082091f07fe
+000520238f860b2fc50f3
+0005200fb4105f7938110
+000530c0e2affbd1a0000
+00092cd2500000038db9f
+0009281002fb60000395f
+0009200000079f81fffd1
+00092a381fc50f3f08030
+0009200ded0090c1e56f7
+000930c1e6bf850b30000
+000d26f910000005fcce0
+000d24bf83007000f4bf0
+000d20000006df7cb080f
+000d2218af0803003c33c
+000d200145f73f860b308
+000d307e245f79c9d0000
+00112aca30000003f5be0
+001124203e1820000081f
+001120000006a07a003e1
+001120207082eaaffb37d
+0011200e51ecffc5f920c
+0011307dd980bede90000
+00152bd25000000ce04c8
+00152f807f14300017dbb
+001520000005a079ffc3f
+00152dd5a043175fc5f6d
+0015200f73eb100410c07
+0015308118907edd80000
+001924f2d000000b1fcdf
+001920703e182000f4a14
+0019200000081fb20f840
+0019293c00be2ba0c1e69
+001920017b2400c1e56f7
+001930c0e6bffc2c30000
+011d283c0000000c2038d
+011d20f041f4a00000723
+011d20000007db45ffbce
+011d29c620be2bafc50cd
+011d200d6bded03cd25f7
+011d3ffb303100e560000
+00014ef38000fc4ffe140
+0001400e59da5040fbaff
+00014fc300707ff360000
+00014e1be07feb203ee8f
+000144103ff8308013c03
+000150000006b546c0000
+000541043000080101fc6
+0005400d5ccdeffef3800
+00054fc207bfbdeb30000
+00054de8e07f17dfc3ff7
+000543e03f0800410fcff
+00055000000c9f5700010
+00094104300003ee42005
+0009400f16eeaffe10000
+00094ffe17f07f13e0000
+000940f75002087002086
+00094c3000fc3ffd1ff04
+0009500000095fce0000f
+000d4ef3800004113ff78
+000d400e9705003ff79ff
+000d4ffe17fffd1bf0000
+000d4300703d1fefbce2f
+000d440000fc3080f75f8
+000d50000005ce3980000
+00114107d00000308203b
+0011400ddaf54f3be7500
+00114040f77041f890000
+00114c1c0041f75080f33
+001148400103f001085fb
+00115000000b1fbdf03ff
+00154f0c1000080141043
+0015400e19d1d04008203
+00154fc303afc2fc70000
+00154eef3ffde71080ef3
+001547fffef7c041f7603
+0015500000085f5510000
+00194ff79000f7b2bff48
+0019400d9b2b9040f8603
+0019400204507f1030000
+00194f10308017c08013c
+0019402000fc3002fb707
+00195000000a5fbdf0010
+011d4f0ff00003ee400be
+011d400ba0f5504008203
+011d4041084040f770000
+011d420ba080f34080f34
+011d47f03f08003eeb300
+011d50000006733970000
+000168dd8040082040082
+00016470410fb000000d9
+0001603d1c203e1c2000f
+000165d60000f8a1c218b
+000163f00103f00000049
+0001703d23e041f320000
+00056ee16ffff4703ff86
+00056793c304700000000
+00056f84037080f0d000f
+0005603d8000048285132
+000563f000040000000c2
+00057f84ff5081f0e0000
+00096fde9001ffc03f0c0
+00096bedbe1be000000fa
+00096fc30b9ffd1c20000
+0009623d80001bd507070
+000964000000200000026
+000970bf1bcfbb2800000
+000d66eab0400be00107e
+000d6821bfef300000020
+000d6ffc23ff840780000
+000d6046a0000c6d3b37c
+000d6feffefbc000000c6
+000d7f8404903ee6f000f
+001168136000fc5040fbb
+0011608003079000000d9
+0011608010507feb1000f
+001167a2000013c5be2fa
+001163f00003f0000003a
+00117f8500a07e1fd0000
+001565e94ffe0c0ffe0c0
+00156f7bc1105000000e9
+0015608014403ee50000e
+001560a5f000200481237
+001564000003f0000005d
+00157ffde2e041f4d0000
+001969f90040fbb000ffb
+001963cd3e182000000d5
+00196f84fca08017c0000
+00196f81f0001bd502ea8
+001963f00003f000000c1
+001970bf184f84fcb0000
+031d642bcffe0c003ffba
+031d6470beeb2000000e9
+031d6fc3fcafc3078000f
+031d60aa0000ece0c414c
+031d6fd0000400000005b
+031d703d202ffc27f03ff
+000180f49000000e95da7
+0001840000ffe000081ec
+00018000000de0c200000
+00018403800010537dd23
+000183f000002000fbac8
+00019000007e0508d0000
+0005810bc0000001c804e
+00058bd0000400000bf1c
+00058000000d1fa9fffff
+000582fb6000144349012
+0005840000001000fbac8
+0005900018138604d0000
+00098f102000000f2dde8
+0009801000001000f85ff
+000980000003933ad0000
+0009810fb0000faa47070
+000983f0000010000bed8
+00099000f356bdd590010
+000d8e17f000000d1b207
+000d83e00003e000fc40b
+000d8000000bdf2190000
+000d80104000105cfb37c
+000d8fd000ffe0000c1e4
+000d900013cb7bce5ffff
+001180f7700000014af52
+0011840000ffe0000030c
+00118000000bdfadf03f0
+001183079000144cf6b60
+00118010000400000ff24
+00119000fb6a3b3030000
+0015810bc000000cdc2bb
+00158c203fffe000fbbd4
+0015800000009f54c000f
+00158bdef000ff7941e27
+001584000103f00007dd7
+001590001c03c21490000
+00198d18000000037e2bb
+00198fe000ffe000f4603
+00198000000aa03ee000f
+0019810fb000f8b1bcce2
+001980200003f000f79c4
+001990001033001c70000
+011d8e141000000189de8
+011d8bdffff8300007ee3
+011d80000005741e6ffff
+011d8de4f000e11049012
+011d840000040000f38c3
+011d9000142345f6f0000
+0001a0ffe000041f7dec9
+0001a00fc5ffc00004000
+0001a000f88f7ad550000
+0001ae1be03ffbb03f081
+0001a0000003f00010023
+0001b03ee8f0410c50000
+0005a0040000f840000be
+0005a0003df0700003e00
+0005a000005144fb40000
+0005a4008040081000f85
+0005a3f0000000000bed8
+0005bf84fc903ee8f0000
+0009aff83000002f8203c
+0009a00042fba000fc2ff
+0009a00007bc7cdd30000
+0009aeef3001ffcffef46
+0009a01000001000f4607
+0009b03d1fe003f8b0000
+000da00400000410c0f86
+000da000420bf00004100
+000da000eb45bd27e0000
+000daeeb2040fc4fc1003
+000da3f0000000000c11b
+000db07f1bdf7bdae0000
+0011a103f00007feff0c1
+0011a00f850bf00000200
+0011a00007cc7bd950000
+0011a2f8a001fc4001042
+0011a3f000040000f8608
+0011b08013cf7bdae0000
+0015a0ffe00007fec203c
+0015a0004200300000200
+0015a0000831ff1840000
+0015a2fb7040042000fbb
+0015a00000000000ffbd0
+0015bfbc201f84fc90000
+0019a003e000002f81ffb
+0019a00ffcffc00000100
+0019a000f8713bdac0000
+0019a0f75fc1003040fbb
+0019aff000fff000f8604
+0019bffc201fc3f8a000f
+011da003e000f84000fba
+011da0003d04200100100
+011da00007cc801850000
+011da3ff8ffef46000fbb
+011da0100000100010020
+011db0410fbf840090000
+0001c503a00003e00103f
+0001cc203ff8400000004
+0001c000000c60ca0000f
+0001c2004040fbafc2fc5
+0001c0000003f040f87fc
+0001d07ff0b03eeb30000
+0005cbeb4000040001001
+0005c0104103e000000e8
+0005c00000034e2520000
+0005c1044040f47ffeef7
+0005c00000040040f7800
+0005d07f103fc30390000
+0009cb0fd000040000040
+0009c01040ffd00000003
+0009c00000040bda00000
+0009c203b001fba03f0c1
+0009c3ffffffe03ff78fc
+0009d03fef4f3adf00000
+000dc6eb5000ffe000002
+000dc01fc100200000000
+000dc000000be0b9f0000
+000dce13f03ff79ffef37
+000dc0100004003ff37ff
+000ddffd1c0fc20460000
+0011cd07c00000100103f
+0011c400c0fc30000000b
+0011c000000da0be00000
+0011cdecaffe100fbdef7
+0011c3f000ffe03f0c2fb
+0011d03e1bffc3ff80000
+0015c514000003f000001
+0015c40080fc300000000
+0015c000000ca0e600000
+0015ce101040fba001fc6
+0015cc100000107f0c203
+0015d0400c4040f76000f
+0019c5f49001001000040
+0019c3f0ff08000000004
+0019c000000b9f4b70000
+0019c2005001ffa040082
+0019cfe00004003f101fc
+0019d07fef403f14203ff
+011dcb17fffff83000040
+011dcfe10007f00000007
+011dc000000adf3f4000f
+011dc0f47001fc5040f79
+011dc3f00003ffbdeca04
+011dd07f1420410850000
+0001e1083000000ed5e69
+0001ec10400be000f8500
+0001e0020f9003f8d03f0
+0001e3e630000009df5d5
+0001eff00003f00017a6c
+0001f0000001e32a6000f
+0005ede8b000000e96208
+0005e46fc200400003e23
+0005e07f1fcf7b28003ff
+0005e6540000000e2081f
+0005e0000003f000dd30b
+0005f000000cdfc5f0000
+0009e00fe0000000cdc61
+0009ec500103c000041f0
+0009efc3f8c03ee6e001f
+0009ea43b000000c20c1f
+0009e00000000000106c7
+0009f000000d20cdf0000
+000de00fe000000247247
+000debe001043000fc4fc
+000deffc241fc40770400
+000deb40500000074fc5f
+000de00000000000e51f3
+000df0000001605f20000
+0011eef37000000238247
+0011e3d0400be00003e1f
+0011e07e1fd07ee6ffc20
+0011ebc5f0000008df820
+0011e000000000000b78b
+0011f0000007383190000
+0015eeef6000000400ca2
+0015ebafc203d00008117
+0015e03de12042f72040f
+0015ec3b9000000c5f424
+0015e00000fc1000fccdf
+0015f000000d5fa9f0000
+0019edeb5000000d242fb
+0019ebbffe0c000007feb
+0019e081f31fbcd94040f
+0019efd5f0000007ce5a9
+0019e01000000000f4ee7
+0019f000000d205500000
+011de0f780000003c1ca2
+011defcffe0c0000fc408
+011def85035f84ff5001f
+011de7f6800000041c4e6
+011dec10000000000f990
+011df000000454c2003ff
+00020f0ff00003ffbff83
+0002000287f6c0400be03
+0002000007e23f13e0000
+00020ed6400000038b4c6
+00020c203f040000182c7
+00021080ef2fbcdee000f
+00060107d00003ffbff84
+0006000d641f6040f8600
+0006000003d202ffa0000
+00060c3050000003ca2ce
+0006080000ffd00017caf
+00061003f8b03d20203f0
+000a0ff7900000100103e
+000a0000f2287001fc503
+000a0000003f7e1410000
+000a00e270000003743b5
+000a0c2000fc2000ef284
+000a1f84049fc3f8b000f
+000e00fba000fc1000041
+000e0003c1e27040f8604
+000e00000c0e8203b0000
+000e0dd64000000332d1f
+000e041000ffd000008df
+000e1f840360420c60000
+00120203c000fc1000ffd
+0012000ce217400007efc
+00120000f4503ff0a0000
+001208440000000ddfc9f
+001203f03f080000f7593
+00121ffd201ffc23f0010
+00160f0ff000001040041
+0016000e96c5f040fba03
+001600000420c00c30000
+00160ed6400000030dde0
+00160fe03f080000087db
+00161f8403608013b000f
+001a0ef0800003f0fff84
+001a000ba0da5001043ff
+001a0000f7ad4207b0000
+001a0943f000000e1fd60
+001a084000001000ecdf3
+001a10020b9fbb240ffef
+011e0e10000003ff81002
+011e000ce22c603ff47ff
+011e00000c0ebdeb50000
+011e0bc9f000000f5d3cb
+011e07f000fc20000c533
+011e107eeb0080f320000
+00022a07a03f0c1fc203b
+000227c37ee50000000f4
+0002200000099f8e00000
+000229c1ffc2ffb07ff47
+0002200000001000f8a1f
+00023000000a1f59c0000
+00062b008001043002044
+0006243e830880000000b
+000620000006e78a00000
+00062d30503f0ff03f0ff
+0006200000000000fb697
+000630000006a78e00000
+000a2b008001ffb040083
+000a2090030480000000f
+000a2000000adf758000f
+000a260ce00207c001ffb
+000a201000001000fb694
+000a300000059dc200000
+000e2c13c00107d03f0c1
+000e27ccc1f33000000ec
+000e200000089fc1f0000
+000e2940103f0c10010bd
+000e20000000100000827
+000e300000049f6590000
+00122e10403f0ff03ff47
+0012244efd202000000e4
+001220000005206640000
+00122c344040f8703f0c1
+001220000003f0000c62f
+001230000007ac6670000
+001625039fc2004001043
+0016240dc017c000000f3
+001620000007f4a9f0001
+001623ea903f0c107ff79
+001620100000000010530
+001630000007557160000
+001a29fc903f0c1fc203c
+001a240240ece000000fc
+001a2000000820c1f0001
+001a2414c040f790400bd
+001a201000040000e8ef8
+001a3000000ae0a5f0000
+011e290fb03ff79ffe100
+011e2c6f4113a00000007
+011e20000005a1a9f000f
+011e24174fc2005041083
+011e2c2000001000f4bec
+011e300000025fb5f03ff
+00024c240000000f1b504
+00024c0040fbc000f87fb
+00024000000ba0820fff0
+00024fe5f002086fbcdd1
+000247e1ff0c2000000d9
+0002500000089f81f0000
+0006430b80000002cc389
+00064bf040ffc00003bc8
+0006400000055f62003f0
+00064348a03e1fe0420fa
+0006485000fb90000003f
+000650000008204e0000f
+000a43088000000e9dbdf
+000a403fff0c0000005f0
+000a4000000aa055f0010
+000a474c907ee8e002fb5
+000a441f4200400000015
+000a500000085f7df0000
+000e4017c000000210e5e
+000e43d03f081000ffa3c
+000e400000069d7eafc10
+000e4f40c002f8b0410c5
+000e4fde3ff78000000cd
+000e50000007607d1000f
+00124fe90000000153389
+00124420000bf000ef74f
+0012400000081fa200000
+001240d1ffc3fca002fb5
+001243e1c0082000000de
+0012500000096081f0000
+00164ee510000000ab3f8
+00164fc001042000f78bf
+001640000007f281f040f
+00164abdffc304703e182
+001647fe82ffa00000048
+001650000009207d20000
+001a4fe900000002f4e5f
+001a44204007f000083e7
+001a400000082079a0000
+001a40d1f0bf14403e1be
+001a48403e10000000033
+001a5000000d2091f000f
+011e420f9000000d1f2f3
+011e47b00103d00000514
+011e400000085f51f03ff
+011e40128080ef3fbce2f
+011e4fd23f13f000000ce
+011e500000081f820000f
+000261fb80000c5d80e18
+000260038aedd00207b04
+000260000007df8200000
+00026bce10000007977c8
+0002600fb6fb7000f0cef
+000270811b7f38c610000
+00066ff0b000f756c50f3
+0006600c202f3041f4903
+000660000008207df0000
+0006660f200000039f8df
+0006600eb3039000e50fc
+00067f4704e03dd5a0000
+000a6eef4000f8ae811f7
+000a600d20de00400fdff
+000a60000007e08200000
+000a68fee0000009e05e2
+000a60007af4b00023f48
+000a7f793c0ffc33d0000
+000e6ff0a000f4b14608e
+000e600d60d9f0400c307
+000e60000007df8200000
+000e6fda50000007973e0
+000e6000fb0bb000eb17f
+000e7f4707107dd5a0000
+001260f49000e717fb343
+001260034bedd080f4908
+001260000008207df0000
+0012670b00000007ef81f
+00126001c0f35000f8b18
+001270c1e56f8604e0000
+00166de8c000f8a1860b2
+0016600d602b2040f49ff
+0016600000081f7df0000
+00166a3c20000008605dd
+00166000c5f8a0001c2c3
+0016700410b0c01f80000
+001a6e141000f34906f92
+001a600210e62ffd18003
+001a600000081f7e00000
+001a6a3fd000000a1f89f
+001a600f35ff70000b963
+001a70bf246fc50b30000
+011e610bc00010433bcdd
+011e6003b6447ffd18004
+011e60000008207e00000
+011e6d3050000007687c9
+011e600142f340001c2c7
+011e703c2fcf79ca30000
+000289de5000042040042
+00028fb37f1430000002f
+0002807e1fd07fe6f000f
+00028ac20000000da0c5f
+0002800e8eeb300000021
+00029000e510b7ba00000
+00068920904004100107e
+00068fbcc10fb00000024
+000680420c7fc4077000f
+00068a4b000000032dba0
+0006800f0cf7600000060
+00069000048d88fed0000
+000a842fafc103dfbdf07
+000a8be2c30b900000017
+000a80030c8ef9cd70000
+000a8ec2000000036d36e
+000a800d911ff00000011
+000a9000036702e5a0000
+000e84248000ffcffff7a
+000e8bac82fb6000000d6
+000e80811060801bb000f
+000e83490000000ddf99f
+000e800f0bd530000003d
+000e90000c6d05f170000
+001284fadfff0c000103d
+00128821810c500000017
+00128041f31080eb00000
+001280be000000036dce0
+00128000c4182000000b6
+00129000f0d17ccdf0000
+001688b9f00103d04007e
+00168080030b9000000e6
+00168fc404907fe51000f
+00168536b0000002ebb5f
+00168000fb03800000035
+0016900013ba77b600000
+001a8420903ffbbfc103d
+001a843ec1f7500000038
+001a8fc40b70420c70000
+001a8f4cf000000b603ae
+001a800182182000000c9
+001a9000e11ffed5d0000
+011e871ca000ffc001003
+011e83fdfce30000000e9
+011e8f8507603ee2e0001
+011e8b5320000004302ec
+011e800fb6eb30000005c
+011e90000c633d3060000
+0002a1ead00000036a42e
+0002acbffe141000181d0
+0002a00013280b19d03ee
+0002a8c200000007d37f4
+0002a7f00103e0821b6f3
+0002b000ddc27eadf0000
+0006af1c6000000d5f5cb
+0006af10400c3000180cf
+0006a0003c37f86b6f3ad
+0006a1e690000004a095f
+0006a3effff84f86fae0c
+0006b000fec8100df0010
+000aafe15000000ce0635
+000aa4a03e17f000fb75b
+000aa00020a986d20040f
+000aa80300000007ec3df
+000aafeffff8407dd1cf0
+000ab000ea77fe551000f
+000ea5f8f0000003ecca0
+000ea7603ff0b000f3560
+000ea00017383281f040f
+000eaf247000000a2055f
+000ea7bffff8403cd1c0f
+000eb0002f8807d1ffbef
+0012add97000000b9fddf
+0012afdfc2fc7000e7397
+0012a000eea7f58e00400
+0012a70710000007e971a
+0012a8300003e03c33cf4
+0012b000d5ee0ce5f03ff
+0016a0187000000be0a5f
+0016a77001fb80000fcbc
+0016a000e59d86d5f040f
+0016acd2400000066289f
+0016abc0010020be2ba03
+0016b000e1bd482e503ff
+001aa3f11000000d9fb5f
+001aa7e07ff36000039b0
+001aa000ddbdc4ce003f1
+001aa708f000000a5f960
+001aa8400103e03cd1cf4
+001ab000ddcdba64d03ff
+011ea30f6000000c5fbe0
+011eabcfc2045000fb854
+011ea00033a8307fe0410
+011ea020800000029f8a0
+011eafe000041f3840010
+011eb0002767f589f000f
+0002c00fe000f870c2f73
+0002c00e9ada2fc203b04
+0002c042139f7bd570000
+0002c2e5903d203003088
+0002c4100007e000ff76c
+0002d0410fbffde4f0000
+0006c2ffb000fb9bc1f32
+0006c004420af00107d00
+0006c04210807e1c40000
+0006cbce1fc4ff407e1c4
+0006c3e00007f0001bdaf
+0006d08013c002f8a0010
+000acf0ff00013fd42f4d
+000ac002b618d03f0c103
+000acfc4f8d0c0e910000
+000ac510effddd3fbb2bf
+000ac7e00107e00023fb4
+000adf7bdef03ee8e0010
+000eceec9000ffa403088
+000ec00d5efd4001fc6ff
+000ec081ed1ffc2420000
+000ec3ed7003f73f7ad56
+000ec3e0000bf00017d54
+000ed080f34fbc23f0010
+0012c00c20000c2e3de12
+0012c00de3ba00400fe04
+0012c03ee1407fe6d0000
+0012ca3fd0030b8042107
+0012cc300007f000f4ceb
+0012df84038ffd1c1001f
+0016c2004000044ebd202
+0016c00d21cdf03f0c1fc
+0016cf7ad570c0eaf0000
+0016cdd1e03de13002f72
+0016c8000007f0000c6d3
+0016d041f4b08010403f0
+001acef09000f48084049
+001ac0024a3470400fe03
+001acfc3089fc4fb20000
+001ac608ffc4fcc003088
+001ac7b00103d0000862c
+001ad0410c5f84008ffef
+011ec2005000f48081106
+011ec0011038600107cfc
+011ecfc4f8df85ff40000
+011ece2b907ee6e08117a
+011ec80ffef7b000e8ef7
+011ed0020ba08013c03f0
+0002e5e57001003001ffc
+0002e793c1f75000000d6
+0002e080f0b03e17e000f
+0002e03ee000fb79fc33c
+0002e0100003f000000fa
+0002f0000c52c5f6e0000
+0006eb0b2040fc40000bf
+0006e3cd04038000000f2
+0006e041f76fc20460000
+0006e1a2000017e4bbce3
+0006e830000010000004b
+0006f0000862bf247ffff
+000ae7e9603f08004007e
+000aebe283079000000de
+000aefc2046f830390000
+000aee450000f346c6072
+000ae010000400000004c
+000af000143cc5f6e0000
+000eefc60000fbb0000bf
+000ee86fbe1be000000c5
+000ee07ff3503e141000f
+000ee436c00017db850cc
+000ee0100003f00000057
+000ef000e30847fd10010
+0012e418a000042001003
+0012effdffef300000030
+0012e08010303e17e0000
+0012ee3d200017e4bdd66
+0012ec3000fc20000004c
+0012f00004627bce4ffff
+0016e52c503ff8500107e
+0016eba38013c000000ed
+0016e0400c4ffd1bf000f
+0016e3bdf000079abc33d
+0016ec2000ffe00000039
+0016f000200c0218a000f
+001ae737d001ffd03f080
+001aefbcc10fb00000028
+001aefc3ff8ffe181000f
+001ae042f000f4beffde8
+001ae0100000100000045
+001af000e8efbfdd80000
+031ee80ce001fc3ffff46
+031ee04f03fc900000023
+031ee040f0b07f1420000
+031eec32b000eccf40e17
+031eec200007f00000036
+031ef0000fb543175000f
