@@ -47,6 +47,15 @@ set sram_cells [get_lib_cells {*/fakeregfile_64x64 */fakeram_256x64 */fakeram_25
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
+# A partition's timing model reads the hold of a path across its edge 25 to
+# 35 ps better than flat timing of the same layout (clock pin to output pin
+# 238 ps in the model against 212 ps flat at FF, kdet_top 12 on kdet_part 08).
+# The flow therefore repairs hold against the models' early arcs shortened
+# to 85%, about the flat figure. Sign-off's modes keep the 5% derate.
+if {$mode eq "flow"} {
+    set_timing_derate -early 0.85 -cell_delay [get_lib_cells */kdet_part]
+}
+
 # port environment
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]

@@ -214,6 +214,36 @@ foreach index $indices {
         kdet_restitch_error "chain $index: [llength $order] of [llength $flops] flops ordered"
     }
 
+    # chain ends nearest the chain's median latency
+    # The first and last flops sit on port paths, whose registers must stay
+    # within 5% of the period of the ports' mean arrival. In walk order they
+    # would be the latest and the earliest flops of the chain (95 ps from the
+    # mean at SS, kdet_top 12).
+    set latencies {}
+    foreach flop $order {
+        lappend latencies [dict get $::kdet_restitch_latency $flop]
+    }
+    set median [lindex [lsort -real $latencies] [expr {[llength $latencies] / 2}]]
+    set candidates {}
+    foreach flop $order {
+        if {[dict exists $follower [$flop getName]] || [dict exists $followers [$flop getName]]} continue
+        set distance [expr {abs([dict get $::kdet_restitch_latency $flop] - $median)}]
+        lappend candidates [list $distance $flop]
+    }
+    if {[llength $candidates] < 2} {
+        kdet_restitch_error "chain $index has no two flops outside synchronizers"
+    }
+    set candidates [lsort -real -index 0 $candidates]
+    set head [lindex $candidates 0 1]
+    set tail [lindex $candidates 1 1]
+    set middle {}
+    foreach flop $order {
+        if {$flop ne $head && $flop ne $tail} {
+            lappend middle $flop
+        }
+    }
+    set order [concat [list $head] $middle [list $tail]]
+
     # rewire: SI of each flop from QN of the one before
     set previous [[$in_buffer findITerm Y] getNet]
     foreach flop [concat $order [list $out_buffer]] {

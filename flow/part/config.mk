@@ -33,4 +33,8 @@ export KDET_SCAN_CHAINS = clk_core:0,1,2,3
 
 # placement
 export PLACE_DENSITY = 0.62
+# Flat timing reads hold inside a partition 4 to 6 ps worse than alone, and
+# sign-off read the flow's 15 ps as 2.5 ps at FF in kdet_part 08: the
+# partition repairs hold to 22 ps.
+export HOLD_SLACK_MARGIN = 22
 

@@ -49,16 +49,20 @@ export KDET_SCAN_RESTITCH_TCL = $(KDET_ROOT)/flow/common/scan_restitch.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
-# Repair keeps slew and load 20% inside the limits, because 25 pins were over
-# 320 ps at SS after routing with no margin (kdet_top 10).
-export SLEW_MARGIN = 20
+# Repair keeps slew and load 30% inside the limits: 25 pins were over 320 ps
+# at SS after routing with no margin (kdet_top 10), and 2 pins at up to
+# 330 ps with 20% (kdet_top 12).
+export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
 
 # clock tree
-# A hold margin of 5 ps: with the flow's 15 ps, repair after global routing
-# chased 1,009 endpoints at 14 s a pass and had not ended after 470 passes
-# and 840 buffers (kdet_top 09).
-export HOLD_SLACK_MARGIN = 5
+# Sign-off read the routed top 18 ps worse than the flow's last repair, in
+# setup and in hold (kdet_top 12: setup -18.4 ps after +0.3, hold -12.6 ps
+# after +5), so repair keeps 15 ps on both. With the stock tree, a hold
+# margin of 15 ps had 1,009 endpoints to mend after global routing and had
+# not ended after 470 passes (kdet_top 09); the trunk left 369 (kdet_top 12).
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 15
 
 # The LLR merge gates each of its side records' clocks, so its corner of the
 # strip holds over a hundred small trees. At double width and spacing their
@@ -75,4 +79,4 @@ export HOLD_SLACK_MARGIN = 5
 export KDET_CLOCK_TRUNK_TCL = $(KDET_ROOT)/flow/top/clock_trunk.tcl
 export KDET_CLOCK_BALANCE_TCL = $(KDET_ROOT)/flow/top/clock_balance.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -apply_ndr none \
-	-sink_clustering_max_diameter 30 -sink_clustering_size 16
+	-sink_clustering_max_diameter 30 -sink_clustering_size 12
