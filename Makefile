@@ -66,7 +66,7 @@ VIEWS_ODB = $(PART_RESULTS)/6_final.odb
 VIEWS_SPEF = $(PART_RESULTS)/6_final.spef
 endif
 
-$(PART_VIEWS)/kdet_part.lef: $(VIEWS_ODB) flow/common/views.tcl constraints/kdet_part.sdc
+$(PART_VIEWS)/kdet_part.lef: $(VIEWS_ODB) flow/common/views.tcl flow/common/view_common.tcl constraints/kdet_part.sdc
 	mkdir -p $(PART_VIEWS)
 	for corner in slow typical fast; do \
 		$(PART) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
@@ -157,6 +157,9 @@ $(BUILD)/top/place.def: $(TOP_RESULTS)/3_place.odb
 
 # model, cases and the project's own checks
 include scripts/own_checks.mk
+include flow/common/handoff.mk
+include flow/eco/rtl.mk
+include flow/eco/layout.mk
 
 .PHONY: model cases fourstate function early-part early-top signoff-part signoff-top signoff ci
 

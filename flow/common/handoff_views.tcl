@@ -4,21 +4,9 @@ set corner $::env(KDET_VIEW_CORNER)
 set views $::env(KDET_VIEWS)
 set design $::env(DESIGN_NAME)
 source $::env(PLATFORM_TCL)
+source [file join [file dirname [info script]] view_common.tcl]
 
-# this corner's libraries only
-if {$corner eq "typical"} {
-    set libraries [concat $::env(TC_NLDM_LIB_FILES) $::env(KDET_MACRO_LIBS)]
-    if {[info exists ::env(KDET_TYPICAL_LIBS)]} {
-        lappend libraries {*}$::env(KDET_TYPICAL_LIBS)
-    }
-} else {
-    set libraries $::env([string toupper $corner]_LIB_FILES)
-}
-foreach library $libraries {
-    read_liberty $library
-}
-read_db $::env(KDET_VIEW_ODB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+kdet_read_corner $corner
 # The port delays refer to the register nearest the mean clock arrival, which
 # the SDC finds when it is read, so the extraction comes first.
 read_spef $::env(KDET_VIEW_SPEF)
@@ -68,23 +56,17 @@ if {$::env(KDET_HANDOFF_WRITE) eq "model"} {
     set stream [open $views/${design}_$corner.latency w]
     foreach clock [all_clocks] {
         set name [get_full_name $clock]
-        set arrivals {}
+        set pins {}
         foreach pin [all_registers -clock $name -clock_pins] {
-            if {![string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-            set arrival [get_property $pin arrival_max_rise]
-            if {$arrival ne "" && $arrival ne "INF" && $arrival ne "-INF"} {
-                lappend arrivals $arrival
+            if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+                lappend pins $pin
             }
         }
-        if {[llength $arrivals] == 0} {
+        set summary [kdet_arrival_summary $pins]
+        if {[llength $summary] == 0} {
             error "handoff_views.tcl: no $name arrival at any register"
         }
-        set arrivals [lsort -real $arrivals]
-        set sum 0.0
-        foreach arrival $arrivals {
-            set sum [expr {$sum + $arrival}]
-        }
-        puts $stream "$name registers [format %.1f [expr {$sum / [llength $arrivals]}]] [format %.1f [lindex $arrivals 0]] [format %.1f [lindex $arrivals end]] [llength $arrivals]"
+        puts $stream "$name registers [join $summary { }]"
         set partitions [get_cells -quiet -hierarchical -filter "ref_name == kdet_part"]
         if {[llength $partitions]} {
             foreach pin [get_pins -quiet -of_objects $partitions -filter "lib_pin_name == $name"] {

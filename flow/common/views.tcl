@@ -7,17 +7,8 @@
 set corner $::env(KDET_VIEW_CORNER)
 set views $::env(KDET_VIEWS)
 source $::env(PLATFORM_TCL)
-# The flow's corners are slow and fast. Sign-off wants a typical view too.
-if {$corner eq "typical"} {
-    set libraries [concat $::env(TC_NLDM_LIB_FILES) $::env(KDET_MACRO_LIBS)]
-} else {
-    set libraries $::env([string toupper $corner]_LIB_FILES)
-}
-foreach library $libraries {
-    read_liberty $library
-}
-read_db $::env(KDET_VIEW_ODB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] view_common.tcl]
+kdet_read_corner $corner
 
 set ::env(KDET_MODE) views
 # the built tree's arrivals count, as at sign-off
@@ -34,23 +25,16 @@ if {[info exists ::env(KDET_VIEW_SPEF)] && $::env(KDET_VIEW_SPEF) ne ""} {
 # The partition's own clock insertion at this corner, from the clock pin to
 # its registers, for the top's clock balance. The model's clock tree path
 # arcs are no use for it (0 ps and 1.9 ns at the slow corner).
-set arrivals {}
+set pins {}
 foreach register [get_cells -hierarchical -filter "ref_name =~ SDFH*"] {
-    set arrival [get_property [get_pins -of_objects $register -filter "lib_pin_name == CLK"] arrival_max_rise]
-    if {$arrival ne "" && $arrival ne "INF" && $arrival ne "-INF"} {
-        lappend arrivals $arrival
-    }
+    lappend pins [get_pins -of_objects $register -filter "lib_pin_name == CLK"]
 }
-if {[llength $arrivals] == 0} {
+set summary [kdet_arrival_summary $pins]
+if {[llength $summary] == 0} {
     error "views.tcl: no clock arrival at any register"
 }
-set arrivals [lsort -real $arrivals]
-set sum 0.0
-foreach arrival $arrivals {
-    set sum [expr {$sum + $arrival}]
-}
 set stream [open $views/$::env(DESIGN_NAME)_$corner.latency w]
-puts $stream "[format %.1f [expr {$sum / [llength $arrivals]}]] [format %.1f [lindex $arrivals 0]] [format %.1f [lindex $arrivals end]] [llength $arrivals]"
+puts $stream [join $summary " "]
 close $stream
 
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) $views/$::env(DESIGN_NAME)_$corner.lib

@@ -1,0 +1,231 @@
+# Half step for users with a large diagonal reciprocal, on the routed partition
+
+source [file join [file dirname [info script]] open_base.tcl]
+
+source [file join [file dirname [info script]] eco_common.tcl]
+
+estimate_parasitics -placement
+kdet_eco_read_spef $::env(KDET_ECO_BASE)/6_final.spef
+kdet_eco_report before
+kdet_eco_snapshot
+set block [ord::get_db_block]
+
+# Registers by their RTL names, the odb's escapes taken off. g_q and step
+# are shared by all users, so one set of gates feeds every w_word.
+set w_word [dict create]
+set g_q [dict create]
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^u_richardson/g_user\[(\d+)\]\.w_word\[(\d+)\]\$} $name -> user bit]} {
+        dict lappend w_word $bit $inst
+    } elseif {[regexp {^u_richardson/g_q\[(1[45])\]\$} $name -> bit]} {
+        dict set g_q $bit $inst
+    }
+}
+if {[dict size $w_word] != 8 || [dict size $g_q] != 2} {
+    error "part_eco.tcl: found [dict size $w_word] w_word bits and [dict size $g_q] of g_q\[15:14\]"
+}
+
+# The register that a net carries, and the inversions on the way. The
+# scan flops have only QN.
+proc register_source {net} {
+    set inversions 0
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            error "part_eco.tcl: [$net getName] has no driver"
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$driver getMTerm] getName]
+        if {[regexp {^(SDFH|DFFH)} $master]} {
+            if {$pin eq "QN"} {
+                incr inversions
+            }
+            return [list $inst [expr {$inversions % 2}]]
+        }
+        if {[regexp {^(INV|CKINV)} $master]} {
+            incr inversions
+        } elseif {![regexp {^(BUF|HB)} $master]} {
+            error "part_eco.tcl: [$net getName] comes from $master [$inst getName], not a register"
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    error "part_eco.tcl: no register within 32 cells of [$net getName]"
+}
+
+# step[k] as the w_word D pins see it, true polarity
+set step_net [dict create]
+set step_register [dict create]
+set old_d_nets {}
+for {set bit 0} {$bit < 8} {incr bit} {
+    set flops [dict get $w_word $bit]
+    if {[llength $flops] != 8} {
+        error "part_eco.tcl: w_word\[$bit\] has [llength $flops] users"
+    }
+    foreach flop $flops {
+        set net [[$flop findITerm D] getNet]
+        lassign [register_source $net] source inverted
+        if {$inverted} {
+            error "part_eco.tcl: [$flop getName] loads an inverted step bit"
+        }
+        if {![dict exists $step_register $bit]} {
+            dict set step_register $bit $source
+            dict set step_net $bit $net
+        } elseif {[dict get $step_register $bit] ne $source} {
+            error "part_eco.tcl: w_word\[$bit\] loads [$source getName] and [[dict get $step_register $bit] getName]"
+        }
+        if {$net ni $old_d_nets} {
+            lappend old_d_nets $net
+        }
+    }
+}
+if {[llength [lsort -unique [dict values $step_register]]] != 8} {
+    error "part_eco.tcl: the eight w_word bits do not come from eight step registers"
+}
+puts "part_eco: step\[7:0\] from [join [lmap bit {7 6 5 4 3 2 1 0} {[dict get $step_register $bit] getName}] {, }]"
+
+# hi = g_q[15] | g_q[14] = NAND of the two QN outputs, and lo = AND of them
+set half_nets {}
+foreach bit {15 14} {
+    set flop [dict get $g_q $bit]
+    set qn [$flop findITerm QN]
+    if {$qn eq "NULL" || [$qn getNet] eq "NULL"} {
+        error "part_eco.tcl: [$flop getName] has no QN net"
+    }
+    lappend half_nets [$qn getNet]
+}
+
+# New cells in the Vt of the registers they feed
+set sample [lindex [dict get $w_word 0] 0]
+regexp {_ASAP7_75t_(\w+)$} [[$sample getMaster] getName] -> vt
+set db [ord::get_db]
+set new_cells {}
+set new_nets {}
+
+proc add_cell {master_name name pins} {
+    upvar block block db db new_cells new_cells vt vt
+    set master [$db findMaster ${master_name}_ASAP7_75t_$vt]
+    if {$master eq "NULL" || [$block findInst $name] ne "NULL"} {
+        error "part_eco.tcl: cannot add $master_name as $name"
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    foreach {pin net} $pins {
+        [$inst findITerm $pin] connect $net
+    }
+    lappend new_cells $inst
+    return $inst
+}
+
+proc add_net {name} {
+    upvar block block new_nets new_nets
+    if {[$block findNet $name] ne "NULL"} {
+        error "part_eco.tcl: net $name exists"
+    }
+    set net [odb::dbNet_create $block $name]
+    lappend new_nets $net
+    return $net
+}
+
+# fillers out, and the router told which nets change from here on
+remove_fillers
+global_route -start_incremental
+
+set hi [add_net u_richardson/eco_half_step]
+set lo [add_net u_richardson/eco_full_step]
+add_cell NAND2x2 u_richardson/eco_half_step_or [list A [lindex $half_nets 0] B [lindex $half_nets 1] Y $hi]
+add_cell AND2x2 u_richardson/eco_full_step_and [list A [lindex $half_nets 0] B [lindex $half_nets 1] Y $lo]
+
+# w = hi ? {0, step[7:1]} : step
+for {set bit 0} {$bit < 8} {incr bit} {
+    set applied [add_net u_richardson/eco_applied_step_$bit]
+    if {$bit < 7} {
+        add_cell AO22x2 u_richardson/eco_step_mux_$bit [list A1 $hi A2 [dict get $step_net [expr {$bit + 1}]] \
+            B1 $lo B2 [dict get $step_net $bit] Y $applied]
+    } else {
+        add_cell AND2x2 u_richardson/eco_step_mux_$bit [list A [dict get $step_net $bit] B $lo Y $applied]
+    }
+    foreach flop [dict get $w_word $bit] {
+        set d [$flop findITerm D]
+        $d disconnect
+        $d connect $applied
+    }
+}
+
+# Buffers left with no load, on old D nets that the muxes do not read
+set removed {}
+foreach net $old_d_nets {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set loads 0
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            } elseif {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$loads || $driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} break
+        set source [[$driver findITerm A] getNet]
+        lappend removed [$driver getName]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $source
+    }
+}
+
+# Placement
+# Each gate starts at the mean of the pins on its output, the shared pair
+# then at the mean of the muxes, and only the new cells may move.
+proc load_center {net} {
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![[$iterm getInst] isPlaced]} continue
+        set box [[$iterm getInst] getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+        incr count
+    }
+    return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+foreach inst [lreverse $new_cells] {
+    set output [[$inst findITerm Y] getNet]
+    lassign [load_center $output] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+# The new gates lie between g_q, clocked at every cycle, and the users'
+# gated w_word registers: hold is repaired to 10 ps before the cells are
+# legalized (the frozen base paths met 22 ps in the flow's estimate).
+kdet_eco_report "with the new gates"
+repair_timing -hold -hold_margin 10 -max_buffer_percent 1
+kdet_eco_place
+set violations [kdet_eco_route $::env(REPORTS_DIR)]
+set faults [kdet_eco_close $::env(REPORTS_DIR)]
+kdet_eco_changes
+puts "part_eco: removed buffers: [join $removed { }]"
+puts "part_eco: [llength $new_cells] cells: [lmap inst $new_cells {[[$inst getMaster] getName]}]"
+puts "part_eco: detailed route $violations violations"
+
+# results, as the flow's final report writes them
+write_db $::env(RESULTS_DIR)/6_final.odb
+source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+deleteRoutingObstructions
+write_def $::env(RESULTS_DIR)/6_final.def
+write_verilog $::env(RESULTS_DIR)/6_final.v -remove_cells [find_physical_only_masters]
+
+kdet_eco_extract $::env(RESULTS_DIR)/6_final.spef
+kdet_eco_report after
+
+if {$violations || $faults} {
+    error "part_eco.tcl: the ECO route is not clean"
+}
