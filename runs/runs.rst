@@ -341,6 +341,17 @@ macros, both over the core.
      - not taken
      - 58% (flow)
      - part-08-gain-passes
+   * - kdet_part 09
+     - GDS from synthesis with the tie fold and a hold margin of 22 ps,
+       sign-off
+     - +14.6 (sign-off, SS)
+     - 0
+     - +15.4 (sign-off, FF)
+     - 0 (global route)
+     - 0 router markers, DRC passed
+     - 11,310 (sign-off)
+     - 64% (flow)
+     - part-09-sign-off
    * - kdet_top 12
      - global route on kdet_part 08's views, in detailed routing
      - 0.0 (flow)

@@ -3,18 +3,18 @@ kdet_part,bench_cycles,215525
 kdet_part,bench_reload_cycles,928
 kdet_part,bench_symbol_cycles,31904
 kdet_part,bench_tone_interval_cycles,32
-kdet_part,cell_area_um2,10934.3
+kdet_part,cell_area_um2,11309.9
 kdet_part,core_area_um2,22691
 kdet_part,die_area_um2,23407.3
 kdet_part,excepted_endpoints,0
 kdet_part,exceptions,2
-kdet_part,hold_slack_ns,0.002527
+kdet_part,hold_slack_ns,0.015447
 kdet_part,period_ns,1
-kdet_part,power_mw,42.9087
-kdet_part,setup_slack_ns,0.01604
+kdet_part,power_mw,43.1988
+kdet_part,setup_slack_ns,0.014557
 kdet_part,synth_cells,75096
 kdet_part,timed_endpoints,33448
-kdet_part,wire_length_um,319196
+kdet_part,wire_length_um,330508
 kdet_top,bench_cycles,151149
 kdet_top,bench_symbol_cycles,30680
 kdet_top,bench_tone_interval_cycles,32

@@ -108,9 +108,11 @@ estimate_parasitics -placement
 if {[info exists ::env(KDET_SCAN_RESTITCH_TCL)]} {
     sta::worst_slack_cmd max
     source $::env(KDET_SCAN_RESTITCH_TCL)
-    estimate_parasitics -placement
-    # the new scan hops get their slew and load repaired
-    repair_design_helper
+    # The new scan hops get their slew and load repaired after global
+    # routing, with every other net. repair_design here, in the session
+    # whose netlist the restitch has just edited, stopped on signal 11 in
+    # RepairDesign::repairDriver (dbNetwork::net of a stale term), with the
+    # restitch of kdet_top 12 as with the present one (kdet_top 13).
     estimate_parasitics -placement
 }
 
