@@ -13,13 +13,13 @@ odb = "$eco/part/6_final.odb"
 gds = "$eco/part/6_final.gds"
 
 # The ECO revision is the base layout with the half step added in place. The
-# patch adds no register, and the new gates go on free sites while every base
-# cell stays locked, so no exception is expected. One that the ECO layout
-# needs goes under except, by the name that the check prints, with its reason.
+# patch adds no register, and the new gates go on sites freed of fill cells
+# while every base cell stays locked; the fill cells are the one exception.
 [frozen]
 start = "$flow/part/results/asap7/kdet_part/base/6_final.odb"
 keep = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-reason = "the ECO of the specification freezes the base placement and clock tree, and the top places this partition's abstract unchanged"
+except = ["FILLER_*"]
+reason = "the ECO of the specification freezes the base placement and clock tree, and the top places this partition's abstract unchanged; fill cells, which carry no logic, are removed where the ECO's gates go and refilled around them"
 
 # disturbance of the ECO, at most 200 cells added or moved
 [[goal]]

@@ -1,7 +1,6 @@
-# Steps shared by the ECOs on a routed database: the functional ECO of the
-# partition (part_eco.tcl) and the closure ECO of the final stage
-# (closure_eco.tcl). The flow sources hooks inside a procedure, so what the
-# procedures share lives in the ::kdet_eco namespace.
+# Steps of an ECO on a routed database (part_eco.tcl). What the procedures
+# share lives in the ::kdet_eco namespace, since the flow may source a script
+# inside a procedure.
 
 namespace eval kdet_eco {
     variable cells [dict create]
@@ -115,40 +114,35 @@ proc kdet_eco_place {} {
     check_placement -verbose
 }
 
-# Nets whose pins changed since the snapshot, or sit on a changed cell, lose
-# their wires; the global router then routes them again, and the detailed
-# router routes what has no wires. A pin of an untouched net can lose its
-# access point beside a new cell (DRT-1231): its net's wires go too, and the
-# router runs again. Returns the router's violations.
+# Routing after the edits. The global router routes the nets whose pins
+# changed again. The detailed router then routes every signal and clock net
+# anew on the guides, as the flow's own detailed route does: left with the
+# wires of the nets that did not change, it routed them all again over
+# their own wires and stood at 760,415 violations a third of the way
+# through, twice, on kdet_part 09 (with the old guides kept and with only
+# the changed nets' guides). A pin left without an access point (DRT-1231)
+# gets its net's wires removed and the router runs again. Returns the
+# router's violations.
 proc kdet_eco_route {reports} {
     set block [ord::get_db_block]
-    set stale {}
+    set changed 0
     foreach net [$block getNets] {
         set name [$net getName]
-        if {[$net getSigType] in {POWER GROUND}} continue
         if {![dict exists $::kdet_eco::pins $name] || [dict get $::kdet_eco::pins $name] ne [kdet_eco_net_pins $net]} {
-            lappend stale $net
+            incr changed
         }
     }
-    foreach inst [kdet_eco_changed_cells] {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                lappend stale $net
-            }
-        }
-    }
+    puts "kdet_eco: $changed nets with other pins than before"
+    global_route -end_incremental -allow_congestion
     set rerouted 0
-    foreach net [lsort -unique $stale] {
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
             incr rerouted
         }
     }
-    puts "kdet_eco: [llength [lsort -unique $stale]] nets changed, $rerouted of them had wires"
-    # Every other net's wires count as blockages here, so a crowded tile can
-    # read as overflow that the detailed router then resolves.
-    global_route -end_incremental -allow_congestion
+    puts "kdet_eco: wires of $rerouted nets removed for the detailed route"
 
     set route_args [list -output_drc $reports/eco_route_drc.rpt -verbose 1]
     for {set round 1} {1} {incr round} {
@@ -170,9 +164,46 @@ proc kdet_eco_route {reports} {
     return [drt::detailed_route_num_drvs]
 }
 
+# Fill cells under the places where new cells go: those overlapping a box
+# of a few sites and one row either side of each are removed, so that the
+# legalizer finds room while every other cell stays put. Returns their names.
+proc kdet_eco_clear_fill {cells} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set dx [expr {int(2.0 * $dbu)}]
+    set dy [expr {int(0.3 * $dbu)}]
+    set fills {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+            set fill [$inst getBBox]
+            lappend fills [list $inst [$fill xMin] [$fill yMin] [$fill xMax] [$fill yMax]]
+        }
+    }
+    set removed {}
+    foreach cell $cells {
+        set box [$cell getBBox]
+        set x0 [expr {[$box xMin] - $dx}]
+        set x1 [expr {[$box xMax] + $dx}]
+        set y0 [expr {[$box yMin] - $dy}]
+        set y1 [expr {[$box yMax] + $dy}]
+        set kept {}
+        foreach fill $fills {
+            lassign $fill inst fx0 fy0 fx1 fy1
+            if {$fx1 <= $x0 || $fx0 >= $x1 || $fy1 <= $y0 || $fy0 >= $y1} {
+                lappend kept $fill
+                continue
+            }
+            lappend removed [$inst getName]
+            odb::dbInst_destroy $inst
+        }
+        set fills $kept
+    }
+    return $removed
+}
+
 # fill, supplies and the router's own checks; returns the number of faults
 proc kdet_eco_close {reports} {
-    filler_placement $::env(FILL_CELLS)
+    filler_placement -prefix ECOFILL_ $::env(FILL_CELLS)
     check_placement -verbose
     global_connect
     set antennas [check_antennas -report_file $reports/eco_antennas.log]

@@ -132,8 +132,8 @@ proc add_net {name} {
     return $net
 }
 
-# fillers out, and the router told which nets change from here on
-remove_fillers
+# the router told which nets change from here on (the routing layers and
+# adjustments came with the floorplan and are in the database)
 global_route -start_incremental
 
 set hi [add_net u_richardson/eco_half_step]
@@ -204,10 +204,31 @@ foreach inst [lreverse $new_cells] {
 }
 
 # The new gates lie between g_q, clocked at every cycle, and the users'
-# gated w_word registers: hold is repaired to 10 ps before the cells are
-# legalized (the frozen base paths met 22 ps in the flow's estimate).
+# gated w_word registers, two gates from g_q against none for d_word beside
+# them. Hold at their D pins is reported here; the resizer does not run, since
+# with the base's extraction loaded it stops on EST-0104 (inconsistent
+# parasitics state).
 kdet_eco_report "with the new gates"
-repair_timing -hold -hold_margin 10 -max_buffer_percent 1
+set w_report [catch {
+    set w_pins {}
+    foreach bit [dict keys $w_word] {
+        foreach flop [dict get $w_word $bit] {
+            lappend w_pins [get_pins -of_objects [get_cells [string map {\\ {}} [$flop getName]]] -filter "lib_pin_name == D"]
+        }
+    }
+    report_checks -path_delay min -to $w_pins -scene fast -format end -group_path_count 8
+} message]
+if {$w_report} {
+    puts "part_eco: no hold report of the w_word pins: $message"
+}
+set added {}
+foreach inst [$block getInsts] {
+    if {![dict exists $::kdet_eco::cells [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
+        lappend added $inst
+    }
+}
+set cleared [kdet_eco_clear_fill $added]
+puts "part_eco: [llength $added] cells to place, [llength $cleared] fill cells removed under them"
 kdet_eco_place
 set violations [kdet_eco_route $::env(REPORTS_DIR)]
 set faults [kdet_eco_close $::env(REPORTS_DIR)]

@@ -81,10 +81,3 @@ export KDET_CLOCK_BALANCE_TCL = $(KDET_ROOT)/flow/top/clock_balance.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -apply_ndr none \
 	-sink_clustering_max_diameter 30 -sink_clustering_size 12
 
-# final
-# The closure ECO times the routed top on its extraction and mends what
-# misses its margins in place, rerouting only the nets it changes, before
-# the final report (flow/eco/closure_eco.tcl). The shared procedures come in
-# ahead of it, so that the stage's stamp covers them too.
-export PRE_DENSITY_FILL_TCL = $(KDET_ROOT)/flow/eco/eco_common.tcl
-export POST_DENSITY_FILL_TCL = $(KDET_ROOT)/flow/eco/closure_eco.tcl
