@@ -895,3 +895,38 @@ RTL:
        stronger user, at 16-QAM to 256-QAM. Every tone of a slot with ``K``
        of 2 or 3 has other LLRs in the base revision, so the run fails on
        the base RTL.
+
+ECO on the layout
+-----------------
+
+The ECO revision is made on the base partition's routed database by
+``flow/eco/part_eco.tcl`` (``make eco-part``), and the top's ECO revision
+reads the base top with the ECO partition's views (``make eco-top``). The
+frozen RTL and the base flow are not touched; the patch in ``eco/`` is
+applied to a copy (``make eco-rtl``), which the ECO's synthesis and its
+sign-off read.
+
+The script finds the gates' places from the base netlist by name: the
+eight ``w_word`` registers of each bit, the step register that feeds them
+(through its buffers, with the polarity checked), and ``g_q[15]`` and
+``g_q[14]``, whose QN outputs give the comparison. It adds ten cells in the
+Vt of the registers beside them:
+
+* ``hi = NAND(QN15, QN14)``, true when ``d >= 0x4000``, and
+  ``lo = AND(QN15, QN14)``, its complement;
+* for bits 0 to 6, ``AO22(hi, step[i+1], lo, step[i])``, and for bit 7,
+  ``AND(step[7], lo)``, each driving the D pins of that bit's eight
+  ``w_word`` registers.
+
+The buffers that then drive nothing are removed. No register is added, so
+no clock leaf or scan chain changes. Each gate starts at the centre of the
+pins it drives; the fill cells under it are removed, and the legalizer moves
+only the new cells while every base cell is locked. The global router
+routes the changed nets incrementally. The detailed router then routes
+every signal net again on the guides: with the wires of the unchanged nets
+kept, it routed the whole block again over them and stood at 760,415
+violations a third of the way through (kdet_part 09, twice). Fill, the
+supplies, extraction and GDS follow. Placement, the clock tree, the pins and
+the outline are the base's; sign-off's frozen check compares them, with the
+removed fill cells as its one exception, and its goal counts the cells
+added and moved (at most 200).

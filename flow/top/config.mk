@@ -81,3 +81,9 @@ export KDET_CLOCK_BALANCE_TCL = $(KDET_ROOT)/flow/top/clock_balance.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -apply_ndr none \
 	-sink_clustering_max_diameter 30 -sink_clustering_size 12
 
+# global route
+# kdet_top 13 ended global routing with one gcell over by one track, in the
+# LLR merge's corner among the skid banks' gated clock trees (capacity 4,
+# usage 5, at 254.8, 243.4 um), after 30 rounds; the detailed router takes
+# that on, so global routing goes on with it.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
