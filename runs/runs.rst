@@ -353,15 +353,16 @@ macros, both over the core.
      - 64% (flow)
      - part-09-sign-off
    * - kdet_top 12
-     - global route on kdet_part 08's views, in detailed routing
-     - 0.0 (flow)
-     - 0 (flow)
-     - +4.8 (flow)
+     - GDS on kdet_part 08's views, sign-off of timing, clocks, electrical
+       and IR only
+     - -18.4 (sign-off, SS)
+     - not taken
+     - -12.6 (sign-off, shift SS)
      - 0 (global route)
-     - not routed
+     - not run
      - not taken
      - not taken
-     - top-11-clock-trunk
+     - top-12-sign-off
    * - CI 10
      - landing checks from a clean clone of 4e547b4, stopped after the
        function steps (11 and 23 min on a loaded machine)

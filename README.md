@@ -9,27 +9,23 @@ core clock. It is built for ASAP7 with OpenROAD-flow-scripts as one top level,
 `kdet_top`, and one hardened partition, `kdet_part`, placed four times, with
 24 SRAM macros in all.
 
-<img src="runs/kdet_part_route.png" width="160" alt="kdet_part routed, run kdet_part 08"> <img src="runs/kdet_top_route.png" width="420" alt="kdet_top routed, run kdet_top 10">
+<img src="runs/kdet_part_route.png" width="160" alt="kdet_part routed, run kdet_part 09"> <img src="runs/kdet_top_route.png" width="420" alt="kdet_top routed, run kdet_top 10">
 
-**Status: not signed off.** This pass added the gain passes of the
-partition (design review C1, after RTL freeze), a designed clock trunk at the
-top, a denser top grid and eight top scan chains. The partition with the gain
-passes (run kdet_part 08) was built from synthesis to GDS and signed off
-alone: setup +16.0 ps, hold +2.5 ps, clocks, IR drop (0.59%), RTL
-comparison, DRC, LVS, routing, bench, coverage, mutants, gate-level
-simulation and the frozen outline pass (27 checks), and signal slew fails on
-one constant net (47 pins at 551 ps), whose fix is in the flow but not yet
-built: `SIGNOFF FAIL kdet_part`, electrical only. The top was last signed off as
-run kdet_top 11, on the views of the previous partition (kdet_part 07), where
-the trunk took setup from -49.5 to -16.5 ps and left hold at FF (-22.4 ps),
-the IR drop (5.3%), clock slew (79 ps at TT on 10 pins), port skew (one
-register) and slew (2 pins at 322 ps) open. Its grid and clock leaves have
-been changed since, on those figures, and the top on kdet_part 08 (run
-kdet_top 12) reached global routing with no overflow, no setup, slew or load
-violation and hold +4.8 ps by the flow's estimate, and was in detailed
-routing at this commit. Flat timing and the clock tree over all levels have
-not been measured again. Every miss stands in `signoff/pending` with its
-figure.
+**Status: not signed off.** The partition is signed off: run kdet_part 09,
+built from synthesis to GDS from an empty build folder, gives `SIGNOFF PASS
+kdet_part` with all 28 checks (setup +14.6 ps, hold +15.4 ps, IR drop 0.59%,
+clocks, slew, DRC, LVS, RTL comparison, equivalence, bench, coverage,
+mutants and gate-level simulation), recorded in `runs/signoff.csv` with the
+configuration of commit 2664d8c. The top is not: run kdet_top 13, on kdet_part
+09's views with the closure inputs drawn from kdet_top 12's partial sign-off
+(setup -18.4 ps, hold -12.6 ps, port skew 95 ps, slew 330 ps, IR 2.5%), was
+still being built at this commit, so the top has no sign-off run of its
+own layout, and flat timing and the clock tree over all levels have not been
+measured on it. The ECO revision (a half step for users whose reciprocal is
+4.0 or more) is in the specification, the model, the cases and the bench,
+whose sign-off function groups pass at both levels; its layout script runs
+on the signed-off partition, and neither ECO level has been signed off.
+Every miss stands in `signoff/pending` with its figure.
 
 ## RTL freeze
 
@@ -46,81 +42,99 @@ the frozen core), and 24 scan ports at the top instead of 19 (commit
 Figures are sign-off's, with extracted parasitics, 5% OCV and the
 specification's uncertainty, at the slow corner (SS) for setup and the fast
 corner (FF) for hold unless stated. The partition's come from run kdet_part
-08 (RTL of commit 440263e, flow of commit 0f6eb36, signed off at commit c47344c), the top's
-from run kdet_top 11 (flow of commit 587436d with the west pins of 440263e)
-on the views of kdet_part 07, and flat timing and the clock tree over all
-levels from run own 02 (kdet_top 10 on kdet_part 06). The SRAM views are
-typical only, so paths through the SRAMs are estimates, and the top is timed
-by the partition's views. `runs/` holds the run table and records, and
-`runs/signoff.csv` sign-off's figures of both levels.
+09 (flow of commit e0b60a5, views and sign-off with the configuration of
+commit 2664d8c), the top's from the partial sign-off of run kdet_top 12
+(timing, clocks, electrical and IR only) on the views of kdet_part 08, with
+LVS and the RTL comparison from run kdet_top 11, and flat timing and the
+clock tree over all levels from the own scripts on kdet_top 12 with
+kdet_part 08. The SRAM views are typical only, so paths through the SRAMs
+are estimates, and the top is timed by the partition's views. `runs/` holds
+the run table and records, and `runs/signoff.csv` sign-off's figures of both
+levels.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | tone interval, sustained workload with reloads | at most 32 cycles | 32 (steady mean 32.13), passes at most 928 cycles a round | bench `test=workload` |
 | symbol time, quarter carrier, two reloads a partition a symbol | 35,714 cycles | 31,904 | bench `test=workload` |
 | coupled users (design review C1) | level 7 decided as 7 at K = 2; SINR 4 after one step | both, bit-exact with the model | bench `test=coupled`, `model/test_model.py` |
-| setup, `kdet_part` | 0 ps, every mode and corner | +16.0 ps (func, SS) | kdet_part 08 |
-| hold, `kdet_part` | 0 ps, every mode and corner | +2.5 ps (FF) | kdet_part 08 |
-| clocks, `kdet_part` | 60 ps clock slew at TT, port skew | pass (all 10 items) | kdet_part 08 |
-| signal slew, `kdet_part` | 320 ps | 551 ps on 47 pins of one constant net (open) | kdet_part 08 |
-| static IR drop, `kdet_part` | 0.75% in the partition | 0.59% | kdet_part 08 |
-| RTL comparison, DRC, LVS, crossings, equivalence, `kdet_part` | sign-off's | pass | kdet_part 08 |
-| coverage, `kdet_part` | 90% lines and branches | 100% lines, 99.4% branches | kdet_part 08 |
-| setup, `kdet_top` | 0 ps | -16.5 ps (func, SS, 2 endpoints, open) | kdet_top 11 |
-| hold, `kdet_top` | 0 ps | -22.4 ps (FF, 125 endpoints, func and shift; open) | kdet_top 11 |
-| clock-pin slew, `kdet_top` | 60 ps at TT | 79.3 ps on 10 of 10,803 pins (open) | kdet_top 11 |
-| port skew, `kdet_top` | 50 ps | 74 ps on one of 167 port registers (open) | kdet_top 11 |
-| signal slew, `kdet_top` | 320 ps | 322 ps, 2 pins over (open) | kdet_top 11 |
-| static IR drop, `kdet_top` | 1.75% at the top | VDD 5.3%, VSS 4.3% (open); 2.1% and 2.5% with the present grid on the same layout | kdet_top 11 |
+| setup, `kdet_part` | 0 ps, every mode and corner | +14.6 ps (func, SS) | kdet_part 09 |
+| hold, `kdet_part` | 0 ps, every mode and corner | +15.4 ps (FF) | kdet_part 09 |
+| clocks, `kdet_part` | 60 ps clock slew at TT, 50 ps port skew | 22.3 ps, 18.5 ps (all 10 items pass) | kdet_part 09 |
+| signal slew, `kdet_part` | 320 ps | passes | kdet_part 09 |
+| static IR drop, `kdet_part` | 0.75% in the partition | 0.59% | kdet_part 09 |
+| RTL comparison, DRC, LVS, crossings, equivalence, gate-level simulation, `kdet_part` | sign-off's | pass | kdet_part 09 |
+| coverage, `kdet_part` | 90% lines and branches | 100% lines, 99.4% branches | kdet_part 09 |
+| power, `kdet_part` | reported | 43.2 mW at TT | kdet_part 09 |
+| setup, `kdet_top` | 0 ps | -18.4 ps (func, SS, 13 endpoints into the merge's SRAM; open) | kdet_top 12 |
+| hold, `kdet_top` | 0 ps | -12.6 ps (shift, SS, `scan_in[18]`), -10.5 ps (FF, 35 endpoints; open) | kdet_top 12 |
+| clock-pin slew, `kdet_top` | 60 ps at TT | 59.15 ps (passes) | kdet_top 12 |
+| port skew, `kdet_top` | 50 ps | 95 ps at the scan chains' end flops (open) | kdet_top 12 |
+| signal slew, `kdet_top` | 320 ps | 330 ps, 2 pins (open) | kdet_top 12 |
+| static IR drop, `kdet_top` | 1.75% at the top | VDD 2.09%, VSS 2.52% (open); 1.588% with the present grid and bumps on the same layout | kdet_top 12 |
 | RTL comparison, `kdet_top` | sign-off's | passes | kdet_top 11 |
 | LVS and routing, `kdet_top` | clean | LVS clean, no overflow, 0 router markers; DRC not finished | kdet_top 11 |
-| `clk_core` groups at the top | means within the hold margin | 657 to 682 ps at SS (tree step of kdet_top 11); 677 to 699 ps on kdet_part 08's views | kdet_top 11, kdet_top 12 |
-| flat timing, all levels | 0 ps | setup -49.5 ps, hold -80.3 ps (top), -57.3 ps across partition edges (open, before the trunk) | own 02 |
-| clock tree, all levels | measured | `clk_core` 612 to 867 ps at SS, skew 254.7 ps (before the trunk) | own 02 |
+| flat timing, all levels | 0 ps | setup -18.4 ps, hold -25.1 ps across partition edges at FF (open) | own, kdet_top 12 |
+| clock tree, all levels | measured | passes; skew 208.7 ps, partition tap means 51 ps apart at SS | own, kdet_top 12 |
 | SLVT share | at most 25% of cells | 0.71% and 0.63% of the final netlists | own 02 |
-| partition outline | frozen at 100.224 x 233.55 um | held; cells and macros 55.2% of the core at synthesis | kdet_part 08 |
+| partition outline | frozen at 100.224 x 233.55 um | held (goal `die_area_um2` passes) | kdet_part 09 |
 | channel between partitions | at most 12 um | 10.03 um | kdet_top 03 |
 | top outline | 1.6:1, long edge north | 461.808 x 288.63 um (1.60:1) | kdet_top 03 |
-| scan chains | one clock each, none longer than a partition's | partition 4 x 2,012; top 7 of 1,500 to 1,506 and 292 (`clk_smp`) | kdet_part 08, kdet_top 11 |
-| cells | about 118,000 | 75,101 a partition and 42,192 at the top at synthesis (LANES = 1: 57,270 a partition, at half the rate) | synthesis |
+| scan chains | one clock each, none longer than a partition's | partition 4 x 2,012; top 7 of 1,500 to 1,506 and 292 (`clk_smp`) | kdet_part 09, kdet_top 13 |
+| cells | about 118,000 | 75,096 a partition and 42,192 at the top at synthesis (LANES = 1: 57,270 a partition, at half the rate) | kdet_part 09, synthesis |
 
 ## What is closed and what is open
 
 Closed:
-- Specification (`doc/spec.rst`), interface (`doc/interface.rst`) and the
-  design review table (`doc/design_review.rst`), the gain passes' review
-  (G1 to G5) included.
+- Specification (`doc/spec.rst`), interface (`doc/interface.rst`), the
+  design review table (`doc/design_review.rst`, the gain passes' review G1
+  to G5 included) and the integration notes (`doc/integration.rst`).
 - The LLR gain of coupled users (design review C1): gain passes through the
   Richardson unit after every table write, in the specification, the model,
-  the RTL and the bench (`coupled`, `coupled_random`, `workload` with a
-  reload of every group), all 12 bench runs passing on the RTL.
+  the RTL and the bench, all bench runs passing on the RTL.
+- The partition, signed off as run kdet_part 09 (`SIGNOFF PASS kdet_part`,
+  28 checks, none pending), with 15 ps of hold left for flat timing.
 - The top's clock structure (`flow/top/clock_trunk.tcl`,
-  `flow/top/clock_balance.tcl`), the reset hold that shift mode times (now
-  repaired by the flow), the grid's reach over the strip, and the top's scan
-  chains, none longer than a partition's (checked in the floorplan check).
-- RTL comparison at the top (the flow keeps the RTL's registers).
+  `flow/top/clock_balance.tcl`), the reset hold that shift mode times, the
+  grid's reach over the strip and the top's scan chains, none longer than a
+  partition's.
+- The ECO revision's function: the patch (`eco/`), applied by `make eco-rtl`
+  to a copy of the frozen RTL, the model option and the case `eco_steps`
+  (users at `d` of 0x3FF0, 0x4000 and 0x4010 at every K and step, in every
+  partition, failing on the base RTL), and sign-off's lock, design, bench,
+  coverage and mutants groups on both ECO configurations, which pass
+  (`signoff run --only`, so no sign-off of the ECO).
 
-Open (`signoff/pending` lists each with its figure):
-- `kdet_part:electrical`: one constant net of the partition, an INVx1 behind a
-  TIELO, drives 47 pins at 551 ps; the flow now turns such cells into tie
-  cells before the floorplan (`flow/common/tie_constants.tcl`, 46 cells),
-  and the partition must be rebuilt with it. Its hold at FF is +2.5 ps,
-  less than the 4 to 6 ps that flat timing reads worse inside a block.
-- `kdet_top:slack`, `kdet_top:clocks`, `kdet_top:electrical`, `kdet_top:ir`,
-  `kdet_top:faults`, `flat_timing`: the figures of run kdet_top 11 and own
-  02 above. The top must be rebuilt on kdet_part 08 with the present grid
-  and clock leaves, and signed off.
+Open (`signoff/pending` lists each sign-off miss with its figure):
+- `kdet_top:slack`, `kdet_top:clocks`, `kdet_top:electrical`,
+  `kdet_top:ir`, `kdet_top:faults`, `flat_timing`: the figures of kdet_top
+  12 above. kdet_top 13 carries the fixes drawn from them (margins, chain
+  ends, grid and bumps, the partition models' early arcs in the flow's
+  mode) and was being built at this commit. Its tree step crashed in the
+  resizer's repair_design right after the scan restitch (signal 11, with
+  the restitch of kdet_top 12 as well), so that repair is left to the one
+  after global routing; its global routing then ended with one gcell over
+  by one track in the LLR merge's corner and goes on with it.
+- The closing ECO on the routed databases: an incremental detailed route
+  that kept the unchanged nets' wires stood at 760,415 violations a third
+  of the way through on kdet_part 09, twice, so there is no closing ECO
+  stage; the ECO revision's script routes every signal net again instead.
+- The ECO revision's layout: `make eco-part` runs `flow/eco/part_eco.tcl` on
+  the signed-off partition (ten gates, 120 fill cells cleared, hold at the
+  new D pins +26.9 ps by the estimate), and `make eco-top` the top on its
+  views. Neither has been signed off, and the hand-off views (`make
+  handoff`) of the top and of the ECO have not been written; release 1.0
+  has not been made.
 - `gain_noise`: the SINR of the gain passes leaves out the noise that the
   steps carry over from other users (design review G2).
-- The ECO stage for the last violations: a trial on the routed top rerouted
-  every net and ended worse (setup -72.4 ps), so it is out of the flow (run
-  kdet_top 11). It must keep the wires of untouched nets.
 - A tone popped from the sample FIFO before a sample-domain flush but
   committed after it, for lack of a staging credit, opens a new round that
   the fresh stream joins. The bench does not reach it, because the gain
   passes also run when a partition is idle; with passes only before a
   slot's tone it dropped a group in the `resets` runs. The fix belongs in
   the dispatcher.
+- One `make signoff` from a clean checkout has not been run in one piece:
+  this pass built the partition from an empty build folder with `make
+  part-final` and `make part-views`, and the top stage by stage.
 - The cell count is 2.8 times the plan (the specification's Size section).
 
 ## Tests
