@@ -88,11 +88,10 @@ arrival, and the exceptions name the final netlist's instances.
      - state
    * - base
      - ``kdet_part``
-     - kdet_part 08
-     - Written by ``make handoff`` from kdet_part 08's routed database. Its
-       models, abstract and latency files are identical to those the flow
-       wrote for the top from it. Not signed off (electrical, see Open
-       items), and to be written again once the partition is rebuilt.
+     - kdet_part 09
+     - Written by ``make handoff`` from the signed-off database of kdet_part
+       09. Not yet written from it: the views of kdet_part 08 were written
+       and checked against the flow's own, and kdet_part 09 replaced it.
    * - base
      - ``kdet_top``
      - not final
@@ -188,7 +187,7 @@ step of kdet_top 12 with placement parasitics and the partition's views, so
 it is an estimate until the final top's latency files replace it.
 
 A partition adds its own insertion behind its clock pin, measured on kdet_part
-08's routed database over its 8,048 flip-flops:
+09's routed database over its 8,048 flip-flops:
 
 .. list-table::
    :header-rows: 1
@@ -198,17 +197,17 @@ A partition adds its own insertion behind its clock pin, measured on kdet_part
      - minimum
      - maximum
    * - slow
-     - 320.5 ps
-     - 270.8 ps
-     - 357.7 ps
+     - 343.8 ps
+     - 291.9 ps
+     - 383.0 ps
    * - typical
-     - 242.6 ps
-     - 205.7 ps
-     - 268.3 ps
+     - 260.3 ps
+     - 221.9 ps
+     - 286.7 ps
    * - fast
-     - 198.2 ps
-     - 168.0 ps
-     - 217.1 ps
+     - 212.8 ps
+     - 182.2 ps
+     - 234.5 ps
 
 Every input, the clock pins included, is timed as driven by a
 ``BUFx4_ASAP7_75t_R``, and every output with a load of 5 fF. Sign-off holds
@@ -265,19 +264,19 @@ Scan
      - ``clk_core``
      - chain ``c mod 4`` of partition ``c div 4``
      - 2,012 each
-     - kdet_part 08
+     - kdet_part 09
    * - 16 to 22
      - ``scan_in[c]`` to ``scan_out[c]``
      - ``clk_core``
      - the top's, west to east
      - 1,500 to 1,506
-     - kdet_top 11
+     - kdet_top 13
    * - 23
      - ``scan_in[23]`` to ``scan_out[23]``
      - ``clk_smp``
      - the top's sample domain
      - 292
-     - kdet_top 11
+     - kdet_top 13
 
 In ``shift`` both ``scan_en`` and ``test_mode`` are held at 1 for the whole
 pattern and both clocks run at 10 ns. The partitions' chains set the shift
@@ -362,12 +361,12 @@ the power of the partition's own run.
    * - ``kdet_part``
      - 0.75%
      - 0.59% on ``VDD``
-     - kdet_part 08
+     - kdet_part 09
    * - ``kdet_top``
      - 1.75%
-     - ``VDD`` 5.3% and ``VSS`` 4.3%, or 2.1% and 2.5% with the present
-       grid on the same layout
-     - kdet_top 11
+     - ``VDD`` 2.09% and ``VSS`` 2.52%, or 1.588% with the present grid and
+       bump rows on the same layout
+     - kdet_top 12
 
 Port budgets
 ============
@@ -417,9 +416,9 @@ minimum delay outside is 0 on every port.
 Inside the block each partition pin is registered on both sides, and the
 wire between the two registers is shared, with 500 ps on either side (2 ns in
 ``shift``), and the partition met these budgets at its sign-off in kdet_part
-08. Sign-off also
+09. Sign-off also
 holds the skew between the port registers of each bus at the top to 50 ps,
-which one register of 167 missed at 74 ps in kdet_top 11.
+which the scan chains' end flops missed at 95 ps in kdet_top 12.
 
 What rests on the typical SRAM views
 ====================================
@@ -446,20 +445,15 @@ Open items
 The block is not signed off. The list gives what is open, and the project's
 pending list keeps each sign-off miss with its figure.
 
-* Signal slew in ``kdet_part`` is over the 320 ps limit on 47 pins, at
-  551 ps, all on one constant net (kdet_part 08). The flow now turns such
-  nets into tie cells, and the partition has not been rebuilt with it.
-* The top missed setup by 16.5 ps and hold by 22.4 ps in kdet_top 11, on
-  kdet_part 07's views (estimates). kdet_top 12, on kdet_part 08's views,
-  met setup and reached hold +4.8 ps by the flow's estimate after global
-  routing, and has no sign-off figures.
-* The clock-pin slew at the top was 79.3 ps at TT on 10 pins, against 60
-  ps, and one port register missed the skew limit as above (kdet_top 11).
-* Signal slew at the top was 322 ps on 2 pins (kdet_top 11).
-* The top's IR drop is over its share, as in the table above.
-* Flat timing over all levels missed setup by 49.5 ps and hold by 80.3 ps
-  at the top and 57.3 ps across a partition's edge (own 02, before the
-  clock trunk). It has not been measured since.
+* The partition is signed off (kdet_part 09). The top has no sign-off of
+  its own layout on it: kdet_top 13 was being built. The figures of the
+  top's last partial sign-off, kdet_top 12 on kdet_part 08's views, are
+  setup -18.4 ps into the LLR merge's SRAM, hold -12.6 ps in ``shift`` and
+  -10.5 ps at FF, port skew 95 ps at the scan chains' end flops, signal slew
+  330 ps on 2 pins and IR drop 2.52%; kdet_top 13 carries a fix for each.
+* Flat timing over all levels read hold -25.1 ps across a partition's edge
+  at FF on kdet_top 12 with kdet_part 08, where the partition's model gave
+  238 ps for an arc of 212 ps flat. It has not been measured since.
 * The SINR of the gain passes leaves out the noise that the Richardson steps
   carry over from other users, so the LLRs of strongly coupled users at two
   or more iterations are too large, though their signs are right.
@@ -467,5 +461,6 @@ pending list keeps each sign-off miss with its figure.
   the reset but dispatched after it, for lack of a staging credit, opens a
   new round that the first tones after the reset join. The testbench does
   not reach this case.
-* The ECO revision has not been built, and the hand-off views of the top and
-  of the ECO have not been written. Only the base partition's views have.
+* The ECO revision's layout script runs on the signed-off partition; neither
+  ECO level has been signed off, and the hand-off views of the top and of
+  the ECO have not been written.
