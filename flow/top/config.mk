@@ -87,3 +87,4 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF
 # usage 5, at 254.8, 243.4 um), after 30 rounds; the detailed router takes
 # that on, so global routing goes on with it.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export PRE_GLOBAL_ROUTE_TCL = $(KDET_ROOT)/flow/top/pre_grt.tcl
