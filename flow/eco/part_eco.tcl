@@ -232,13 +232,14 @@ puts "part_eco: [llength $added] cells to place, [llength $cleared] fill cells r
 kdet_eco_place
 set violations [kdet_eco_route $::env(REPORTS_DIR)]
 set faults [kdet_eco_close $::env(REPORTS_DIR)]
+
+# results, as the flow's final report writes them; the database first, so
+# that an hour of routing is never lost to a later step
+write_db $::env(RESULTS_DIR)/6_final.odb
 kdet_eco_changes
 puts "part_eco: removed buffers: [join $removed { }]"
-puts "part_eco: [llength $new_cells] cells: [lmap inst $new_cells {[[$inst getMaster] getName]}]"
+puts "part_eco: [llength $new_cells] cells: [lmap inst $new_cells {[$inst getMaster] getName}]"
 puts "part_eco: detailed route $violations violations"
-
-# results, as the flow's final report writes them
-write_db $::env(RESULTS_DIR)/6_final.odb
 source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
 deleteRoutingObstructions
 write_def $::env(RESULTS_DIR)/6_final.def
