@@ -363,6 +363,26 @@ macros, both over the core.
      - not taken
      - not taken
      - top-12-sign-off
+   * - kdet_top 13
+     - on kdet_part 09's views; detailed route at this commit
+     - +13.7 (flow, global route)
+     - 0 (flow)
+     - +5.2 (flow, global route)
+     - 0 (global route, M6 at 16%)
+     - not routed
+     - not taken
+     - not taken
+     - top-13-closure
+   * - ECO 01
+     - the half step on kdet_part 09's routed database
+     - not taken
+     - not taken
+     - +26.9 at the new D pins (estimate)
+     - n/a
+     - 0 router violations (lost run), rerun at this commit
+     - not taken
+     - not taken
+     - eco-01-partition
    * - CI 10
      - landing checks from a clean clone of 4e547b4, stopped after the
        function steps (11 and 23 min on a loaded machine)

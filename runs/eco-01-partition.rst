@@ -1,0 +1,69 @@
+=============================================
+ECO 01: the half step on the routed partition
+=============================================
+
+Run ECO 01 applied the ECO revision to the signed-off database of kdet_part
+09 with ``make eco-part`` (``flow/eco/part_eco.tcl``), from the flow of
+commit b817e2a, at six threads beside the top's build.
+
+Function
+========
+
+Before the layout, sign-off's function groups ran on both ECO
+configurations (``signoff run signoff/kdet_part_eco.toml`` and
+``signoff/kdet_top_eco.toml`` with ``--only lock,design,bench,coverage,mutants``,
+four threads), on the patched copy of the RTL that ``make eco-rtl`` makes:
+
+=================  ==================================  ==================================
+group              ``kdet_part_eco``                   ``kdet_top_eco``
+=================  ==================================  ==================================
+lock, design       pass                                pass
+bench              15 of 15 items, 202 s               16 of 16 items, 185 s
+coverage           lines 100%, branches 99.4%          pass, 172 s
+mutants            93.3% by the design's own bench     pass, 1,522 s
+=================  ==================================  ==================================
+
+The bench's workload kept a tone interval of 32 cycles, a symbol of 31,904
+cycles and 928 cycles a round of reloads on the ECO RTL. ``make eco-synth``
+gave 75,141 cells for the ECO partition.
+
+Layout
+======
+
+Attempts, in order:
+
+1. The first script kept the wires of every net it did not change and asked
+   the detailed router to route the rest. The router routed every net again
+   over the kept wires and stood at 760,415 violations a third of the way
+   through its first pass; keeping only the changed nets' guides gave the
+   same (760,448). Both runs were stopped.
+2. The resizer's hold repair of the new paths stopped on EST-0104
+   (inconsistent parasitics state) with the base's extraction loaded. It was
+   replaced by a report of hold at the new D pins.
+3. With every signal net routed anew on the guides, the router ended with 0
+   violations after 71 minutes (18,663 after its first pass), no antenna
+   violation, and the script counted 10 cells added, none moved, resized or
+   removed, and 27,337 nets with other wires than the base. The report of
+   the new cells after it had a bad substitution and stopped the script
+   before the database was written; the database is now written first, and
+   the run was started again at seven threads.
+
+Figures of attempt 3, from its log:
+
+==========================  ==========================================
+item                        ECO 01
+==========================  ==========================================
+cells added                 10 (2 for the comparison, 8 for the step)
+cells moved                 0 (every base cell locked)
+fill cells removed          120, under the new cells
+hold at the new D pins      +26.9 ps at FF, placement estimate
+                            (``g_user[3].w_word[0]``)
+nets with other pins        22
+detailed route              0 violations, 71 min at six threads, 28.6 GB
+==========================  ==========================================
+
+The gates: ``NAND2x2`` and ``AND2x2`` on the QN outputs of ``g_q[15]`` and
+``g_q[14]``, seven ``AO22x2`` for step bits 0 to 6 and an ``AND2x2`` for bit
+7, in the registers' Vt (L). The step registers are named
+``g_user[0].applied_step[*]`` in the base netlist, where synthesis merged
+the eight users' copies into user 0's.
