@@ -364,12 +364,13 @@ macros, both over the core.
      - not taken
      - top-12-sign-off
    * - kdet_top 13
-     - on kdet_part 09's views; detailed route at this commit
-     - +13.7 (flow, global route)
-     - 0 (flow)
-     - +5.2 (flow, global route)
+     - GDS on kdet_part 09's views, sign-off of timing, clocks, electrical
+       and IR only
+     - +6.8 (sign-off, SS)
+     - 0
+     - -12.5 (sign-off, FF)
      - 0 (global route, M6 at 16%)
-     - not routed
+     - 0 router markers, DRC not run
      - not taken
      - not taken
      - top-13-closure
@@ -396,6 +397,18 @@ macros, both over the core.
      - this table
    * - CI 11
      - the flow steps from a clone of 12f9975
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - n/a
+     - n/a
+     - this table
+
+   * - CI 12
+     - ``.ci/run`` from a clean clone of 2c4b9c6, empty HOME, lowest
+       priority beside two routing runs: 10 passed (47.1 min)
      - n/a
      - n/a
      - n/a

@@ -8,8 +8,7 @@ threads, with the closure inputs drawn from kdet_top 12's partial sign-off
 leaves of 12 sinks, scan chain ends at the flops nearest each chain's median
 latency, the partition models' early arcs at 85% in the flow's own mode,
 and the grid with M8 from 4 um and M6 every 2.16 um over the SRAMs. It was
-in detailed routing when this record was written, so it has no sign-off
-figures.
+routed with 0 router markers in about 32 minutes and finished at 11:20.
 
 Tree step
 =========
@@ -44,8 +43,41 @@ resources) in 78 s.
 After global routing the flow read setup +13.7 ps and hold +5.2 ps: 537
 hold endpoints took 208 buffers, and the last, the reset synchronizer's
 first stage behind ``rst_core_n`` in the flow's mode, stayed under the 15 ps
-margin (RSZ-0064). kdet_top 12 read hold +4.8 ps in the flow and -12.6 ps
-at sign-off, so hold may miss again at sign-off.
+margin (RSZ-0064).
 
 Scan chains: seven ``clk_core`` chains of 1,500 to 1,506 flops and one
 ``clk_smp`` chain of 292.
+
+Sign-off
+========
+
+``signoff run signoff/kdet_top.toml -j 6 --only timing,clocks,electrical,ir
+--out build/signoff/top13``::
+
+    SIGNOFF FAIL kdet_top (not signed off): 5 passed; failed: ir, electrical; open: slack, clocks
+
+IR drop and signal slew failed only on their pending rows, which nothing
+failed under any more; the rows were removed.
+
+===========================  ==================  ==================
+figure (sign-off)            kdet_top 12         kdet_top 13
+===========================  ==================  ==================
+setup, func SS               -18.4 ps            +6.8 ps
+hold, SS (func and shift)    -12.6 ps            +15.6 ps
+hold, FF                     -10.5 ps            -12.5 ps, 104 endpoints
+port skew, SS                95 ps               25.7 ps
+clock slew, TT               59.15 ps            92.5 ps on 2 pins
+signal slew, SS              330 ps              289 ps
+IR drop                      2.52%               1.60% VDD, 1.56% VSS
+===========================  ==================  ==================
+
+The worst hold path at FF::
+
+    u_tables/u_copy/issue_word[15] (leaf 51 of region 1, clock at 365.1 ps)
+      to u_tables/u_copy/tw_data[25] (leaf 25 of region 2, clock at 482.9 ps)
+    clkbuf_leaf_25_clk_tap_region_2_net/Y  delay 91.5 ps, from a parent
+      clkbuf_4_1_0 with 36 fF of load
+    slack -12.5 ps
+
+The flow's repair after global routing read +5.2 ps there; the leaf's wire
+is longer on the routed layers than the flow's clock wire estimate (M5).

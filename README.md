@@ -9,23 +9,28 @@ core clock. It is built for ASAP7 with OpenROAD-flow-scripts as one top level,
 `kdet_top`, and one hardened partition, `kdet_part`, placed four times, with
 24 SRAM macros in all.
 
-<img src="runs/kdet_part_route.png" width="160" alt="kdet_part routed, run kdet_part 09"> <img src="runs/kdet_top_route.png" width="420" alt="kdet_top routed, run kdet_top 10">
+<img src="runs/kdet_part_route.png" width="160" alt="kdet_part routed, run kdet_part 09"> <img src="runs/kdet_top_route.png" width="420" alt="kdet_top routed, run kdet_top 13">
 
 **Status: not signed off.** The partition is signed off: run kdet_part 09,
 built from synthesis to GDS from an empty build folder, gives `SIGNOFF PASS
 kdet_part` with all 28 checks (setup +14.6 ps, hold +15.4 ps, IR drop 0.59%,
 clocks, slew, DRC, LVS, RTL comparison, equivalence, bench, coverage,
 mutants and gate-level simulation), recorded in `runs/signoff.csv` with the
-configuration of commit 2664d8c. The top is not: run kdet_top 13, on kdet_part
-09's views with the closure inputs drawn from kdet_top 12's partial sign-off
-(setup -18.4 ps, hold -12.6 ps, port skew 95 ps, slew 330 ps, IR 2.5%), was
-still being built at this commit, so the top has no sign-off run of its
-own layout, and flat timing and the clock tree over all levels have not been
-measured on it. The ECO revision (a half step for users whose reciprocal is
-4.0 or more) is in the specification, the model, the cases and the bench,
-whose sign-off function groups pass at both levels; its layout script runs
-on the signed-off partition, and neither ECO level has been signed off.
-Every miss stands in `signoff/pending` with its figure.
+configuration of commit 2664d8c. The top is not. Run kdet_top 13, built to
+GDS on kdet_part 09's views with the fixes drawn from kdet_top 12, was
+signed off in its timing, clocks, electrical and IR groups only (`--only`):
+setup now passes (+6.8 ps, from -18.4), hold at SS passes (+15.6 ps), port
+skew passes (25.7 ps, from 95), signal slew passes (289 ps, from 330) and
+IR drop passes (1.60%, from 2.52%); hold at FF misses by 12.5 ps on 104
+endpoints, where one clock leaf arrives late on a long wire, and 2 clock
+pins are at 92.5 ps of slew against 60. Its DRC, LVS, RTL comparison, gate
+simulation and fault checks have not been run, nor flat timing over all
+levels. The ECO revision (a half step for users whose reciprocal is 4.0 or
+more) is in the specification, the model, the cases and the bench, whose
+sign-off function groups pass at both levels; its layout script routes
+clean on the signed-off partition with 10 cells added and none moved, and
+neither ECO level has been signed off. Every miss stands in
+`signoff/pending` with its figure.
 
 ## RTL freeze
 
@@ -43,14 +48,15 @@ Figures are sign-off's, with extracted parasitics, 5% OCV and the
 specification's uncertainty, at the slow corner (SS) for setup and the fast
 corner (FF) for hold unless stated. The partition's come from run kdet_part
 09 (flow of commit e0b60a5, views and sign-off with the configuration of
-commit 2664d8c), the top's from the partial sign-off of run kdet_top 12
-(timing, clocks, electrical and IR only) on the views of kdet_part 08, with
+commit 2664d8c), the top's from the partial sign-off of run kdet_top 13
+(timing, clocks, electrical and IR only, flow of commit 6dcfeda) on
+kdet_part 09's views, with
 LVS and the RTL comparison from run kdet_top 11, and flat timing and the
 clock tree over all levels from the own scripts on kdet_top 12 with
 kdet_part 08. The SRAM views are typical only, so paths through the SRAMs
 are estimates, and the top is timed by the partition's views. `runs/` holds
-the run table and records, and `runs/signoff.csv` sign-off's figures of both
-levels.
+the run table and records, and `runs/signoff.csv` sign-off's figures of the
+partition.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -65,12 +71,12 @@ levels.
 | RTL comparison, DRC, LVS, crossings, equivalence, gate-level simulation, `kdet_part` | sign-off's | pass | kdet_part 09 |
 | coverage, `kdet_part` | 90% lines and branches | 100% lines, 99.4% branches | kdet_part 09 |
 | power, `kdet_part` | reported | 43.2 mW at TT | kdet_part 09 |
-| setup, `kdet_top` | 0 ps | -18.4 ps (func, SS, 13 endpoints into the merge's SRAM; open) | kdet_top 12 |
-| hold, `kdet_top` | 0 ps | -12.6 ps (shift, SS, `scan_in[18]`), -10.5 ps (FF, 35 endpoints; open) | kdet_top 12 |
-| clock-pin slew, `kdet_top` | 60 ps at TT | 59.15 ps (passes) | kdet_top 12 |
-| port skew, `kdet_top` | 50 ps | 95 ps at the scan chains' end flops (open) | kdet_top 12 |
-| signal slew, `kdet_top` | 320 ps | 330 ps, 2 pins (open) | kdet_top 12 |
-| static IR drop, `kdet_top` | 1.75% at the top | VDD 2.09%, VSS 2.52% (open); 1.588% with the present grid and bumps on the same layout | kdet_top 12 |
+| setup, `kdet_top` | 0 ps | +6.8 ps (func, SS) | kdet_top 13 |
+| hold, `kdet_top` | 0 ps | +15.6 ps at SS; -12.5 ps at FF on 104 endpoints (open) | kdet_top 13 |
+| clock-pin slew, `kdet_top` | 60 ps at TT | 92.5 ps on 2 of 10,803 pins (open) | kdet_top 13 |
+| port skew, `kdet_top` | 50 ps | 25.7 ps | kdet_top 13 |
+| signal slew, `kdet_top` | 320 ps | 289 ps (passes) | kdet_top 13 |
+| static IR drop, `kdet_top` | 1.75% at the top | VDD 1.60%, VSS 1.56% (passes) | kdet_top 13 |
 | RTL comparison, `kdet_top` | sign-off's | passes | kdet_top 11 |
 | LVS and routing, `kdet_top` | clean | LVS clean, no overflow, 0 router markers; DRC not finished | kdet_top 11 |
 | flat timing, all levels | 0 ps | setup -18.4 ps, hold -25.1 ps across partition edges at FF (open) | own, kdet_top 12 |
@@ -105,15 +111,18 @@ Closed:
   (`signoff run --only`, so no sign-off of the ECO).
 
 Open (`signoff/pending` lists each sign-off miss with its figure):
-- `kdet_top:slack`, `kdet_top:clocks`, `kdet_top:electrical`,
-  `kdet_top:ir`, `kdet_top:faults`, `flat_timing`: the figures of kdet_top
-  12 above. kdet_top 13 carries the fixes drawn from them (margins, chain
-  ends, grid and bumps, the partition models' early arcs in the flow's
-  mode) and was being built at this commit. Its tree step crashed in the
-  resizer's repair_design right after the scan restitch (signal 11, with
-  the restitch of kdet_top 12 as well), so that repair is left to the one
-  after global routing; its global routing then ended with one gcell over
-  by one track in the LLR merge's corner and goes on with it.
+- `kdet_top:slack`, `kdet_top:clocks`: hold at FF -12.5 ps on 104
+  endpoints and clock slew 92.5 ps on 2 pins in kdet_top 13. The worst hold
+  path is captured at a clock leaf that arrives 118 ps after the launching
+  one, 91.5 ps of it on the wire from its parent, which the flow's clock
+  wire estimate read shorter; the flow's last repair read hold +5.2 ps.
+  The tree step first crashed in the resizer's repair_design right after the
+  scan restitch (signal 11, with kdet_top 12's restitch as well), so that
+  repair is left to the one after global routing, and global routing
+  needed M6's adjustment at 16% to end with no overflow.
+- `kdet_top:faults`, `flat_timing`, and the top's DRC, LVS, RTL
+  comparison, gate simulation and bench on its final netlist: not run on
+  kdet_top 13 (only its timing, clocks, electrical and IR groups were).
 - The closing ECO on the routed databases: an incremental detailed route
   that kept the unchanged nets' wires stood at 760,415 violations a third
   of the way through on kdet_part 09, twice, so there is no closing ECO
@@ -146,11 +155,11 @@ partition's flow through global placement with its checks (scan chains
 included), and `signoff run --early` on the partition's placed database and
 on the top's synthesized netlist, whose partition views come from that
 placed database (`VIEWS_FROM=gp`). It ends with a line `N passed, N failed`.
-From a clean clone of commit 3fcf3d0 it took 27.0 minutes with all ten steps
-passing (run CI 09). In this pass the function steps passed from a clean
-clone of commit 4e547b4 (run CI 10, on a loaded machine: 11 and 23 minutes),
-and the flow steps from a clone of commit 12f9975 (run CI 11); no single
-run of all ten steps was made. The four-state step parses the RTL on one
+From a clean clone of commit 2c4b9c6, with an empty HOME and at the
+lowest priority beside the top's and the ECO's routing, all ten steps passed
+in 47.1 minutes (run CI 12: part function 460 s, top function 980 s,
+partition flow 1,066 s); from commit 3fcf3d0 on an idle machine it took
+27.0 minutes (run CI 09). The four-state step parses the RTL on one
 thread, since Yosys's parallel parsing crashed about once in six runs (run
 CI 07).
 
