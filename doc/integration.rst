@@ -364,9 +364,8 @@ the power of the partition's own run.
      - kdet_part 09
    * - ``kdet_top``
      - 1.75%
-     - ``VDD`` 2.09% and ``VSS`` 2.52%, or 1.588% with the present grid and
-       bump rows on the same layout
-     - kdet_top 12
+     - ``VDD`` 1.60% and ``VSS`` 1.56%
+     - kdet_top 13
 
 Port budgets
 ============
@@ -418,7 +417,7 @@ wire between the two registers is shared, with 500 ps on either side (2 ns in
 ``shift``), and the partition met these budgets at its sign-off in kdet_part
 09. Sign-off also
 holds the skew between the port registers of each bus at the top to 50 ps,
-which the scan chains' end flops missed at 95 ps in kdet_top 12.
+which the top met at 25.7 ps in kdet_top 13.
 
 What rests on the typical SRAM views
 ====================================
@@ -445,12 +444,12 @@ Open items
 The block is not signed off. The list gives what is open, and the project's
 pending list keeps each sign-off miss with its figure.
 
-* The partition is signed off (kdet_part 09). The top has no sign-off of
-  its own layout on it: kdet_top 13 was being built. The figures of the
-  top's last partial sign-off, kdet_top 12 on kdet_part 08's views, are
-  setup -18.4 ps into the LLR merge's SRAM, hold -12.6 ps in ``shift`` and
-  -10.5 ps at FF, port skew 95 ps at the scan chains' end flops, signal slew
-  330 ps on 2 pins and IR drop 2.52%; kdet_top 13 carries a fix for each.
+* The partition is signed off (kdet_part 09). The top, kdet_top 13 on its
+  views, was signed off in its timing, clocks, electrical and IR groups
+  only: setup (+6.8 ps), hold at SS, port skew, signal slew and IR drop
+  pass; hold at FF misses by 12.5 ps on 104 endpoints and 2 clock pins
+  have 92.5 ps of slew against 60. The top's DRC, LVS, RTL comparison and
+  gate simulation have not been run on it.
 * Flat timing over all levels read hold -25.1 ps across a partition's edge
   at FF on kdet_top 12 with kdet_part 08, where the partition's model gave
   238 ps for an arc of 212 ps flat. It has not been measured since.
