@@ -89,9 +89,9 @@ arrival, and the exceptions name the final netlist's instances.
    * - base
      - ``kdet_part``
      - kdet_part 09
-     - Written by ``make handoff`` from the signed-off database of kdet_part
-       09. Not yet written from it: the views of kdet_part 08 were written
-       and checked against the flow's own, and kdet_part 09 replaced it.
+     - Written by ``make handoff-base-part`` from the signed-off database of
+       kdet_part 09: its three models, abstract and latency files are
+       identical to those the flow wrote for the top.
    * - base
      - ``kdet_top``
      - not final
@@ -462,4 +462,4 @@ pending list keeps each sign-off miss with its figure.
   not reach this case.
 * The ECO revision's layout script runs on the signed-off partition; neither
   ECO level has been signed off, and the hand-off views of the top and of
-  the ECO have not been written.
+  the ECO have not been written; the base partition's have.

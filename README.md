@@ -130,9 +130,10 @@ Open (`signoff/pending` lists each sign-off miss with its figure):
 - The ECO revision's layout: `make eco-part` runs `flow/eco/part_eco.tcl` on
   the signed-off partition (ten gates, 120 fill cells cleared, hold at the
   new D pins +26.9 ps by the estimate), and `make eco-top` the top on its
-  views. Neither has been signed off, and the hand-off views (`make
-  handoff`) of the top and of the ECO have not been written; release 1.0
-  has not been made.
+  views. Neither has been signed off. The hand-off views of the base
+  partition were written (`make handoff-base-part`, identical to the
+  flow's views); those of the top and of the ECO have not been, and release
+  1.0 has not been made.
 - `gain_noise`: the SINR of the gain passes leaves out the noise that the
   steps carry over from other users (design review G2).
 - A tone popped from the sample FIFO before a sample-domain flush but
