@@ -81,3 +81,20 @@ The worst hold path at FF::
 
 The flow's repair after global routing read +5.2 ps there; the leaf's wire
 is longer on the routed layers than the flow's clock wire estimate (M5).
+
+Own checks
+==========
+
+``make -k flat-timing clock-tree`` with ``KDET_TOP_NETLIST`` and
+``KDET_TOP_PARASITICS`` set to the partial sign-off's netlist and
+extraction, on kdet_part 09's sign-off netlist and extraction::
+
+    mode   cor   setup_ps    hold_ps   setup and hold by class (top, inside, boundary)
+    func   SS         6.8        5.6   setup-top 6.8  setup-inside 17.5  hold-boundary 5.6  hold-top 15.6  hold-inside 41.2
+    func   FF       270.8      -12.5   hold-top -12.5  hold-boundary -7.7  hold-inside 11.4
+    FLAT_TIMING FAIL: worst setup 6.8 ps (func SS), worst hold -12.5 ps (func FF)
+    CLOCK_TREE PASS: clk_core skew 204.5 ps, insertion 583.0 to 787.5 ps over 42703 registers (func_SS)
+
+Hold across a partition's edge at FF went from -25.1 ps (kdet_top 12 with
+kdet_part 08) to -7.7 ps, and inside the partitions it stays at +11.4 ps of
+the 15.4 ps that the partition alone reads.

@@ -23,9 +23,10 @@ setup now passes (+6.8 ps, from -18.4), hold at SS passes (+15.6 ps), port
 skew passes (25.7 ps, from 95), signal slew passes (289 ps, from 330) and
 IR drop passes (1.60%, from 2.52%); hold at FF misses by 12.5 ps on 104
 endpoints, where one clock leaf arrives late on a long wire, and 2 clock
-pins are at 92.5 ps of slew against 60. Its DRC, LVS, RTL comparison, gate
-simulation and fault checks have not been run, nor flat timing over all
-levels. The ECO revision (a half step for users whose reciprocal is 4.0 or
+pins are at 92.5 ps of slew against 60. Flat timing over all levels reads
+the same setup and hold at the top and -7.7 ps of hold across partition
+edges (was -25.1). Its DRC, LVS, RTL comparison, gate simulation and fault
+checks have not been run. The ECO revision (a half step for users whose reciprocal is 4.0 or
 more) is in the specification, the model, the cases and the bench, whose
 sign-off function groups pass at both levels; its layout script routes
 clean on the signed-off partition with 10 cells added and none moved, and
@@ -52,8 +53,8 @@ commit 2664d8c), the top's from the partial sign-off of run kdet_top 13
 (timing, clocks, electrical and IR only, flow of commit 6dcfeda) on
 kdet_part 09's views, with
 LVS and the RTL comparison from run kdet_top 11, and flat timing and the
-clock tree over all levels from the own scripts on kdet_top 12 with
-kdet_part 08. The SRAM views are typical only, so paths through the SRAMs
+clock tree over all levels from the own scripts on kdet_top 13 with
+kdet_part 09 (sign-off's extraction of the top). The SRAM views are typical only, so paths through the SRAMs
 are estimates, and the top is timed by the partition's views. `runs/` holds
 the run table and records, and `runs/signoff.csv` sign-off's figures of the
 partition.
@@ -79,8 +80,8 @@ partition.
 | static IR drop, `kdet_top` | 1.75% at the top | VDD 1.60%, VSS 1.56% (passes) | kdet_top 13 |
 | RTL comparison, `kdet_top` | sign-off's | passes | kdet_top 11 |
 | LVS and routing, `kdet_top` | clean | LVS clean, no overflow, 0 router markers; DRC not finished | kdet_top 11 |
-| flat timing, all levels | 0 ps | setup -18.4 ps, hold -25.1 ps across partition edges at FF (open) | own, kdet_top 12 |
-| clock tree, all levels | measured | passes; skew 208.7 ps, partition tap means 51 ps apart at SS | own, kdet_top 12 |
+| flat timing, all levels | 0 ps | setup +6.8 ps; hold -12.5 ps at the top, -7.7 ps across partition edges, +11.4 ps inside at FF (open) | own, kdet_top 13 |
+| clock tree, all levels | measured | passes; `clk_core` skew 204.5 ps, insertion 583.0 to 787.5 ps at SS over 42,703 registers | own, kdet_top 13 |
 | SLVT share | at most 25% of cells | 0.71% and 0.63% of the final netlists | own 02 |
 | partition outline | frozen at 100.224 x 233.55 um | held (goal `die_area_um2` passes) | kdet_part 09 |
 | channel between partitions | at most 12 um | 10.03 um | kdet_top 03 |
@@ -120,9 +121,12 @@ Open (`signoff/pending` lists each sign-off miss with its figure):
   scan restitch (signal 11, with kdet_top 12's restitch as well), so that
   repair is left to the one after global routing, and global routing
   needed M6's adjustment at 16% to end with no overflow.
-- `kdet_top:faults`, `flat_timing`, and the top's DRC, LVS, RTL
-  comparison, gate simulation and bench on its final netlist: not run on
-  kdet_top 13 (only its timing, clocks, electrical and IR groups were).
+- `flat_timing`: on kdet_top 13 with kdet_part 09, setup passes and hold
+  at FF misses by 12.5 ps at the top and 7.7 ps across partition edges
+  (was 25.1 ps); hold inside the partitions is +11.4 ps.
+- `kdet_top:faults`, and the top's DRC, LVS, RTL comparison, gate
+  simulation and bench on its final netlist: not run on kdet_top 13 (only
+  its timing, clocks, electrical and IR groups were).
 - The closing ECO on the routed databases: an incremental detailed route
   that kept the unchanged nets' wires stood at 760,415 violations a third
   of the way through on kdet_part 09, twice, so there is no closing ECO
