@@ -26,10 +26,12 @@ endpoints, where one clock leaf arrives late on a long wire, and 2 clock
 pins are at 92.5 ps of slew against 60. Flat timing over all levels reads
 the same setup and hold at the top and -7.7 ps of hold across partition
 edges (was -25.1). Its DRC, LVS, RTL comparison, gate simulation and fault
-checks have not been run. The ECO revision (a half step for users whose reciprocal is 4.0 or
-more) is in the specification, the model, the cases and the bench, whose
-sign-off function groups pass at both levels; its layout script routes
-clean on the signed-off partition with 10 cells added and none moved, and
+checks have not been run. The ECO revision (a half step for users whose
+reciprocal is 4.0 or more) is in the specification, the model, the cases
+and the bench, whose sign-off function groups pass at both levels. Its
+layout script routed the signed-off partition clean with 10 cells added and
+none moved, but a report line after routing stopped it before the database
+was written (fixed); the rerun was in detailed routing at this commit, and
 neither ECO level has been signed off. Every miss stands in
 `signoff/pending` with its figure.
 
