@@ -88,3 +88,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF
 # that on, so global routing goes on with it.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(KDET_ROOT)/flow/top/pre_grt.tcl
+
+# final
+# The closure ECO times the routed top on the flow's extraction, puts hold
+# buffers where hold is under 10 ps and a stronger driver on a clock net
+# whose slew is over its ceiling, and routes every net again on the guides
+# (flow/eco/closure_eco.tcl), before the final report. The shared procedures
+# come in ahead of it, so that the stage's stamp covers them too.
+export PRE_DENSITY_FILL_TCL = $(KDET_ROOT)/flow/eco/eco_common.tcl
+export POST_DENSITY_FILL_TCL = $(KDET_ROOT)/flow/eco/closure_eco.tcl
