@@ -21,7 +21,7 @@ set kdet_closure [dict create \
     setup_floor 10.0 \
     rounds 4 \
     hold_cell BUFx2_ASAP7_75t_R \
-    clock_slew_ceiling 75.0]
+    clock_slew_ceiling 80.0]
 
 proc kdet_closure_ps {seconds} {
     return [expr {$seconds * 1e12}]
@@ -121,7 +121,10 @@ proc kdet_closure_hold {settings} {
 }
 
 # Clock slew: a buffer on a clock net whose worst sink slew at the slow
-# corner is over the ceiling takes the next size of its family.
+# corner is over the ceiling takes the next size of its family. The limit,
+# 60 ps, holds at the typical corner; the clock buffer's output slew is 1.46
+# times as long at SS as at TT over its table (BUFx12, LVT, 23 to 92 fF), so
+# 80 ps at SS stands for about 55 ps at TT.
 proc kdet_closure_clock_slew {settings} {
     set ceiling [dict get $settings clock_slew_ceiling]
     set db [ord::get_db]
