@@ -828,6 +828,37 @@ its port registers). Timing is repaired at both corners once the tree is
 built, after the SDC is read again with the tree's mean arrival as the
 reference of the port budgets.
 
+Closure ECO
+-----------
+
+The top's last repair runs on the global router's wire estimate, and the
+routed wires differ from it: in kdet_top 13 the repair read hold +5.2 ps,
+and sign-off read -12.5 ps at FF on 104 endpoints behind one clock leaf
+whose wire from its parent came out longer than estimated. The top's final
+stage therefore ends with a closure ECO on the routed database
+(``flow/eco/closure_eco.tcl``, run by the flow as its fill stage's hook,
+so that ``make`` reruns it whenever the routed database or the script
+changes):
+
+* the routed top is extracted with the kit's extraction rules and timed at
+  SS and FF in the flow's mode, whose constraints are never kinder than
+  sign-off's;
+* a clock buffer whose sinks see more than 80 ps of slew at SS takes the
+  next size (BUFx12 to BUFx16f to BUFx24): the limit of 60 ps holds at TT,
+  and the buffer's output slew at SS is 1.46 times that at TT over its
+  table, so 80 ps stands for about 55 ps;
+* each endpoint with hold under 10 ps at either corner gets a BUFx2 (RVT)
+  in front of its pin, in up to four rounds, unless its setup slack would
+  fall under 10 ps, which the script then reports;
+* the new and resized cells are legalized with every other cell locked, and
+  every signal and clock net is routed again on the guides, as the ECO
+  revision's script does, since the detailed router cannot keep the
+  unchanged nets' wires;
+* fill, supplies, antennas and a second extraction follow, and the stage
+  stops if the route is not clean.
+
+A top that needs none of these edits is left as routed.
+
 ECO revision
 ============
 
