@@ -848,7 +848,7 @@ changes):
   and the buffer's output slew at SS is 1.46 times that at TT over its
   table, so 80 ps stands for about 55 ps;
 * each endpoint with hold under 10 ps at either corner gets a BUFx2 (RVT)
-  in front of its pin, in up to four rounds, unless its setup slack would
+  in front of its pin, in up to six rounds, unless its setup slack would
   fall under 10 ps, which the script then reports;
 * the new and resized cells are legalized with every other cell locked, and
   every signal and clock net is routed again on the guides, as the ECO

@@ -19,7 +19,7 @@
 set kdet_closure [dict create \
     hold_target 10.0 \
     setup_floor 10.0 \
-    rounds 4 \
+    rounds 6 \
     hold_cell BUFx2_ASAP7_75t_R \
     clock_slew_ceiling 80.0]
 

@@ -88,8 +88,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF
 # that on, so global routing goes on with it.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(KDET_ROOT)/flow/top/pre_grt.tcl
-# The repair after global routing is the hook's, with its hold passes
-# bounded (flow/top/post_grt.tcl).
+# The repair after global routing is the hook's, for slew, load and setup;
+# hold is mended on the routed wires by the closure ECO (flow/top/post_grt.tcl).
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(KDET_ROOT)/flow/top/post_grt.tcl
 
