@@ -188,10 +188,26 @@ kdet_eco_report "closure ECO, edited (new nets without wires)"
 puts "closure ECO: $buffers hold buffers, $resized clock drivers resized"
 
 if {$buffers || $resized} {
+    # The final stage does not export FILL_CELLS, so the fill goes back with
+    # the masters that the route stage placed.
+    if {![info exists ::env(FILL_CELLS)]} {
+        set fill_masters {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            set master [$inst getMaster]
+            if {[$master getType] eq "CORE_SPACER" && [$master getName] ni $fill_masters} {
+                lappend fill_masters [$master getName]
+            }
+        }
+        set ::env(FILL_CELLS) $fill_masters
+        puts "closure ECO: fill cells $fill_masters"
+    }
     remove_fillers
     kdet_eco_place
     set violations [kdet_eco_route $reports]
+    # the routed database first, so that the route is never lost to a later step
+    orfs_write_db $::env(RESULTS_DIR)/closure_routed.odb
     set faults [kdet_eco_close $reports]
+    file delete $::env(RESULTS_DIR)/closure_routed.odb
 } else {
     global_route -end_incremental
     set violations 0
