@@ -14,12 +14,13 @@ gds = "$eco/part/6_final.gds"
 
 # The ECO revision is the base layout with the half step added in place. The
 # patch adds no register, and the new gates go on sites freed of fill cells
-# while every base cell stays locked; the fill cells are the one exception.
+# while every base cell stays locked. The check does not count fill cells,
+# so none is listed as an exception (with FILLER_* listed, ECO 02 failed on
+# an exception that matched no change).
 [frozen]
 start = "$flow/part/results/asap7/kdet_part/base/6_final.odb"
 keep = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-except = ["FILLER_*"]
-reason = "the ECO of the specification freezes the base placement and clock tree, and the top places this partition's abstract unchanged; fill cells, which carry no logic, are removed where the ECO's gates go and refilled around them"
+reason = "the ECO of the specification freezes the base placement and clock tree, and the top places this partition's abstract unchanged"
 
 # disturbance of the ECO, at most 200 cells added or moved
 [[goal]]
