@@ -857,7 +857,16 @@ changes):
 * fill, supplies, antennas and a second extraction follow, and the stage
   stops if the route is not clean.
 
-A top that needs none of these edits is left as routed.
+A top that needs none of these edits is left as routed. The flow's own
+hold repair after global routing is left out at the top
+(``flow/top/post_grt.tcl`` repairs slew, load and setup only): in kdet_top
+14 it looped over 370 passes on one register at the LLR merge's corner,
+twice, and ``-max_passes`` did not bound it. In kdet_top 14 the closure ECO
+put in 744 buffers and resized two leaf drivers; sign-off then read hold
+at FF -2.3 ps on one SRAM address pin that the ECO had left at +10 ps
+before the reroute, and the clock slew at the one register whose leaf
+driver was resized stayed at 95.9 ps at TT, so a wire, not a driver, sets
+it there.
 
 ECO revision
 ============

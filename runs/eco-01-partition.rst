@@ -67,3 +67,31 @@ The gates: ``NAND2x2`` and ``AND2x2`` on the QN outputs of ``g_q[15]`` and
 7, in the registers' Vt (L). The step registers are named
 ``g_user[0].applied_step[*]`` in the base netlist, where synthesis merged
 the eight users' copies into user 0's.
+
+ECO 02: the script on kdet_part 10
+==================================
+
+``make eco-part NUM_CORES=6 ECO_BASE_PART=build/flow/part/results/asap7/kdet_part/base``
+ran the script of commit ada6a89 on kdet_part 10, which is kdet_part 09
+rebuilt to the same sign-off figures. A first start at seven threads was
+ended by the kernel's out-of-memory killer 40% into detailed routing, while
+the top and the partition's sign-off ran beside it (it had been given the
+higher OOM score so that they would survive); it was started again at six.
+
+==========================  ==========================================
+item                        ECO 02, from its log
+==========================  ==========================================
+cells added                 10, the same gates as ECO 01
+cells moved                 0 (every base cell locked)
+cells resized, removed      0, 0
+fill cells removed          120, under the new cells
+nets with other pins        22
+nets with other wires       27,337 (every signal net routed again)
+hold at the new D pins      +26.9 ps at FF, placement estimate
+                            (``g_user[3].w_word[0]``)
+detailed route              0 violations, 93.5 min at six threads,
+                            27.9 GB peak, beside the top's route
+antennas                    0
+slack, flow's extraction    before: setup +14.6 ps, hold +15.4 ps;
+                            after: setup +15.3 ps, hold +15.5 ps
+==========================  ==========================================

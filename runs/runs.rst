@@ -352,6 +352,16 @@ macros, both over the core.
      - 11,310 (sign-off)
      - 64% (flow)
      - part-09-sign-off
+   * - kdet_part 10
+     - kdet_part 09 rebuilt from an empty build folder, sign-off
+     - +14.6 (sign-off, SS)
+     - 0
+     - +15.4 (sign-off, FF)
+     - 0 (global route)
+     - 0 router markers, DRC passed
+     - 11,310 (sign-off)
+     - 64% (flow)
+     - part-10-rebuild
    * - kdet_top 12
      - GDS on kdet_part 08's views, sign-off of timing, clocks, electrical
        and IR only
@@ -374,6 +384,18 @@ macros, both over the core.
      - not taken
      - not taken
      - top-13-closure
+   * - kdet_top 14
+     - GDS on kdet_part 10's views with the closure ECO, sign-off of
+       timing, clocks, electrical
+       and IR only
+     - +2.7 (sign-off, SS)
+     - 0
+     - -2.3 (sign-off, FF)
+     - 0 (global route, M6 at 16%)
+     - 0 router markers (closure ECO route), DRC not run
+     - not taken
+     - not taken
+     - top-14-closure-eco
    * - ECO 01
      - the half step on kdet_part 09's routed database
      - not taken
@@ -381,6 +403,17 @@ macros, both over the core.
      - +26.9 at the new D pins (estimate)
      - n/a
      - 0 router violations (lost run), rerun at this commit
+     - not taken
+     - not taken
+     - eco-01-partition
+   * - ECO 02
+     - the half step on kdet_part 10's routed database: 10 cells added,
+       0 moved, all signal nets routed again
+     - +15.3 (flow's extraction, SS)
+     - 0
+     - +15.5 (flow's extraction, FF)
+     - n/a
+     - 0 router violations
      - not taken
      - not taken
      - eco-01-partition
@@ -405,10 +438,20 @@ macros, both over the core.
      - n/a
      - n/a
      - this table
-
    * - CI 12
      - ``.ci/run`` from a clean clone of 2c4b9c6, empty HOME, lowest
        priority beside two routing runs: 10 passed (47.1 min)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - n/a
+     - n/a
+     - this table
+   * - CI 13
+     - ``.ci/run`` from a clean clone of 50c6aa4, empty HOME, lowest
+       priority beside the partition's routing: 10 passed (49.0 min)
      - n/a
      - n/a
      - n/a

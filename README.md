@@ -9,31 +9,33 @@ core clock. It is built for ASAP7 with OpenROAD-flow-scripts as one top level,
 `kdet_top`, and one hardened partition, `kdet_part`, placed four times, with
 24 SRAM macros in all.
 
-<img src="runs/kdet_part_route.png" width="160" alt="kdet_part routed, run kdet_part 09"> <img src="runs/kdet_top_route.png" width="420" alt="kdet_top routed, run kdet_top 13">
+<img src="runs/kdet_part_route.png" width="160" alt="kdet_part routed, run kdet_part 09"> <img src="runs/kdet_top_route.png" width="420" alt="kdet_top routed, run kdet_top 14">
 
-**Status: not signed off.** The partition is signed off: run kdet_part 09,
-built from synthesis to GDS from an empty build folder, gives `SIGNOFF PASS
+**Status: not signed off.** The partition is signed off: run kdet_part 10,
+kdet_part 09 built again from an empty build folder, gives `SIGNOFF PASS
 kdet_part` with all 28 checks (setup +14.6 ps, hold +15.4 ps, IR drop 0.59%,
 clocks, slew, DRC, LVS, RTL comparison, equivalence, bench, coverage,
-mutants and gate-level simulation), recorded in `runs/signoff.csv` with the
-configuration of commit 2664d8c. The top is not. Run kdet_top 13, built to
-GDS on kdet_part 09's views with the fixes drawn from kdet_top 12, was
-signed off in its timing, clocks, electrical and IR groups only (`--only`):
-setup now passes (+6.8 ps, from -18.4), hold at SS passes (+15.6 ps), port
-skew passes (25.7 ps, from 95), signal slew passes (289 ps, from 330) and
-IR drop passes (1.60%, from 2.52%); hold at FF misses by 12.5 ps on 104
-endpoints, where one clock leaf arrives late on a long wire, and 2 clock
-pins are at 92.5 ps of slew against 60. Flat timing over all levels reads
-the same setup and hold at the top and -7.7 ps of hold across partition
-edges (was -25.1). Its DRC, LVS, RTL comparison, gate simulation and fault
-checks have not been run. The ECO revision (a half step for users whose
+mutants and gate-level simulation) and the same recorded figures as
+kdet_part 09 (`runs/signoff.csv`, configuration of commit 2664d8c; the
+rebuild's run at commit 0a69138 left the file unchanged). The top is not.
+Run kdet_top 14, built from synthesis on kdet_part 10's views, now ends with
+a closure ECO on its routed database (744 hold buffers, two clock leaf
+drivers resized, every net routed again, 0 router markers). Its sign-off of
+the timing, clocks, electrical and IR groups (`--only`) gives setup +2.7 ps
+and hold at SS +31.4 ps, hold at FF -2.3 ps on 1 endpoint, an SRAM address
+pin (kdet_top 13: -12.5 ps on 104), port skew and signal slew passing
+(its IR drop had not ended at this commit; kdet_top 13's passed), and clock
+slew 95.9 ps on the same 2 pins as before against 60: a
+larger leaf driver did not help, so the cause is that leaf's wire. Flat
+timing, DRC, LVS, RTL comparison, gate simulation and fault checks have not
+been run on kdet_top 14. The ECO revision (a half step for users whose
 reciprocal is 4.0 or more) is in the specification, the model, the cases
 and the bench, whose sign-off function groups pass at both levels. Its
-layout script routed the signed-off partition clean with 10 cells added and
-none moved, but a report line after routing stopped it before the database
-was written (fixed); the rerun was in detailed routing at this commit, and
-neither ECO level has been signed off. Every miss stands in
-`signoff/pending` with its figure.
+layout on kdet_part 10 (ECO 02) routed clean with 10 cells added and none
+moved; sign-off's equivalence with the patched RTL and its frozen check
+pass, and its full sign-off was still running at this commit (see below).
+The top's ECO revision was retimed on the ECO partition's views but not
+signed off. Every miss stands in `signoff/pending` with its figure.
 
 ## RTL freeze
 
@@ -51,9 +53,11 @@ Figures are sign-off's, with extracted parasitics, 5% OCV and the
 specification's uncertainty, at the slow corner (SS) for setup and the fast
 corner (FF) for hold unless stated. The partition's come from run kdet_part
 09 (flow of commit e0b60a5, views and sign-off with the configuration of
-commit 2664d8c), the top's from the partial sign-off of run kdet_top 13
-(timing, clocks, electrical and IR only, flow of commit 6dcfeda) on
-kdet_part 09's views, with
+commit 2664d8c), repeated to the same figures by kdet_part 10 (flow of
+commit ada6a89, sign-off at 0a69138); the top's timing, clocks and slew from
+the partial sign-off of run kdet_top 14 (timing, clocks, electrical and IR
+only, flow of commit 66d32f4) on kdet_part 10's views, its IR drop from
+kdet_top 13, with
 LVS and the RTL comparison from run kdet_top 11, and flat timing and the
 clock tree over all levels from the own scripts on kdet_top 13 with
 kdet_part 09 (sign-off's extraction of the top). The SRAM views are typical only, so paths through the SRAMs
@@ -66,19 +70,19 @@ partition.
 | tone interval, sustained workload with reloads | at most 32 cycles | 32 (steady mean 32.13), passes at most 928 cycles a round | bench `test=workload` |
 | symbol time, quarter carrier, two reloads a partition a symbol | 35,714 cycles | 31,904 | bench `test=workload` |
 | coupled users (design review C1) | level 7 decided as 7 at K = 2; SINR 4 after one step | both, bit-exact with the model | bench `test=coupled`, `model/test_model.py` |
-| setup, `kdet_part` | 0 ps, every mode and corner | +14.6 ps (func, SS) | kdet_part 09 |
-| hold, `kdet_part` | 0 ps, every mode and corner | +15.4 ps (FF) | kdet_part 09 |
+| setup, `kdet_part` | 0 ps, every mode and corner | +14.6 ps (func, SS) | kdet_part 09, 10 |
+| hold, `kdet_part` | 0 ps, every mode and corner | +15.4 ps (FF) | kdet_part 09, 10 |
 | clocks, `kdet_part` | 60 ps clock slew at TT, 50 ps port skew | 22.3 ps, 18.5 ps (all 10 items pass) | kdet_part 09 |
 | signal slew, `kdet_part` | 320 ps | passes | kdet_part 09 |
 | static IR drop, `kdet_part` | 0.75% in the partition | 0.59% | kdet_part 09 |
 | RTL comparison, DRC, LVS, crossings, equivalence, gate-level simulation, `kdet_part` | sign-off's | pass | kdet_part 09 |
 | coverage, `kdet_part` | 90% lines and branches | 100% lines, 99.4% branches | kdet_part 09 |
 | power, `kdet_part` | reported | 43.2 mW at TT | kdet_part 09 |
-| setup, `kdet_top` | 0 ps | +6.8 ps (func, SS) | kdet_top 13 |
-| hold, `kdet_top` | 0 ps | +15.6 ps at SS; -12.5 ps at FF on 104 endpoints (open) | kdet_top 13 |
-| clock-pin slew, `kdet_top` | 60 ps at TT | 92.5 ps on 2 of 10,803 pins (open) | kdet_top 13 |
-| port skew, `kdet_top` | 50 ps | 25.7 ps | kdet_top 13 |
-| signal slew, `kdet_top` | 320 ps | 289 ps (passes) | kdet_top 13 |
+| setup, `kdet_top` | 0 ps | +2.7 ps (func, SS) | kdet_top 14 |
+| hold, `kdet_top` | 0 ps | +31.4 ps at SS; -2.3 ps at FF on 1 endpoint, an SRAM address pin (open) | kdet_top 14 |
+| clock-pin slew, `kdet_top` | 60 ps at TT | 95.9 ps on 2 of 10,803 pins (open) | kdet_top 14 |
+| port skew, `kdet_top` | 50 ps | passes | kdet_top 14 |
+| signal slew, `kdet_top` | 320 ps | passes (electrical group) | kdet_top 14 |
 | static IR drop, `kdet_top` | 1.75% at the top | VDD 1.60%, VSS 1.56% (passes) | kdet_top 13 |
 | RTL comparison, `kdet_top` | sign-off's | passes | kdet_top 11 |
 | LVS and routing, `kdet_top` | clean | LVS clean, no overflow, 0 router markers; DRC not finished | kdet_top 11 |
@@ -101,7 +105,13 @@ Closed:
   Richardson unit after every table write, in the specification, the model,
   the RTL and the bench, all bench runs passing on the RTL.
 - The partition, signed off as run kdet_part 09 (`SIGNOFF PASS kdet_part`,
-  28 checks, none pending), with 15 ps of hold left for flat timing.
+  28 checks, none pending), with 15 ps of hold left for flat timing, and
+  rebuilt from an empty build folder as kdet_part 10 to the same figures.
+- The closure ECO of the routed top (`flow/eco/closure_eco.tcl`, in the
+  flow's final stage): hold buffers on the flow's extraction, larger clock
+  leaf drivers over a slew ceiling, every net routed again. On kdet_top 14 it
+  took hold at FF from -43.5 ps (flow's extraction) to -2.3 ps on one
+  endpoint at sign-off, with 0 router markers.
 - The top's clock structure (`flow/top/clock_trunk.tcl`,
   `flow/top/clock_balance.tcl`), the reset hold that shift mode times, the
   grid's reach over the strip and the top's scan chains, none longer than a
@@ -114,30 +124,30 @@ Closed:
   (`signoff run --only`, so no sign-off of the ECO).
 
 Open (`signoff/pending` lists each sign-off miss with its figure):
-- `kdet_top:slack`, `kdet_top:clocks`: hold at FF -12.5 ps on 104
-  endpoints and clock slew 92.5 ps on 2 pins in kdet_top 13. The worst hold
-  path is captured at a clock leaf that arrives 118 ps after the launching
-  one, 91.5 ps of it on the wire from its parent, which the flow's clock
-  wire estimate read shorter; the flow's last repair read hold +5.2 ps.
-  The tree step first crashed in the resizer's repair_design right after the
-  scan restitch (signal 11, with kdet_top 12's restitch as well), so that
-  repair is left to the one after global routing, and global routing
-  needed M6's adjustment at 16% to end with no overflow.
+- `kdet_top:slack`, `kdet_top:clocks`: in kdet_top 14, hold at FF -2.3 ps
+  on 1 endpoint, `u_merge/sram_address[12]` to a ring SRAM's `addr_in[4]`
+  (the closure ECO left it at +10 ps before its reroute, which took 12 ps),
+  and clock slew 95.9 ps on the 2 pins of `u_tables/u_gram/column[16][11]`,
+  where a BUFx16f for the leaf's BUFx12 did not help: the leaf's wire to
+  that register, at the LLR merge's corner where global routing is tight,
+  is the cause. The flow's own hold repair after global routing looped on
+  that register (over 370 passes, twice, `-max_passes` not bounding it), so
+  that repair is now the closure ECO's. Next: a clock buffer beside such a
+  sink, and the ECO's hold target raised above the reroute's 12 ps.
 - `flat_timing`: on kdet_top 13 with kdet_part 09, setup passes and hold
   at FF misses by 12.5 ps at the top and 7.7 ps across partition edges
   (was 25.1 ps); hold inside the partitions is +11.4 ps.
 - `kdet_top:faults`, and the top's DRC, LVS, RTL comparison, gate
-  simulation and bench on its final netlist: not run on kdet_top 13 (only
-  its timing, clocks, electrical and IR groups were).
-- The closing ECO on the routed databases: an incremental detailed route
-  that kept the unchanged nets' wires stood at 760,415 violations a third
-  of the way through on kdet_part 09, twice, so there is no closing ECO
-  stage; the ECO revision's script routes every signal net again instead.
-- The ECO revision's layout: `make eco-part` runs `flow/eco/part_eco.tcl` on
-  the signed-off partition (ten gates, 120 fill cells cleared, hold at the
-  new D pins +26.9 ps by the estimate), and `make eco-top` the top on its
-  views. Neither has been signed off. The hand-off views of the base
-  partition were written (`make handoff-base-part`, identical to the
+  simulation and bench on its final netlist: not run on kdet_top 13 or 14
+  (only their timing, clocks, electrical and IR groups were).
+- The ECO revision's layout: `make eco-part` ran `flow/eco/part_eco.tcl` on
+  kdet_part 10 (ECO 02: ten gates, none moved, 0 router violations, setup
+  +15.3 ps and hold +15.5 ps on the flow's extraction), `make eco-part-views`
+  wrote its views and `make eco-top` retimed the top on them. Sign-off of
+  kdet_part_eco: frozen and equivalence pass (the fill exception that made
+  frozen fail was removed); the full run had not ended at this commit.
+  kdet_top_eco has not been signed off. The hand-off views of the base
+  partition were written again (`make handoff-base-part`, identical to the
   flow's views); those of the top and of the ECO have not been, and release
   1.0 has not been made.
 - `gain_noise`: the SINR of the gain passes leaves out the noise that the
@@ -162,10 +172,10 @@ partition's flow through global placement with its checks (scan chains
 included), and `signoff run --early` on the partition's placed database and
 on the top's synthesized netlist, whose partition views come from that
 placed database (`VIEWS_FROM=gp`). It ends with a line `N passed, N failed`.
-From a clean clone of commit 2c4b9c6, with an empty HOME and at the
-lowest priority beside the top's and the ECO's routing, all ten steps passed
-in 47.1 minutes (run CI 12: part function 460 s, top function 980 s,
-partition flow 1,066 s); from commit 3fcf3d0 on an idle machine it took
+From a clean clone of commit 50c6aa4, with an empty HOME and at the
+lowest priority beside the partition's routing, all ten steps passed in
+49.0 minutes (run CI 13: part function 513 s, top function 981 s,
+partition flow 1,071 s); from commit 3fcf3d0 on an idle machine it took
 27.0 minutes (run CI 09). The four-state step parses the RTL on one
 thread, since Yosys's parallel parsing crashed about once in six runs (run
 CI 07).
