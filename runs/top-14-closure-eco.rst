@@ -70,10 +70,10 @@ Sign-off
 ========
 
 ``signoff run signoff/kdet_top.toml -j 8 --only timing,clocks,electrical,ir
---out build/signoff/top14`` (IR had not ended when this record was
-written)::
+--out build/signoff/top14``::
 
     PASS  electrical   13 of 13 items passed
+    PASS  ir           2 of 2 items passed (VDD 1.47%, VSS 1.55%)
     OPEN  slack        34 of 36 items passed
         fail hold/func/FF: -0.00229 ns (at least 0), u_merge/sram_address[12]$_SDFF_PP0_/QN to u_merge/g_sram[1].u_ring_sram/u_macro/addr_in[4]; 1 of 22819 endpoints miss
         fail hold/shift/FF: -0.00229 ns (at least 0), same path; 1 of 22821 endpoints miss

@@ -23,9 +23,8 @@ a closure ECO on its routed database (744 hold buffers, two clock leaf
 drivers resized, every net routed again, 0 router markers). Its sign-off of
 the timing, clocks, electrical and IR groups (`--only`) gives setup +2.7 ps
 and hold at SS +31.4 ps, hold at FF -2.3 ps on 1 endpoint, an SRAM address
-pin (kdet_top 13: -12.5 ps on 104), port skew and signal slew passing
-(its IR drop had not ended at this commit; kdet_top 13's passed), and clock
-slew 95.9 ps on the same 2 pins as before against 60: a
+pin (kdet_top 13: -12.5 ps on 104), port skew, signal slew and IR drop
+(VDD 1.47%, VSS 1.55%) passing, and clock slew 95.9 ps on the same 2 pins as before against 60: a
 larger leaf driver did not help, so the cause is that leaf's wire. Flat
 timing, DRC, LVS, RTL comparison, gate simulation and fault checks have not
 been run on kdet_top 14. The ECO revision (a half step for users whose
@@ -56,8 +55,7 @@ corner (FF) for hold unless stated. The partition's come from run kdet_part
 commit 2664d8c), repeated to the same figures by kdet_part 10 (flow of
 commit ada6a89, sign-off at 0a69138); the top's timing, clocks and slew from
 the partial sign-off of run kdet_top 14 (timing, clocks, electrical and IR
-only, flow of commit 66d32f4) on kdet_part 10's views, its IR drop from
-kdet_top 13, with
+only, flow of commit 66d32f4) on kdet_part 10's views, with
 LVS and the RTL comparison from run kdet_top 11, and flat timing and the
 clock tree over all levels from the own scripts on kdet_top 13 with
 kdet_part 09 (sign-off's extraction of the top). The SRAM views are typical only, so paths through the SRAMs
@@ -83,7 +81,7 @@ partition.
 | clock-pin slew, `kdet_top` | 60 ps at TT | 95.9 ps on 2 of 10,803 pins (open) | kdet_top 14 |
 | port skew, `kdet_top` | 50 ps | passes | kdet_top 14 |
 | signal slew, `kdet_top` | 320 ps | passes (electrical group) | kdet_top 14 |
-| static IR drop, `kdet_top` | 1.75% at the top | VDD 1.60%, VSS 1.56% (passes) | kdet_top 13 |
+| static IR drop, `kdet_top` | 1.75% at the top | VDD 1.47%, VSS 1.55% (passes) | kdet_top 14 |
 | RTL comparison, `kdet_top` | sign-off's | passes | kdet_top 11 |
 | LVS and routing, `kdet_top` | clean | LVS clean, no overflow, 0 router markers; DRC not finished | kdet_top 11 |
 | flat timing, all levels | 0 ps | setup +6.8 ps; hold -12.5 ps at the top, -7.7 ps across partition edges, +11.4 ps inside at FF (open) | own, kdet_top 13 |
