@@ -95,3 +95,14 @@ antennas                    0
 slack, flow's extraction    before: setup +14.6 ps, hold +15.4 ps;
                             after: setup +15.3 ps, hold +15.5 ps
 ==========================  ==========================================
+
+Sign-off of ECO 02 (``signoff run signoff/kdet_part_eco.toml -j 6``, not
+recorded)::
+
+    SIGNOFF FAIL kdet_part_eco (not signed off): 28 passed; failed: electrical, record; not applicable: antenna, rebuilt, levels, faults
+    fail slew/func/SS: 41 pins over; worst u_post_detection/_16322_/A 0.3391 ns (at most 0.32)
+    fail slew/func/FF: 42 pins over; worst u_post_detection/_16322_/A 0.3501 ns (at most 0.32)
+    error run: runs/signoff.csv has no row for kdet_part_eco: run once with --record, and commit it
+
+Frozen (10 cells added, 0 moved), equivalence with the patched RTL, DRC,
+LVS, slack, clocks, IR, gate simulation and mutants pass.

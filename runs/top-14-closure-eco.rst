@@ -92,3 +92,15 @@ The hold miss is an SRAM address pin: the ECO's sixth round left it at the
 macro's pin on M4. The clock slew is at the register whose leaf driver the
 ECO made a BUFx16f, and it did not move (92.5 ps in kdet_top 13, 95.9 now):
 the leaf's wire to that register is the cause.
+
+Own checks
+==========
+
+``make -k flat-timing clock-tree`` with ``KDET_TOP_NETLIST`` and
+``KDET_TOP_PARASITICS`` from ``build/signoff/top14``, on kdet_part 10's
+sign-off netlist and extraction::
+
+    func   FF  259.9  -7.0  setup-top 259.9  hold-boundary -7.0  hold-top -2.3  hold-inside 11.4
+    shift  SS  868.9  -1.5  hold-boundary -1.5  hold-top 31.4  hold-inside 41.2
+    FLAT_TIMING FAIL: worst setup 2.7 ps (func SS), worst hold -7.0 ps (func FF)
+    CLOCK_TREE PASS: clk_core skew 196.9 ps, insertion 581.4 to 778.2 ps over 42703 registers (func_SS)

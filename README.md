@@ -31,8 +31,10 @@ been run on kdet_top 14. The ECO revision (a half step for users whose
 reciprocal is 4.0 or more) is in the specification, the model, the cases
 and the bench, whose sign-off function groups pass at both levels. Its
 layout on kdet_part 10 (ECO 02) routed clean with 10 cells added and none
-moved; sign-off's equivalence with the patched RTL and its frozen check
-pass, and its full sign-off was still running at this commit (see below).
+moved; its full sign-off passes 28 groups (equivalence with the patched
+RTL, frozen, DRC, LVS, timing, gate simulation, mutants among them) and
+fails signal slew on 42 pins (350 ps against 320, the reroute had no slew
+repair) and the record, which needs a run with `--record`.
 The top's ECO revision was retimed on the ECO partition's views but not
 signed off. Every miss stands in `signoff/pending` with its figure.
 
@@ -57,8 +59,8 @@ commit ada6a89, sign-off at 0a69138); the top's timing, clocks and slew from
 the partial sign-off of run kdet_top 14 (timing, clocks, electrical and IR
 only, flow of commit 66d32f4) on kdet_part 10's views, with
 LVS and the RTL comparison from run kdet_top 11, and flat timing and the
-clock tree over all levels from the own scripts on kdet_top 13 with
-kdet_part 09 (sign-off's extraction of the top). The SRAM views are typical only, so paths through the SRAMs
+clock tree over all levels from the own scripts on kdet_top 14 with
+kdet_part 10 (sign-off's extraction of both). The SRAM views are typical only, so paths through the SRAMs
 are estimates, and the top is timed by the partition's views. `runs/` holds
 the run table and records, and `runs/signoff.csv` sign-off's figures of the
 partition.
@@ -84,8 +86,8 @@ partition.
 | static IR drop, `kdet_top` | 1.75% at the top | VDD 1.47%, VSS 1.55% (passes) | kdet_top 14 |
 | RTL comparison, `kdet_top` | sign-off's | passes | kdet_top 11 |
 | LVS and routing, `kdet_top` | clean | LVS clean, no overflow, 0 router markers; DRC not finished | kdet_top 11 |
-| flat timing, all levels | 0 ps | setup +6.8 ps; hold -12.5 ps at the top, -7.7 ps across partition edges, +11.4 ps inside at FF (open) | own, kdet_top 13 |
-| clock tree, all levels | measured | passes; `clk_core` skew 204.5 ps, insertion 583.0 to 787.5 ps at SS over 42,703 registers | own, kdet_top 13 |
+| flat timing, all levels | 0 ps | setup +2.7 ps; hold at FF -2.3 ps at the top, -7.0 ps across partition edges, +11.4 ps inside (open) | own, kdet_top 14 |
+| clock tree, all levels | measured | passes; `clk_core` skew 196.9 ps, insertion 581.4 to 778.2 ps at SS over 42,703 registers | own, kdet_top 14 |
 | SLVT share | at most 25% of cells | 0.71% and 0.63% of the final netlists | own 02 |
 | partition outline | frozen at 100.224 x 233.55 um | held (goal `die_area_um2` passes) | kdet_part 09 |
 | channel between partitions | at most 12 um | 10.03 um | kdet_top 03 |
@@ -132,9 +134,10 @@ Open (`signoff/pending` lists each sign-off miss with its figure):
   that register (over 370 passes, twice, `-max_passes` not bounding it), so
   that repair is now the closure ECO's. Next: a clock buffer beside such a
   sink, and the ECO's hold target raised above the reroute's 12 ps.
-- `flat_timing`: on kdet_top 13 with kdet_part 09, setup passes and hold
-  at FF misses by 12.5 ps at the top and 7.7 ps across partition edges
-  (was 25.1 ps); hold inside the partitions is +11.4 ps.
+- `flat_timing`: on kdet_top 14 with kdet_part 10, setup passes (+2.7 ps)
+  and hold at FF misses by 2.3 ps at the top and 7.0 ps across partition
+  edges (kdet_top 13: 12.5 and 7.7 ps); hold inside the partitions is
+  +11.4 ps. The closure ECO times edge paths by the partition's models.
 - `kdet_top:faults`, and the top's DRC, LVS, RTL comparison, gate
   simulation and bench on its final netlist: not run on kdet_top 13 or 14
   (only their timing, clocks, electrical and IR groups were).
@@ -142,8 +145,9 @@ Open (`signoff/pending` lists each sign-off miss with its figure):
   kdet_part 10 (ECO 02: ten gates, none moved, 0 router violations, setup
   +15.3 ps and hold +15.5 ps on the flow's extraction), `make eco-part-views`
   wrote its views and `make eco-top` retimed the top on them. Sign-off of
-  kdet_part_eco: frozen and equivalence pass (the fill exception that made
-  frozen fail was removed); the full run had not ended at this commit.
+  kdet_part_eco: 28 groups pass (frozen after the fill exception was
+  removed, equivalence with the patched RTL); signal slew fails on 42 pins
+  (`kdet_part_eco:electrical`), and the run is not yet recorded.
   kdet_top_eco has not been signed off. The hand-off views of the base
   partition were written again (`make handoff-base-part`, identical to the
   flow's views); those of the top and of the ECO have not been, and release
