@@ -73,14 +73,23 @@ sessions() {
             macro_libraries+=( "$kit/$macro.lib" )
         done
 
+        # both sides of each net across a partition's edge, as one net
+        local top_spef part_spef
+        top_spef=$(spef "${KDET_TOP_PARASITICS:-}" "${KDET_TOP_FLOW_SPEF:-}" "$corner")
+        part_spef=$(spef "${KDET_PART_PARASITICS:-}" "${KDET_PART_FLOW_SPEF:-}" "$corner")
+        if ! python3 scripts/spef_crossing.py "$top_spef" "$part_spef" kdet_part "$out/crossing_$corner.spef" \
+            >"$out/crossing_$corner.log" 2>&1; then
+            rm -f "$out/crossing_$corner.spef"
+            stop "the crossing nets' parasitics at $corner were not joined, see $out/crossing_$corner.log"
+        fi
+
         for mode in "${modes[@]}"; do
             local dir=$out/${mode}_$corner
             echo "flat timing: $mode $corner"
             KDET_DESIGN=kdet_top KDET_PARTITION=kdet_part KDET_MODE=$mode KDET_CORNER=$corner KDET_OUT=$dir \
                 KDET_LIBERTY="${libraries[*]}" KDET_MACRO_LIBERTY="${macro_libraries[*]}" \
                 KDET_NETLISTS="$part_netlist $top_netlist" KDET_SDC=$top_sdc \
-                KDET_PARTITION_SPEF=$(spef "${KDET_PART_PARASITICS:-}" "${KDET_PART_FLOW_SPEF:-}" "$corner") \
-                KDET_SPEF=$(spef "${KDET_TOP_PARASITICS:-}" "${KDET_TOP_FLOW_SPEF:-}" "$corner") \
+                KDET_PARTITION_SPEF=$part_spef KDET_SPEF=$top_spef KDET_CROSSING_SPEF=$out/crossing_$corner.spef \
                 KDET_SLACK=1 sta -no_splash -threads $threads -exit scripts/flat_timing.tcl >"$out/${mode}_$corner.log" 2>&1
             grep -q '^complete 1$' "$dir/results.txt" 2>/dev/null || stop "$mode $corner stopped, see $out/${mode}_$corner.log"
 
@@ -146,8 +155,9 @@ report() {
             fi
         done
     done
-    echo "note: a crossing net spans a partition's edge, and only its driver's side of"
-    echo "the two SPEFs enters its delay (read_spef -path keeps them apart)"
+    for corner in "${corners[@]}"; do
+        [[ -s $out/crossing_$corner.log ]] && echo "$corner: $(tail -1 "$out/crossing_$corner.log")"
+    done
     local figure="no slack figure"
     if [[ -n $worst_setup ]]; then
         figure="worst setup $worst_setup ps ($setup_at), worst hold $worst_hold ps ($hold_at)"

@@ -72,6 +72,20 @@ foreach {path file} $spef_files {
         read_spef -path $path $file
     }
 }
+# The nets across the partitions' edges, both sides joined into one net
+# (scripts/spef_crossing.py), read last so that they take the place of the
+# driver's side alone.
+set joined 0
+if {$parasitics && [llength $partitions]} {
+    set file [expr {[info exists ::env(KDET_CROSSING_SPEF)] ? $::env(KDET_CROSSING_SPEF) : ""}]
+    if {$file eq "" || ![file exists $file]} {
+        problem "no joined parasitics of the nets across the partitions' edges ('$file' is missing)"
+        set parasitics 0
+    } else {
+        read_spef $file
+        set joined 1
+    }
+}
 # Where a pin sits: the level's own logic or a partition.
 proc region {pin} {
     if {[$pin is_top_level_port]} {
@@ -101,10 +115,11 @@ proc has_loads {pin} {
     return $found
 }
 
-# A driver must have parasitics for every load. With the levels' SPEFs read
-# apart, a net across a partition's edge keeps only the driver's side in its
-# delay (the partition's pin wire for an input, the top's wire for an
-# output). Those nets are counted and noted, all others must be complete.
+# A driver must have parasitics for every load. A net across a partition's
+# edge that is still split after the joined file (a load on the far side
+# with no node) is counted apart, and any such net is a miss: alone, the
+# levels' SPEFs give it only its driver's side (the partition's pin wire for
+# an input, the top's wire for an output).
 if {$parasitics} {
     sta::redirect_string_begin
     report_parasitic_annotation -report_unannotated
@@ -148,6 +163,10 @@ if {$parasitics} {
     }
     result unannotated [llength $missing]
     result crossing $crossing
+    result joined $joined
+    if {$crossing} {
+        problem "$crossing nets across a partition's edge have parasitics on one side only"
+    }
     if {[llength $missing]} {
         problem "[llength $missing] drivers or loads have no parasitics, for example [lindex $missing 0]"
     }
