@@ -75,6 +75,17 @@ $(PART_VIEWS)/kdet_part.lef: $(VIEWS_ODB) flow/common/views.tcl flow/common/view
 	done
 	if [ "$(VIEWS_FROM)" = final ]; then cp $(PART_RESULTS)/6_final.gds $(PART_VIEWS)/kdet_part.gds; fi
 
+# Earliest and latest clock-to-output of each registered output of the
+# routed partition, one corner a session, beside its views: the models carry
+# the latest only (flow/common/output_spread.tcl).
+.PHONY: part-output-spread
+part-output-spread: part-views
+	for corner in slow fast; do \
+		$(PART) run RUN_SCRIPT=$(CURDIR)/flow/common/output_spread.tcl RUN_LOG_NAME_STEM=output_spread_$$corner \
+			KDET_VIEW_CORNER=$$corner KDET_VIEW_ODB=$(PART_RESULTS)/6_final.odb \
+			KDET_VIEW_SPEF=$(PART_RESULTS)/6_final.spef KDET_VIEWS=$(PART_VIEWS) || exit 1; \
+	done
+
 # ORFS decides whether the partition's database is stale; the views follow it.
 part-views:
 ifeq ($(VIEWS_FROM),gp)

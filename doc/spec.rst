@@ -843,13 +843,18 @@ changes):
 * the routed top is extracted with the kit's extraction rules and timed at
   SS and FF in the flow's mode, whose constraints are never kinder than
   sign-off's;
-* a clock buffer whose sinks see more than 80 ps of slew at SS takes the
-  next size (BUFx12 to BUFx16f to BUFx24): the limit of 60 ps holds at TT,
+* a register clock pin with more than 80 ps of slew at SS moves to the
+  nearest leaf of the same root (the same clock gate or tap, through
+  buffers only) whose driver is nearer and has no macro in the box between
+  them; a clock buffer whose sinks still see more than 80 ps takes the
+  next size (BUFx12 to BUFx16f to BUFx24). The limit of 60 ps holds at TT,
   and the buffer's output slew at SS is 1.46 times that at TT over its
   table, so 80 ps stands for about 55 ps;
-* each endpoint with hold under 10 ps at either corner gets a BUFx2 (RVT)
-  in front of its pin, in up to six rounds, unless its setup slack would
-  fall under 10 ps, which the script then reports;
+* each endpoint with hold under 15 ps at either corner, or under 25 ps at a
+  macro's pin, gets a BUFx2 (RVT) in front of its pin, in up to six rounds,
+  unless its setup slack would fall under 10 ps, which the script then
+  reports. The margin is for the new route: in kdet_top 14 a ring SRAM's
+  address pin left at +10 ps read -2.3 ps at sign-off;
 * the new and resized cells are legalized with every other cell locked, and
   every signal and clock net is routed again on the guides, as the ECO
   revision's script does, since the detailed router cannot keep the

@@ -106,3 +106,37 @@ recorded)::
 
 Frozen (10 cells added, 0 moved), equivalence with the patched RTL, DRC,
 LVS, slack, clocks, IR, gate simulation and mutants pass.
+
+ECO 03: slew margin for the new route
+=====================================
+
+ECO 02's full reroute took ``u_post_detection/net8112`` (a BUFx10 placement
+buffer, 104 loads, 102 um of wire) from 312.7 ps of slew at FF in the base
+to 350.1 ps, over the 320 ps limit, with 41 other pins of it and its
+neighbour over as well. The script now gives every signal net of eight
+loads or more whose worst load reads over 290 ps on the base's extraction a
+buffer of its driver's size at the mean of the half of its loads farthest
+from the driver, which takes those loads over. All fill is removed before
+the legalizer and placed again after the route: with fill cleared only
+around the new cells, the first start stopped on DPL-0036 (two fillers that
+the two BUFx10 could not pass). ``make eco-part NUM_CORES=6`` on kdet_part
+10 with the script of this change:
+
+==========================  ==========================================
+item                        ECO 03, from its log
+==========================  ==========================================
+nets split for slew         2: ``u_post_detection/net8112`` (312.7 ps,
+                            52 of 104 loads to ``eco_slew_buffer_0``),
+                            ``u_post_detection/net8127`` (298.0 ps,
+                            44 of 88 loads to ``eco_slew_buffer_1``)
+cells added                 12: the 10 gates of ECO 02 and 2 BUFx10
+cells moved                 0 (every base cell locked)
+cells resized, removed      0, 0
+nets with other pins        26
+nets with other wires       27,650 (every signal net routed again)
+detailed route              0 violations, about 80 min at six threads,
+                            28 GB peak, beside the top's closure
+antennas                    0
+slack, flow's extraction    before: setup +14.6 ps, hold +15.4 ps;
+                            after: setup +15.6 ps, hold +16.8 ps
+==========================  ==========================================

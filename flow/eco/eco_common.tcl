@@ -164,43 +164,6 @@ proc kdet_eco_route {reports} {
     return [drt::detailed_route_num_drvs]
 }
 
-# Fill cells under the places where new cells go: those overlapping a box
-# of a few sites and one row either side of each are removed, so that the
-# legalizer finds room while every other cell stays put. Returns their names.
-proc kdet_eco_clear_fill {cells} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set dx [expr {int(2.0 * $dbu)}]
-    set dy [expr {int(0.3 * $dbu)}]
-    set fills {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-            set fill [$inst getBBox]
-            lappend fills [list $inst [$fill xMin] [$fill yMin] [$fill xMax] [$fill yMax]]
-        }
-    }
-    set removed {}
-    foreach cell $cells {
-        set box [$cell getBBox]
-        set x0 [expr {[$box xMin] - $dx}]
-        set x1 [expr {[$box xMax] + $dx}]
-        set y0 [expr {[$box yMin] - $dy}]
-        set y1 [expr {[$box yMax] + $dy}]
-        set kept {}
-        foreach fill $fills {
-            lassign $fill inst fx0 fy0 fx1 fy1
-            if {$fx1 <= $x0 || $fx0 >= $x1 || $fy1 <= $y0 || $fy0 >= $y1} {
-                lappend kept $fill
-                continue
-            }
-            lappend removed [$inst getName]
-            odb::dbInst_destroy $inst
-        }
-        set fills $kept
-    }
-    return $removed
-}
-
 # fill, supplies and the router's own checks; returns the number of faults
 proc kdet_eco_close {reports} {
     filler_placement -prefix ECOFILL_ $::env(FILL_CELLS)

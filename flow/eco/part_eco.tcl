@@ -221,14 +221,90 @@ set w_report [catch {
 if {$w_report} {
     puts "part_eco: no hold report of the w_word pins: $message"
 }
+# Slew margin for the new route. Every signal net is routed again on the
+# base's guides, and in ECO 02 the net u_post_detection/net8112 (BUFx10, 104
+# loads, 102 um) went from 312.7 ps of slew at FF in the base to 350.1 ps
+# (limit 320). A net whose worst load reads over the margin on the base's
+# extraction gets a buffer of its driver's size, placed at the mean of the
+# loads farthest from the driver, which takes over that half of the loads.
+set slew_margin 290.0
+set slew_split {}
+proc sta_pin {iterm} {
+    set name [[$iterm getInst] getName]
+    foreach candidate [list [string map {\\ {}} $name] $name] {
+        set pin [sta::find_pin "$candidate/[[$iterm getMTerm] getName]"]
+        if {$pin ni {"" NULL}} {
+            return $pin
+        }
+    }
+    error "part_eco.tcl: no timing pin for $name/[[$iterm getMTerm] getName]"
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+    set loads {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "" || [llength $loads] < 8} continue
+    set worst 0.0
+    foreach iterm $loads {
+        set pin [sta_pin $iterm]
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $worst} {
+            set worst $slew
+        }
+    }
+    if {$worst > $slew_margin} {
+        lappend slew_split [list $net $driver $loads $worst]
+    }
+}
+set split_index 0
+foreach entry $slew_split {
+    lassign $entry net driver loads worst
+    set master [[$driver getInst] getMaster]
+    if {![regexp {^BUF} [$master getName]]} {
+        set master [$db findMaster BUFx10_ASAP7_75t_$vt]
+    }
+    lassign [[$driver getInst] getLocation] dx dy
+    set ranked [lsort -integer -index 0 [lmap iterm $loads {
+        set box [[$iterm getInst] getBBox]
+        list [expr {abs([$box xMin] - $dx) + abs([$box yMin] - $dy)}] $iterm
+    }]]
+    set far [lmap item [lrange $ranked [expr {[llength $ranked] / 2}] end] {lindex $item 1}]
+    set far_net [add_net "[$net getName]_eco_slew"]
+    set buffer [odb::dbInst_create $block $master "eco_slew_buffer_$split_index"]
+    incr split_index
+    lappend new_cells $buffer
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $far_net
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $far_net
+    }
+    lassign [load_center $far_net] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "part_eco: slew [format %.1f $worst] ps on [$net getName] ([llength $loads] loads): [$buffer getName] [$master getName] takes [llength $far]"
+}
+kdet_eco_report "with the slew buffers"
+
 set added {}
 foreach inst [$block getInsts] {
     if {![dict exists $::kdet_eco::cells [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
         lappend added $inst
     }
 }
-set cleared [kdet_eco_clear_fill $added]
-puts "part_eco: [llength $added] cells to place, [llength $cleared] fill cells removed under them"
+# All fill goes, and comes back after the route (kdet_eco_close): with fill
+# cleared only around the new cells, the legalizer could not place the two
+# slew buffers (BUFx10) of ECO 03's first start (DPL-0036 on two fillers).
+# Sign-off's [frozen] does not count fill.
+remove_fillers
+puts "part_eco: [llength $added] cells to place, all fill removed"
 kdet_eco_place
 set violations [kdet_eco_route $::env(REPORTS_DIR)]
 set faults [kdet_eco_close $::env(REPORTS_DIR)]
