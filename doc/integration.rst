@@ -64,6 +64,16 @@ the test controls free, so one model serves both modes. The top's SDC drives
 every input through a buffer, its clock pins too, and ``write_timing_model``
 would add that buffer to every arc, so the clock pins are read without it.
 
+A model carries one clock-to-output arc a registered output, taken from
+the latest arrival (OpenSTA's ``write_timing_model`` keeps the maximum). A
+hold check on the model therefore reads a path out of the block up to the
+spread between the earliest and the latest arrival late. On kdet_part 10,
+``make part-output-spread`` measured that spread over the 93 registered
+outputs at 8.8 ps on the mean and 12.0 ps at most at FF (``scan_out[0]``),
+17.1 and 21.6 ps at SS. Hold across the partition's edge in flat timing of
+both netlists, which reads the real arrivals, passes in kdet_top 15 (own
+04).
+
 The models' clock tree arcs do not give the insertion delay, so each corner
 also has a latency file, in ps from the clock pin. The partition's has one
 line: mean, minimum, maximum and count over its flip-flops. The top's has a
@@ -88,19 +98,27 @@ arrival, and the exceptions name the final netlist's instances.
      - state
    * - base
      - ``kdet_part``
-     - kdet_part 09
-     - Written by ``make handoff-base-part`` from the signed-off database of
-       kdet_part 09: its three models, abstract and latency files are
-       identical to those the flow wrote for the top.
+     - kdet_part 10
+     - Written by ``make handoff`` from the signed-off database of kdet_part
+       10 (kdet_part 09 rebuilt to the same figures): its three models,
+       abstract and latency files are identical to those the flow wrote for
+       the top.
    * - base
      - ``kdet_top``
-     - not final
-     - Not written yet. The latest top, kdet_top 12, was built on kdet_part
-       08's views and has no sign-off figures.
+     - kdet_top 15
+     - Written by ``make handoff`` from kdet_top 15, on the base partition's
+       hand-off models.
    * - eco
-     - both
-     - not built
-     - Not written yet.
+     - ``kdet_part``
+     - ECO 03
+     - Written by ``make handoff`` from ECO 03, the ECO script's run on
+       kdet_part 10.
+   * - eco
+     - ``kdet_top``
+     - ECO 03 top
+     - Written by ``make handoff`` from ``make eco-top``: kdet_top 15 with
+       its placement, tree and wires unchanged, retimed on ECO 03's views
+       and with ECO 03's GDS.
 
 Pins
 ====
