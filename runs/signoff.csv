@@ -15,6 +15,23 @@ kdet_part,setup_slack_ns,0.014557
 kdet_part,synth_cells,75096
 kdet_part,timed_endpoints,33448
 kdet_part,wire_length_um,330508
+kdet_part_eco,bench_cycles,215525
+kdet_part_eco,bench_reload_cycles,928
+kdet_part_eco,bench_symbol_cycles,31904
+kdet_part_eco,bench_tone_interval_cycles,32
+kdet_part_eco,cell_area_um2,11311.6
+kdet_part_eco,core_area_um2,22691
+kdet_part_eco,die_area_um2,23407.3
+kdet_part_eco,eco_cells_added_moved,12
+kdet_part_eco,excepted_endpoints,0
+kdet_part_eco,exceptions,2
+kdet_part_eco,hold_slack_ns,0.016766
+kdet_part_eco,period_ns,1
+kdet_part_eco,power_mw,43.2014
+kdet_part_eco,setup_slack_ns,0.015598
+kdet_part_eco,synth_cells,75136
+kdet_part_eco,timed_endpoints,33448
+kdet_part_eco,wire_length_um,330613
 kdet_top,bench_cycles,151149
 kdet_top,bench_symbol_cycles,30680
 kdet_top,bench_tone_interval_cycles,32
