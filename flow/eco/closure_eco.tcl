@@ -458,8 +458,9 @@ proc kdet_closure_stubs {folder} {
 }
 
 # The wiring of one DEF net statement, written into the net's new wire:
-# ROUTED and NEW paths, points with "*" and an optional extension, and vias
-# of the technology or the block. Anything else stops the script.
+# ROUTED and NEW paths, points with "*" and an optional extension, patches
+# (RECT) and vias of the technology or the block. Anything else stops the
+# script.
 proc kdet_closure_encode {net statement block tech} {
     set routing [string range $statement [string first "+ ROUTED " $statement] end]
     set routing [string trimright [string trim $routing] " ;"]
@@ -490,6 +491,14 @@ proc kdet_closure_encode {net statement block tech} {
             }
             $encoder newPath $layer ROUTED
             incr i
+        } elseif {$token eq "RECT"} {
+            # a patch, its corners relative to the last point
+            set values [lrange $tokens [expr {$i + 2}] [expr {$i + 5}]]
+            if {[lindex $tokens [expr {$i + 1}]] ne "(" || [lindex $tokens [expr {$i + 6}]] ne ")"} {
+                error "closure_eco.tcl: [$net getName]: RECT without its box"
+            }
+            $encoder addRect {*}$values
+            incr i 7
         } elseif {$token eq "("} {
             set values {}
             incr i
