@@ -22,7 +22,7 @@
 # 15 ps, and 25 ps at a macro's pins.
 
 set kdet_closure [dict create \
-    setup_target 5.0 \
+    setup_target 10.0 \
     swap_hold_floor 10.0 \
     setup_rounds 4 \
     hold_target 15.0 \
@@ -312,15 +312,16 @@ proc kdet_closure_clock_slew {settings {skip {}}} {
     return $resized
 }
 
-# Setup after the new route: the route moves setup a few ps either way (in
-# kdet_top 15's first closure, u_merge/side_next[8] went from +0.5 to
-# -3.5 ps on the flow's extraction, with no edit on its path). On the routed
-# and extracted database, each endpoint under the setup target at the slow
-# corner has the cells of its worst path swapped to SLVT, one at a time,
-# worst stage first: the footprints and pins are the same, so no wire
-# changes. A swap is kept if the endpoint gains and hold through the cell
-# stays over the hold floor at every corner; hold buffers and clock cells
-# are left alone. Returns the number of swaps.
+# Setup margin for the new route: the route moves setup a few ps either way
+# (in kdet_top 15's first closure, u_merge/side_next[8] went from +0.5 to
+# -3.5 ps on the flow's extraction, with no edit on its path). Before the
+# route, each endpoint under the setup target at the slow corner has the
+# cells of its worst path swapped to SLVT, one at a time, worst stage first:
+# the footprints and pins are the same. A swap is kept if the endpoint gains
+# and hold through the cell stays over the hold floor at every corner; hold
+# buffers and cells of the clock network are left alone (the second closure
+# swapped a tap's delay buffer, and the session then read -819.6 ps where
+# the final report read 0 ps). Returns the number of swaps.
 proc kdet_closure_setup {settings} {
     set target [dict get $settings setup_target]
     set hold_floor [dict get $settings swap_hold_floor]
@@ -549,10 +550,12 @@ global_route -start_incremental
 set clock_nets [kdet_closure_clock_sinks $kdet_closure]
 set resized [kdet_closure_clock_slew $kdet_closure $clock_nets]
 set buffers [kdet_closure_hold $kdet_closure]
+set ::kdet_closure_swaps {}
+set swaps [kdet_closure_setup $kdet_closure]
 kdet_eco_report "closure ECO, edited (new nets without wires)"
-puts "closure ECO: $buffers hold buffers, $resized clock drivers resized, [llength $clock_nets] clock nets with sinks moved"
+puts "closure ECO: $buffers hold buffers, $resized clock drivers resized, [llength $clock_nets] clock nets with sinks moved, $swaps cells swapped to SLVT"
 
-if {$buffers || $resized || [llength $clock_nets]} {
+if {$buffers || $resized || [llength $clock_nets] || $swaps} {
     # The final stage does not export FILL_CELLS, so the fill goes back with
     # the masters that the route stage placed.
     if {![info exists ::env(FILL_CELLS)]} {
@@ -580,33 +583,14 @@ if {$buffers || $resized || [llength $clock_nets]} {
     set violations 0
     set faults 0
 }
+# Nothing is written after the extraction: extract_parasitics takes the
+# detailed router's patches out of the wires (sign-off's note on kdet_top 15's
+# third closure, whose database was written again after the setup swaps and
+# so lost every patch: 34,103 markers at sign-off's router check).
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 kdet_eco_changes
 kdet_eco_extract $spef
 kdet_eco_report "closure ECO, after"
-set ::kdet_closure_swaps {}
-set setup_before [kdet_eco_worst slow max]
-set hold_before [expr {min([kdet_eco_worst slow min], [kdet_eco_worst fast min])}]
-set swaps [kdet_closure_setup $kdet_closure]
-puts "closure ECO: $swaps cells swapped to SLVT for setup"
-if {$swaps} {
-    # judged again on a new extraction, since the session's incremental
-    # timing after a swap is not to be trusted (kdet_top 15's second closure
-    # read -819.6 ps after two swaps, and the final report 0 ps); the swaps
-    # are undone if setup or hold got worse
-    kdet_eco_extract $spef
-    kdet_eco_report "closure ECO, after the swaps"
-    set setup_after [kdet_eco_worst slow max]
-    set hold_after [expr {min([kdet_eco_worst slow min], [kdet_eco_worst fast min])}]
-    if {$setup_after <= $setup_before || $hold_after < min($hold_before, [dict get $kdet_closure swap_hold_floor])} {
-        puts "closure ECO: the swaps are undone (setup [format %.1f $setup_before] to [format %.1f $setup_after] ps, hold [format %.1f $hold_before] to [format %.1f $hold_after] ps)"
-        foreach swap $::kdet_closure_swaps {
-            lassign $swap db_inst master
-            $db_inst swapMaster $master
-        }
-    }
-    orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-}
 file delete $spef
 if {$violations || $faults} {
     file delete $::env(RESULTS_DIR)/6_1_fill.odb
