@@ -855,12 +855,21 @@ changes):
   unless its setup slack would fall under 10 ps, which the script then
   reports. The margin is for the new route: in kdet_top 14 a ring SRAM's
   address pin left at +10 ps read -2.3 ps at sign-off;
+* each endpoint with setup under 10 ps at SS has the cells of its worst
+  path swapped to SLVT, one at a time, where the endpoint gains and hold
+  through the cell stays over 10 ps; hold buffers and the clock network are
+  left alone;
 * the new and resized cells are legalized with every other cell locked, and
   every signal and clock net is routed again on the guides, as the ECO
   revision's script does, since the detailed router cannot keep the
   unchanged nets' wires;
-* fill, supplies, antennas and a second extraction follow, and the stage
-  stops if the route is not clean.
+* a path that the router ends with a stub of zero extension 9 nm or less
+  past its previous point loses the stub (it adds no metal, and the GDS
+  writer's DEF reader would drop the extension before it);
+* fill, supplies and antennas follow, the database is written, and only
+  then is it extracted again for the report, since the extraction takes the
+  router's patches out of the wires; the stage stops if the route is not
+  clean.
 
 A top that needs none of these edits is left as routed. The flow's own
 hold repair after global routing is left out at the top

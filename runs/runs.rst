@@ -417,6 +417,52 @@ macros, both over the core.
      - not taken
      - not taken
      - eco-01-partition
+   * - own 03
+     - flat timing on kdet_top 14 with kdet_part 10, the crossing nets'
+       two sides joined
+     - +2.7 (flat, func SS)
+     - n/a
+     - -2.3 (flat, FF, at the top; +26.1 across edges)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - own-03-joined-parasitics
+   * - ECO 03
+     - the half step on kdet_part 10's routed database with two slew
+       buffers: 12 cells added, 0 moved; SIGNOFF PASS (29 checks,
+       recorded)
+     - +15.6 (sign-off, SS)
+     - 0
+     - +16.8 (sign-off, FF)
+     - n/a
+     - 0 router violations, DRC and LVS pass
+     - not taken
+     - not taken
+     - eco-01-partition
+   * - kdet_top 15
+     - kdet_top 14's route with the closure ECO's second version (four
+       closures, the last one taking the router's end stubs out)
+     - TOP15_SETUP
+     - 0
+     - TOP15_HOLD
+     - 0 (global route, M6 at 16%)
+     - TOP15_DRC
+     - not taken
+     - not taken
+     - top-15-closure
+   * - CI 14
+     - ``.ci/run`` from a clean clone of 622f4c4, empty HOME, lowest
+       priority beside the top's closure and two sign-offs: 11 passed
+       (61.6 min)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - n/a
+     - n/a
+     - this table
    * - CI 10
      - landing checks from a clean clone of 4e547b4, stopped after the
        function steps (11 and 23 min on a loaded machine)
