@@ -333,9 +333,18 @@ proc kdet_closure_setup {settings} {
             -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack]
         puts "closure ECO: setup round $round, [llength $ends] endpoints under $target ps"
         if {![llength $ends]} break
+        # path ends go stale once a cell is swapped (OpenSTA stopped on a
+        # vertex table in the sixth closure's first start), so each endpoint
+        # is looked up again by name
+        set names [lmap path_end $ends {get_full_name [$path_end pin]}]
         set gained 0
-        foreach path_end $ends {
-            set end_pin [$path_end pin]
+        foreach end_name $names {
+            set end_pin [sta::find_pin $end_name]
+            if {$end_pin in {"" NULL}} {
+                error "closure_eco.tcl: no pin $end_name"
+            }
+            set path_end [lindex [find_timing_paths -path_delay max -to $end_pin -group_path_count 1 -endpoint_path_count 1] 0]
+            if {$path_end eq ""} continue
             set slack [kdet_closure_ps [$path_end slack]]
             if {$slack >= $target} continue
             # the path's cells with their stage delays, worst first
