@@ -71,8 +71,8 @@ spread between the earliest and the latest arrival late. On kdet_part 10,
 ``make part-output-spread`` measured that spread over the 93 registered
 outputs at 8.8 ps on the mean and 12.0 ps at most at FF (``scan_out[0]``),
 17.1 and 21.6 ps at SS. Hold across the partition's edge in flat timing of
-both netlists, which reads the real arrivals, passes in kdet_top 15 (own
-04).
+both netlists, which reads the real arrivals, passes on kdet_top 14 with
+kdet_part 10 (own 03: +26.1 ps at FF, +55.5 ps at SS).
 
 The models' clock tree arcs do not give the insertion delay, so each corner
 also has a latency file, in ps from the clock pin. The partition's has one
@@ -105,9 +105,11 @@ arrival, and the exceptions name the final netlist's instances.
        the top.
    * - base
      - ``kdet_top``
-     - kdet_top 15
-     - Written by ``make handoff`` from kdet_top 15, on the base partition's
-       hand-off models.
+     - kdet_top 15, third closure
+     - Written by ``make handoff`` from kdet_top 15's third closure, on the
+       base partition's hand-off models; that closure's routing and LVS
+       fail at sign-off (the open items), so these views are to be written
+       again from the closure that passes.
    * - eco
      - ``kdet_part``
      - ECO 03
@@ -116,9 +118,9 @@ arrival, and the exceptions name the final netlist's instances.
    * - eco
      - ``kdet_top``
      - ECO 03 top
-     - Written by ``make handoff`` from ``make eco-top``: kdet_top 15 with
-       its placement, tree and wires unchanged, retimed on ECO 03's views
-       and with ECO 03's GDS.
+     - Written by ``make handoff`` from ``make eco-top``: kdet_top 15's
+       third closure with its placement, tree and wires unchanged, retimed
+       on ECO 03's views and with ECO 03's GDS; not signed off.
 
 Pins
 ====
@@ -462,15 +464,19 @@ Open items
 The block is not signed off. The list gives what is open, and the project's
 pending list keeps each sign-off miss with its figure.
 
-* The partition is signed off (kdet_part 09). The top, kdet_top 13 on its
-  views, was signed off in its timing, clocks, electrical and IR groups
-  only: setup (+6.8 ps), hold at SS, port skew, signal slew and IR drop
-  pass; hold at FF misses by 12.5 ps on 104 endpoints and 2 clock pins
-  have 92.5 ps of slew against 60. The top's DRC, LVS, RTL comparison and
-  gate simulation have not been run on it.
-* Flat timing over all levels read hold -25.1 ps across a partition's edge
-  at FF on kdet_top 12 with kdet_part 08, where the partition's model gave
-  238 ps for an arc of 212 ps flat. It has not been measured since.
+* The partition is signed off in both revisions: kdet_part 10 (base) and
+  ECO 03 (``SIGNOFF PASS kdet_part_eco``, 12 cells added, none moved).
+* The top, kdet_top 15's third closure on kdet_part 10's views, passed
+  sign-off's timing (setup +6.2 ps, hold +10.3 ps at FF), clocks, port
+  skew, slew, IR drop, RTL comparison, equivalence, power and gate-level
+  groups; its routing (34,103 markers: the closure's database had lost the
+  detailed router's patches) and LVS (11 shapes missing from the GDS at the
+  router's 3 nm end stubs) fail, DRC and the fault checks did not run. The
+  closure script is corrected for both; the corrected closure had not been
+  signed off at this writing.
+* Flat timing over all levels, with both sides of each crossing net joined,
+  passes across the partitions' edges on kdet_top 14 (own 03); it has not
+  been run on kdet_top 15.
 * The SINR of the gain passes leaves out the noise that the Richardson steps
   carry over from other users, so the LLRs of strongly coupled users at two
   or more iterations are too large, though their signs are right.
@@ -478,6 +484,5 @@ pending list keeps each sign-off miss with its figure.
   the reset but dispatched after it, for lack of a staging credit, opens a
   new round that the first tones after the reset join. The testbench does
   not reach this case.
-* The ECO revision's layout script runs on the signed-off partition; neither
-  ECO level has been signed off, and the hand-off views of the top and of
-  the ECO have not been written; the base partition's have.
+* The top's ECO revision has not been signed off, and release 1.0 has not
+  been made.

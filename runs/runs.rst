@@ -441,13 +441,15 @@ macros, both over the core.
      - not taken
      - eco-01-partition
    * - kdet_top 15
-     - kdet_top 14's route with the closure ECO's second version (four
-       closures, the last one taking the router's end stubs out)
-     - TOP15_SETUP
+     - kdet_top 14's route with the closure ECO's second version (six
+       closures; the sixth, with the fixes for the third's routing and
+       LVS misses, not finished at this landing)
+     - +6.2 (sign-off, SS, third closure)
      - 0
-     - TOP15_HOLD
+     - +10.3 (sign-off, FF, third closure)
      - 0 (global route, M6 at 16%)
-     - TOP15_DRC
+     - third closure: 0 markers at its route; 34,103 at sign-off's
+       router check (patches lost), 11 shapes missing at LVS; DRC not run
      - not taken
      - not taken
      - top-15-closure

@@ -52,9 +52,10 @@ fourth     the router's 3 nm end stubs taken out           stopped: a patch (REC
                                                            not know
 fifth      patches encoded too (commit 995b8bc)            stopped by hand once the
                                                            patch loss below was found
-sixth      swaps before the route, nothing written         see below
-(kdet_top  after the extraction (commit a6b67b2)
-15)
+sixth      swaps before the route, nothing written         first start stopped in
+(kdet_top  after the extraction (commit a6b67b2);          OpenSTA (stale path ends
+15)        endpoints looked up again by name after each    after a swap); second
+           swap (commit 1225bf9)                           start: see below
 =========  ==============================================  ===========================
 
 The first closure's missed endpoint was ``u_merge/u_log/head_rank[1]`` to
@@ -110,3 +111,24 @@ after, flow's extraction    setup +6.2 ps (SS); hold +35.0 ps (SS),
                             +10.3 ps (FF)
 final stage                 1,905 s at eight threads
 ==========================  ==========================================
+
+The sixth closure
+=================
+
+Its second start (commit 1225bf9, ``make top-final NUM_CORES=10``) put in
+the same 1,350 hold buffers and moved the same two clock sinks, then
+swapped six cells to SLVT before the route, on three endpoints:
+
+==========================================  =====================  ==========
+endpoint                                    setup at SS (ps)       cells
+==========================================  =====================  ==========
+``u_merge/side_next[8]``                    +0.5 to +10.3          2 NAND2x1
+``u_dispatch/u_slots/slot_idle[16]``        +5.3 to +13.3          NAND2x1,
+                                                                   OA211x2
+``u_dispatch/u_round/log_close_count[22]``  +8.4 to +25.1          INVx1,
+                                                                   OR3x1
+==========================================  =====================  ==========
+
+(the session's figures on the first route's extraction, before the new
+route). Its detailed route was still running when this record was written;
+its figures and sign-off are not part of it.

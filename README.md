@@ -39,8 +39,7 @@ closure's database holds none of the detailed router's patches (0 against
 which reads 30 markers in a 60 um window where the closure's reads 64,209);
 where they are lost is not yet found. LVS found 11 database shapes missing from the GDS (the GDS
 writer's handling of the router's 3 nm end stubs; the script now takes the
-stubs out, in a closure that had not finished when these figures were
-taken). DRC and the fault checks did not run. Flat timing over all levels
+stubs out, in a sixth closure that was still routing at this landing). DRC and the fault checks did not run. Flat timing over all levels
 (own 03, joined parasitics across the partitions' edges) passes across the
 edges; the top's own hold miss of kdet_top 14 is gone at sign-off. The
 top's ECO revision was retimed on ECO 03's views and not signed off, and
@@ -148,8 +147,9 @@ Open (`signoff/pending` lists each sign-off miss with its figure):
   lost the router's patches (34,103 markers at the router check) and its
   GDS missed 11 database shapes at the router's 3 nm end stubs. Both causes
   are fixed in the closure script (nothing written after the extraction;
-  stubs taken out), in a closure whose sign-off is described under kdet_top
-  15 in `runs/top-15-closure.rst`.
+  stubs taken out); the sixth closure, which has the fixes, was still
+  routing at this landing and has not been signed off
+  (`runs/top-15-closure.rst`).
 - The top's DRC and fault checks have not run on a final top since kdet_top
   10; the top's ECO revision has not been signed off; release 1.0
   (`signoff run --release` on all four configurations) has not been made.
@@ -169,19 +169,23 @@ Open (`signoff/pending` lists each sign-off miss with its figure):
 ## Tests
 
 The test command is `bash .ci/run`. It runs the model's own checks, compares
-the committed cases with the model, runs the four-state reset simulation,
-`signoff run --only lock,design,bench,coverage,mutants` on both levels, the
-partition's flow through global placement with its checks (scan chains
-included), and `signoff run --early` on the partition's placed database and
-on the top's synthesized netlist, whose partition views come from that
-placed database (`VIEWS_FROM=gp`). It ends with a line `N passed, N failed`.
-From a clean clone of commit 50c6aa4, with an empty HOME and at the
-lowest priority beside the partition's routing, all ten steps passed in
-49.0 minutes (run CI 13: part function 513 s, top function 981 s,
-partition flow 1,071 s); from commit 3fcf3d0 on an idle machine it took
-27.0 minutes (run CI 09). The four-state step parses the RTL on one
-thread, since Yosys's parallel parsing crashed about once in six runs (run
-CI 07).
+the committed cases with the model, tests the flat-timing join of crossing
+nets on small SPEFs (`scripts/test_spef_crossing.py`, bad inputs included),
+runs the four-state reset simulation, `signoff run --only
+lock,design,bench,coverage,mutants` on both levels, the partition's flow
+through global placement with its checks (scan chains included), and
+`signoff run --early` on the partition's placed database and on the top's
+synthesized netlist, whose partition views come from that placed database
+(`VIEWS_FROM=gp`). It ends with a line `N passed, N failed`. From a clean
+clone of commit 622f4c4, with an empty HOME and at the lowest priority
+beside the top's closure, two sign-off runs and the hand-off views, all
+eleven steps passed in 61.6 minutes (run CI 14: part function 649 s, top
+function 1,180 s, partition flow 1,377 s); from commit 3fcf3d0 on an idle
+machine the ten steps of then took 27.0 minutes (run CI 09). Later commits
+change the top's closure script, the documents, the pending list and
+`runs/signoff.csv`, which no CI step reads. The four-state step parses the
+RTL on one thread, since Yosys's parallel parsing crashed about once in six
+runs (run CI 07).
 
 ## Tools
 
