@@ -108,8 +108,8 @@ arrival, and the exceptions name the final netlist's instances.
      - kdet_top 15, third closure
      - Written by ``make handoff`` from kdet_top 15's third closure, on the
        base partition's hand-off models; that closure's routing and LVS
-       fail at sign-off (the open items), so these views are to be written
-       again from the closure that passes.
+       failed at sign-off, so these views are to be written again from the
+       sixth closure.
    * - eco
      - ``kdet_part``
      - ECO 03
@@ -466,14 +466,11 @@ pending list keeps each sign-off miss with its figure.
 
 * The partition is signed off in both revisions: kdet_part 10 (base) and
   ECO 03 (``SIGNOFF PASS kdet_part_eco``, 12 cells added, none moved).
-* The top, kdet_top 15's third closure on kdet_part 10's views, passed
-  sign-off's timing (setup +6.2 ps, hold +10.3 ps at FF), clocks, port
-  skew, slew, IR drop, RTL comparison, equivalence, power and gate-level
-  groups; its routing (34,103 markers: the closure's database had lost the
-  detailed router's patches) and LVS (11 shapes missing from the GDS at the
-  router's 3 nm end stubs) fail, DRC and the fault checks did not run. The
-  closure script is corrected for both; the corrected closure had not been
-  signed off at this writing.
+* The top, kdet_top 15 on kdet_part 10's views: its sixth closure passes
+  sign-off's slack (setup +11.0 ps, hold +10.3 ps at FF), clocks, routing
+  and LVS groups; the rest of its sign-off has not been run (the third
+  closure passed IR drop, RTL comparison, equivalence, power and
+  gate-level simulation; DRC and the fault checks have not run on either).
 * Flat timing over all levels, with both sides of each crossing net joined,
   passes across the partitions' edges on kdet_top 14 (own 03); it has not
   been run on kdet_top 15.

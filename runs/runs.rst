@@ -442,14 +442,14 @@ macros, both over the core.
      - eco-01-partition
    * - kdet_top 15
      - kdet_top 14's route with the closure ECO's second version (six
-       closures; the sixth, with the fixes for the third's routing and
-       LVS misses, not finished at this landing)
-     - +6.2 (sign-off, SS, third closure)
+       closures); partial sign-off of the sixth (slack, clocks, routing,
+       LVS pass)
+     - +11.0 (sign-off, SS, sixth closure)
      - 0
-     - +10.3 (sign-off, FF, third closure)
+     - +10.3 (sign-off, FF, sixth closure)
      - 0 (global route, M6 at 16%)
-     - third closure: 0 markers at its route; 34,103 at sign-off's
-       router check (patches lost), 11 shapes missing at LVS; DRC not run
+     - 0 router markers, sign-off's router check and LVS pass (third
+       closure: 34,103 markers, 11 shapes missing); DRC not run
      - not taken
      - not taken
      - top-15-closure

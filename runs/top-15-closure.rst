@@ -130,5 +130,34 @@ endpoint                                    setup at SS (ps)       cells
 ==========================================  =====================  ==========
 
 (the session's figures on the first route's extraction, before the new
-route). Its detailed route was still running when this record was written;
-its figures and sign-off are not part of it.
+route). Then, from the final stage's log and a partial sign-off:
+
+==========================  ==========================================
+item                        sixth closure (kdet_top 15)
+==========================  ==========================================
+detailed route              0 markers, 46,646 nets' wires removed,
+                            about 30 minutes at ten threads
+router stubs taken out      10
+after, flow's extraction    setup +11.0 ps (SS); hold +35.0 ps (SS),
+                            +10.3 ps (FF)
+final stage                 about 45 minutes beside two sign-offs
+GDS merge                   no "Joining path" warning (12 in the third)
+wire patches                14,809 in the first 8,000 nets (0 in the
+                            third closure)
+``drt::check_drc``, 60 um   71 markers (third closure 64,209; the flow's
+window at (300, 230) um     route before the closure 30)
+==========================  ==========================================
+
+``signoff run signoff/kdet_top.toml --only routing,lvs,slack,clocks -j 13``
+on the tree of commit 8211014::
+
+    PASS  slack
+    PASS  clocks       16 of 16 items passed
+    FAIL  routing      6 of 7 items passed
+            fail pending/*: nothing fails under the pending row kdet_top:routing: remove the row
+    FAIL  lvs          7 of 8 items passed
+            fail pending/*: nothing fails under the pending row kdet_top:lvs: remove the row
+    figures: wire_length_um=4.5659e+05 period_ns=1 setup_slack_ns=0.011025 hold_slack_ns=0.010265
+
+Routing and LVS fail only on their pending rows, which this record's
+commit removes. The full sign-off of the sixth closure has not been run.

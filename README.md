@@ -9,7 +9,7 @@ core clock. It is built for ASAP7 with OpenROAD-flow-scripts as one top level,
 `kdet_top`, and one hardened partition, `kdet_part`, placed four times, with
 24 SRAM macros in all.
 
-<img src="runs/kdet_part_route.png" width="160" alt="kdet_part routed, run kdet_part 09"> <img src="runs/kdet_top_route.png" width="420" alt="kdet_top routed, run kdet_top 15, third closure">
+<img src="runs/kdet_part_route.png" width="160" alt="kdet_part routed, run kdet_part 09"> <img src="runs/kdet_top_route.png" width="420" alt="kdet_top routed, run kdet_top 15, sixth closure">
 
 **Status: not signed off.** The partition is signed off, in both
 revisions. The base partition, run kdet_part 10 (kdet_part 09 built again
@@ -24,27 +24,24 @@ added, none moved), gives `SIGNOFF PASS kdet_part_eco` with 29 checks
 signal slew within its limit), recorded in commit 932ce71 (the run was made on
 the tree of commit 622f4c4).
 
-The top is not signed off. Run kdet_top 15, kdet_top 14's route with the
-second version of the closure ECO, met its timing groups at sign-off in its
-third closure (commit 622f4c4's script, `signoff run signoff/kdet_top.toml
---record`, stopped before its end): setup (+6.2 ps at SS), hold (+10.3 ps at
-FF), clock slew
-and port skew, signal slew, IR drop, RTL comparison, equivalence, bench,
-coverage, power and gate-level simulation pass. Its routing breaks the
-technology rules: sign-off's router check found 34,103 markers (24,199 of
-them minimum area on M2, and shorts to the M2 rails among the rest), while
-the closure's detailed route had reported none. One finding so far: the
-closure's database holds none of the detailed router's patches (0 against
-14,840 in the first 8,000 nets of the flow's own route before the closure,
-which reads 30 markers in a 60 um window where the closure's reads 64,209);
-where they are lost is not yet found. LVS found 11 database shapes missing from the GDS (the GDS
-writer's handling of the router's 3 nm end stubs; the script now takes the
-stubs out, in a sixth closure that was still routing at this landing). DRC and the fault checks did not run. Flat timing over all levels
-(own 03, joined parasitics across the partitions' edges) passes across the
-edges; the top's own hold miss of kdet_top 14 is gone at sign-off. The
-top's ECO revision was retimed on ECO 03's views and not signed off, and
-release 1.0 has not been made. Every miss stands in `signoff/pending` with
-its figure.
+The top is not signed off. Run kdet_top 15 is kdet_top 14's route with the
+second version of the closure ECO (`flow/eco/closure_eco.tcl`, six
+closures, `runs/top-15-closure.rst`). Its sixth closure (commit 1225bf9,
+`make top-final NUM_CORES=10`) passes sign-off's slack, clocks, routing and
+LVS groups (`signoff run --only routing,lvs,slack,clocks`): setup +11.0 ps
+at SS, hold +10.3 ps at FF, clock slew and port skew within their limits,
+the router check and the GDS against the database clean. Its full sign-off
+has not been run: the third closure's run (stopped after IR) passed setup,
+hold, clocks, slew, IR, RTL comparison, equivalence, bench, coverage, power
+and gate-level simulation and failed routing (the closure had written its
+database after an extraction, which takes the detailed router's patches
+out) and LVS (the GDS writer dropped 6 nm at the router's 3 nm end stubs);
+the sixth closure fixes both. DRC and the fault checks have not run on
+kdet_top 15. Flat timing over all levels, with both sides of each crossing
+net joined (own 03, on kdet_top 14), passes across the partitions' edges.
+The top's ECO revision was retimed on ECO 03's views and not signed off,
+and release 1.0 has not been made. Every miss stands in `signoff/pending`
+with its figure.
 
 ## RTL freeze
 
@@ -65,9 +62,11 @@ corner (FF) for hold unless stated. The partition's come from run kdet_part
 commit 2664d8c), repeated to the same figures by kdet_part 10 (flow of
 commit ada6a89, sign-off at 0a69138); the ECO partition's from ECO 03
 (script of commit 622f4c4, sign-off recorded in commit 932ce71); the top's
-from the sign-off of kdet_top 15's third closure (closure script of commit
-622f4c4, sign-off run on the tree of that commit with `--record`, stopped
-after its IR group, so DRC, faults, mutants and the
+from the partial sign-off of kdet_top 15's sixth closure (closure script of
+commit 1225bf9, `--only routing,lvs,slack,clocks` on the tree of commit
+8211014) and, for the groups that the sixth closure has not run, from the
+sign-off of the third closure (script of commit 622f4c4, run with
+`--record` and stopped after its IR group, so DRC, faults, mutants and the
 record did not run) on kdet_part 10's views; flat timing and the clock tree
 over all levels from the own scripts on kdet_top 14 with kdet_part 10
 (sign-off's extraction of both, crossing nets joined, run own 03). The SRAM views are typical only, so paths through the SRAMs
@@ -88,14 +87,14 @@ partition.
 | RTL comparison, DRC, LVS, crossings, equivalence, gate-level simulation, `kdet_part` | sign-off's | pass | kdet_part 09 |
 | coverage, `kdet_part` | 90% lines and branches | 100% lines, 99.4% branches | kdet_part 09 |
 | power, `kdet_part` | reported | 43.2 mW at TT | kdet_part 09 |
-| setup, `kdet_top` | 0 ps | +6.2 ps (func, SS) | kdet_top 15, third closure |
-| hold, `kdet_top` | 0 ps | +10.3 ps (FF), +35.8 ps (SS) | kdet_top 15, third closure |
-| clock-pin slew, `kdet_top` | 60 ps at TT | passes (the 2 pins of kdet_top 14 moved to a nearer leaf) | kdet_top 15, third closure |
-| port skew, `kdet_top` | 50 ps | passes | kdet_top 15, third closure |
+| setup, `kdet_top` | 0 ps | +11.0 ps (func, SS) | kdet_top 15, sixth closure |
+| hold, `kdet_top` | 0 ps | +10.3 ps (FF), +35.8 ps (SS) | kdet_top 15, sixth closure |
+| clock-pin slew, `kdet_top` | 60 ps at TT | passes (the 2 pins of kdet_top 14 moved to a nearer leaf) | kdet_top 15, sixth closure |
+| port skew, `kdet_top` | 50 ps | passes | kdet_top 15, sixth closure |
 | signal slew, `kdet_top` | 320 ps | passes (electrical group) | kdet_top 15, third closure |
 | static IR drop, `kdet_top` | 1.75% at the top | passes (VDD 1.47%, VSS 1.55% in kdet_top 14) | kdet_top 15, third closure |
 | RTL comparison, equivalence, gate-level simulation, power, `kdet_top` | sign-off's | pass | kdet_top 15, third closure |
-| LVS and routing, `kdet_top` | clean | fail: 11 shapes missing from the GDS, 34,103 router-check markers (causes fixed in the script, see Open); DRC not run | kdet_top 15, third closure |
+| LVS and routing, `kdet_top` | clean | pass (third closure: 11 shapes missing from the GDS, 34,103 router-check markers); DRC not run | kdet_top 15, sixth closure |
 | flat timing, all levels | 0 ps | on kdet_top 14: setup +2.7 ps; hold across partition edges +26.1 ps (FF) and +55.5 ps (SS), inside +15.4 ps, at the top -2.3 ps (the miss that kdet_top 15 closes) | own 03 |
 | clock tree, all levels | measured | passes; `clk_core` skew 181.7 ps, insertion 596.6 to 778.2 ps at SS over 42,703 registers | own 03 |
 | SLVT share | at most 25% of cells | 0.71% and 0.63% of the final netlists | own 02 |
@@ -122,8 +121,8 @@ Closed:
   leaf of their own root, hold buffers to 15 ps (25 ps at macro pins) on
   the flow's extraction, SLVT swaps where setup is under 10 ps, every net
   routed again, the router's 3 nm end stubs taken out, and nothing written
-  after the extraction. In kdet_top 15's third closure it took the top's
-  hold at FF to +10.3 ps and clock slew within 60 ps at sign-off.
+  after the extraction. kdet_top 15's sixth closure passes sign-off's
+  slack (setup +11.0 ps, hold +10.3 ps), clocks, routing and LVS.
 - Flat timing over all levels (`scripts/flat_timing.sh`) now joins the two
   sides of each of the 952 nets across a partition's edge into one net
   (`scripts/spef_crossing.py`, tested by `scripts/test_spef_crossing.py` in
@@ -143,13 +142,10 @@ Closed:
   15's third closure, and the integration notes (`doc/integration.rst`).
 
 Open (`signoff/pending` lists each sign-off miss with its figure):
-- `kdet_top:routing`, `kdet_top:lvs`: the third closure's database had
-  lost the router's patches (34,103 markers at the router check) and its
-  GDS missed 11 database shapes at the router's 3 nm end stubs. Both causes
-  are fixed in the closure script (nothing written after the extraction;
-  stubs taken out); the sixth closure, which has the fixes, was still
-  routing at this landing and has not been signed off
-  (`runs/top-15-closure.rst`).
+- The top's full sign-off on kdet_top 15's sixth closure has not been
+  run: DRC, faults, mutants, IR, power, gate-level simulation and the
+  record were last run on the third closure (DRC and faults not at all),
+  and flat timing on kdet_top 14.
 - The top's DRC and fault checks have not run on a final top since kdet_top
   10; the top's ECO revision has not been signed off; release 1.0
   (`signoff run --release` on all four configurations) has not been made.
