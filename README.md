@@ -22,7 +22,10 @@ whose reciprocal is 4.0 or more, on kdet_part 10's routed database: 12 cells
 added, none moved), gives `SIGNOFF PASS kdet_part_eco` with 29 checks
 (frozen, equivalence with the patched RTL, setup +15.6 ps, hold +16.8 ps,
 signal slew within its limit), recorded in commit 932ce71 (the run was made on
-the tree of commit 622f4c4).
+the tree of commit 622f4c4). Both partition configurations also pass
+`signoff run --release` (on the tree of commit 932ce71: `SIGNOFF PASS
+kdet_part`, 29 checks, and `SIGNOFF PASS kdet_part_eco`, 30 checks, the
+record among them).
 
 The top is not signed off. Run kdet_top 15 is kdet_top 14's route with the
 second version of the closure ECO (`flow/eco/closure_eco.tcl`, six
@@ -139,16 +142,21 @@ Closed:
   (`make eco-part-views`) and the top retimed on them (`make eco-top`).
 - The hand-off views of both revisions and both levels (`make handoff`,
   into `build/handoff/`), written from kdet_part 10, ECO 03 and kdet_top
-  15's third closure, and the integration notes (`doc/integration.rst`).
+  15's third closure, and the integration notes (`doc/integration.rst`); a
+  second `make handoff`, from the sixth closure and the ECO top retimed on
+  it (`make eco-top`: setup +11.0 ps, hold +10.3 ps on the flow's
+  extraction), was running at this landing.
 
 Open (`signoff/pending` lists each sign-off miss with its figure):
 - The top's full sign-off on kdet_top 15's sixth closure has not been
   run: DRC, faults, mutants, IR, power, gate-level simulation and the
   record were last run on the third closure (DRC and faults not at all),
-  and flat timing on kdet_top 14.
+  and flat timing on kdet_top 14. A full run with `--record` was started on
+  it at this landing.
 - The top's DRC and fault checks have not run on a final top since kdet_top
-  10; the top's ECO revision has not been signed off; release 1.0
-  (`signoff run --release` on all four configurations) has not been made.
+  10; the top's ECO revision has not been signed off; release 1.0 has not
+  been made: of the four release runs, the two partitions' pass and the two
+  tops' have not been run.
 - `gain_noise`: the SINR of the gain passes leaves out the noise that the
   steps carry over from other users (design review G2).
 - A tone popped from the sample FIFO before a sample-domain flush but
