@@ -105,11 +105,9 @@ arrival, and the exceptions name the final netlist's instances.
        the top.
    * - base
      - ``kdet_top``
-     - kdet_top 15, third closure
-     - Written by ``make handoff`` from kdet_top 15's third closure, on the
-       base partition's hand-off models; that closure's routing and LVS
-       failed at sign-off, so these views are to be written again from the
-       sixth closure.
+     - kdet_top 15, sixth closure
+     - Written by ``make handoff`` from kdet_top 15's sixth closure, on the
+       base partition's hand-off models.
    * - eco
      - ``kdet_part``
      - ECO 03
@@ -119,7 +117,7 @@ arrival, and the exceptions name the final netlist's instances.
      - ``kdet_top``
      - ECO 03 top
      - Written by ``make handoff`` from ``make eco-top``: kdet_top 15's
-       third closure with its placement, tree and wires unchanged, retimed
+       sixth closure with its placement, tree and wires unchanged, retimed
        on ECO 03's views and with ECO 03's GDS; not signed off.
 
 Pins

@@ -42,7 +42,8 @@ out) and LVS (the GDS writer dropped 6 nm at the router's 3 nm end stubs);
 the sixth closure fixes both. DRC and the fault checks have not run on
 kdet_top 15. Flat timing over all levels, with both sides of each crossing
 net joined (own 03, on kdet_top 14), passes across the partitions' edges.
-The top's ECO revision was retimed on ECO 03's views and not signed off,
+The top's ECO revision was retimed on ECO 03's views (sixth closure) and
+not signed off,
 and release 1.0 has not been made. Every miss stands in `signoff/pending`
 with its figure.
 
@@ -142,10 +143,9 @@ Closed:
   (`make eco-part-views`) and the top retimed on them (`make eco-top`).
 - The hand-off views of both revisions and both levels (`make handoff`,
   into `build/handoff/`), written from kdet_part 10, ECO 03 and kdet_top
-  15's third closure, and the integration notes (`doc/integration.rst`); a
-  second `make handoff`, from the sixth closure and the ECO top retimed on
-  it (`make eco-top`: setup +11.0 ps, hold +10.3 ps on the flow's
-  extraction), was running at this landing.
+  15's sixth closure (the ECO top retimed on it by `make eco-top`: setup
+  +11.0 ps, hold +10.3 ps on the flow's extraction), and the integration
+  notes (`doc/integration.rst`).
 
 Open (`signoff/pending` lists each sign-off miss with its figure):
 - The top's full sign-off on kdet_top 15's sixth closure has not been
