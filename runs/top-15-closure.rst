@@ -161,3 +161,21 @@ on the tree of commit 8211014::
 
 Routing and LVS fail only on their pending rows, which this record's
 commit removes. The full sign-off of the sixth closure has not been run.
+
+Whole sign-off of the sixth closure
+===================================
+
+``signoff run signoff/kdet_top.toml -j 12 --record`` on the tree of commit
+5d76a57, beside the partitions' release runs: every group up to ``goals``
+passes (DRC on 273 of the die's 1,363 windows, 3,069 s), except::
+
+    FAIL  levels       0 of 1 items passed
+            fail kdet_part: no run of its own has judged this GDS; see 'signoff help levels'
+
+The partition's ``6_final.gds`` in the flow's results carries a time of
+23:42, later than kdet_part 10's sign-off: ``make top-final`` runs
+``part-views``, whose ``finish`` step let ORFS merge the partition's GDS
+again, and the file's bytes changed (its header holds the write time),
+while the copy beside the views, which the top's GDS merges, kept the old
+bytes. A partition run on the current file was started; the fault checks
+of this top run had not ended when this was written.

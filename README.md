@@ -30,22 +30,24 @@ record among them).
 The top is not signed off. Run kdet_top 15 is kdet_top 14's route with the
 second version of the closure ECO (`flow/eco/closure_eco.tcl`, six
 closures, `runs/top-15-closure.rst`). Its sixth closure (commit 1225bf9,
-`make top-final NUM_CORES=10`) passes sign-off's slack, clocks, routing and
-LVS groups (`signoff run --only routing,lvs,slack,clocks`): setup +11.0 ps
-at SS, hold +10.3 ps at FF, clock slew and port skew within their limits,
-the router check and the GDS against the database clean. Its full sign-off
-has not been run: the third closure's run (stopped after IR) passed setup,
-hold, clocks, slew, IR, RTL comparison, equivalence, bench, coverage, power
-and gate-level simulation and failed routing (the closure had written its
+`make top-final NUM_CORES=10`) went through a whole sign-off (`signoff run
+signoff/kdet_top.toml -j 12 --record` on the tree of commit 5d76a57): every
+group that had finished at this writing passes (setup +11.0 ps at SS, hold
++10.3 ps at FF, clocks, port skew, slew, routing, LVS, DRC, IR drop, RTL
+comparison, equivalence, bench, coverage, mutants, power, gate-level
+simulation, goals) except `levels`: the partition's GDS in the flow's
+results was written again (same layout, new bytes) by `make top-final`,
+whose `part-views` step lets ORFS redo the partition's GDS merge, after the
+partition's own sign-off, so no partition run had judged that file. A new
+partition run on it was in progress; the fault checks of the top run had
+not ended. The third closure had failed routing (the closure wrote its
 database after an extraction, which takes the detailed router's patches
 out) and LVS (the GDS writer dropped 6 nm at the router's 3 nm end stubs);
-the sixth closure fixes both. DRC and the fault checks have not run on
-kdet_top 15. Flat timing over all levels, with both sides of each crossing
-net joined (own 03, on kdet_top 14), passes across the partitions' edges.
-The top's ECO revision was retimed on ECO 03's views (sixth closure) and
-not signed off,
-and release 1.0 has not been made. Every miss stands in `signoff/pending`
-with its figure.
+the sixth closure fixes both. Flat timing over all levels, with both sides
+of each crossing net joined (own 03, on kdet_top 14), passes across the
+partitions' edges. The top's ECO revision was retimed on ECO 03's views
+(sixth closure) and not signed off, and release 1.0 has not been made.
+Every miss stands in `signoff/pending` with its figure.
 
 ## RTL freeze
 
@@ -66,12 +68,9 @@ corner (FF) for hold unless stated. The partition's come from run kdet_part
 commit 2664d8c), repeated to the same figures by kdet_part 10 (flow of
 commit ada6a89, sign-off at 0a69138); the ECO partition's from ECO 03
 (script of commit 622f4c4, sign-off recorded in commit 932ce71); the top's
-from the partial sign-off of kdet_top 15's sixth closure (closure script of
-commit 1225bf9, `--only routing,lvs,slack,clocks` on the tree of commit
-8211014) and, for the groups that the sixth closure has not run, from the
-sign-off of the third closure (script of commit 622f4c4, run with
-`--record` and stopped after its IR group, so DRC, faults, mutants and the
-record did not run) on kdet_part 10's views; flat timing and the clock tree
+from the whole sign-off of kdet_top 15's sixth closure (closure script of
+commit 1225bf9, run on the tree of commit 5d76a57, its fault checks not
+ended at this writing) on kdet_part 10's views; flat timing and the clock tree
 over all levels from the own scripts on kdet_top 14 with kdet_part 10
 (sign-off's extraction of both, crossing nets joined, run own 03). The SRAM views are typical only, so paths through the SRAMs
 are estimates, and the top is timed by the partition's views. `runs/` holds
@@ -95,10 +94,10 @@ partition.
 | hold, `kdet_top` | 0 ps | +10.3 ps (FF), +35.8 ps (SS) | kdet_top 15, sixth closure |
 | clock-pin slew, `kdet_top` | 60 ps at TT | passes (the 2 pins of kdet_top 14 moved to a nearer leaf) | kdet_top 15, sixth closure |
 | port skew, `kdet_top` | 50 ps | passes | kdet_top 15, sixth closure |
-| signal slew, `kdet_top` | 320 ps | passes (electrical group) | kdet_top 15, third closure |
-| static IR drop, `kdet_top` | 1.75% at the top | passes (VDD 1.47%, VSS 1.55% in kdet_top 14) | kdet_top 15, third closure |
-| RTL comparison, equivalence, gate-level simulation, power, `kdet_top` | sign-off's | pass | kdet_top 15, third closure |
-| LVS and routing, `kdet_top` | clean | pass (third closure: 11 shapes missing from the GDS, 34,103 router-check markers); DRC not run | kdet_top 15, sixth closure |
+| signal slew, `kdet_top` | 320 ps | passes (electrical group) | kdet_top 15, sixth closure |
+| static IR drop, `kdet_top` | 1.75% at the top | passes (VDD 1.47%, VSS 1.55% in kdet_top 14) | kdet_top 15, sixth closure |
+| RTL comparison, equivalence, gate-level simulation, power, `kdet_top` | sign-off's | pass | kdet_top 15, sixth closure |
+| LVS, routing and DRC, `kdet_top` | clean | pass (third closure: 11 shapes missing from the GDS, 34,103 router-check markers) | kdet_top 15, sixth closure |
 | flat timing, all levels | 0 ps | on kdet_top 14: setup +2.7 ps; hold across partition edges +26.1 ps (FF) and +55.5 ps (SS), inside +15.4 ps, at the top -2.3 ps (the miss that kdet_top 15 closes) | own 03 |
 | clock tree, all levels | measured | passes; `clk_core` skew 181.7 ps, insertion 596.6 to 778.2 ps at SS over 42,703 registers | own 03 |
 | SLVT share | at most 25% of cells | 0.71% and 0.63% of the final netlists | own 02 |
@@ -148,13 +147,11 @@ Closed:
   notes (`doc/integration.rst`).
 
 Open (`signoff/pending` lists each sign-off miss with its figure):
-- The top's full sign-off on kdet_top 15's sixth closure has not been
-  run: DRC, faults, mutants, IR, power, gate-level simulation and the
-  record were last run on the third closure (DRC and faults not at all),
-  and flat timing on kdet_top 14. A full run with `--record` was started on
-  it at this landing.
-- The top's DRC and fault checks have not run on a final top since kdet_top
-  10; the top's ECO revision has not been signed off; release 1.0 has not
+- `kdet_top:levels`: the top's whole sign-off on the sixth closure fails
+  only `levels` (the partition's GDS bytes changed after its sign-off, see
+  above); its fault checks had not ended at this writing, and flat timing
+  has not been run on kdet_top 15.
+- The top's ECO revision has not been signed off; release 1.0 has not
   been made: of the four release runs, the two partitions' pass and the two
   tops' have not been run.
 - `gain_noise`: the SINR of the gain passes leaves out the noise that the
