@@ -32,19 +32,20 @@ kdet_part_eco,setup_slack_ns,0.015598
 kdet_part_eco,synth_cells,75136
 kdet_part_eco,timed_endpoints,33448
 kdet_part_eco,wire_length_um,330613
-kdet_top,bench_cycles,151149
-kdet_top,bench_symbol_cycles,30680
+kdet_top,bench_cycles,215525
+kdet_top,bench_reload_cycles,928
+kdet_top,bench_symbol_cycles,31904
 kdet_top,bench_tone_interval_cycles,32
-kdet_top,cell_area_um2,7604.64
+kdet_top,cell_area_um2,7651.23
 kdet_top,core_area_um2,131675
 kdet_top,die_area_um2,133292
 kdet_top,excepted_endpoints,44
 kdet_top,exceptions,10
-kdet_top,hold_slack_ns,-0.079796
+kdet_top,hold_slack_ns,0.010265
 kdet_top,max_delays_ns,1
 kdet_top,period_ns,1
-kdet_top,power_mw,196.795
-kdet_top,setup_slack_ns,-0.049516
-kdet_top,synth_cells,42192
-kdet_top,timed_endpoints,45838
-kdet_top,wire_length_um,466133
+kdet_top,power_mw,37.0676
+kdet_top,setup_slack_ns,0.011025
+kdet_top,synth_cells,42340
+kdet_top,timed_endpoints,45880
+kdet_top,wire_length_um,456595

@@ -31,16 +31,16 @@ The top is not signed off. Run kdet_top 15 is kdet_top 14's route with the
 second version of the closure ECO (`flow/eco/closure_eco.tcl`, six
 closures, `runs/top-15-closure.rst`). Its sixth closure (commit 1225bf9,
 `make top-final NUM_CORES=10`) went through a whole sign-off (`signoff run
-signoff/kdet_top.toml -j 12 --record` on the tree of commit 5d76a57): every
-group that had finished at this writing passes (setup +11.0 ps at SS, hold
-+10.3 ps at FF, clocks, port skew, slew, routing, LVS, DRC, IR drop, RTL
-comparison, equivalence, bench, coverage, mutants, power, gate-level
-simulation, goals) except `levels`: the partition's GDS in the flow's
+signoff/kdet_top.toml -j 12 --record` on the tree of commit 5d76a57,
+figures recorded in `runs/signoff.csv`): `SIGNOFF FAIL kdet_top: 29
+passed; failed: levels`. Setup +11.0 ps at SS, hold +10.3 ps at FF, clocks,
+port skew, slew, routing, LVS, DRC, IR drop, RTL comparison, equivalence,
+bench, coverage, mutants, power (37.1 mW), gate-level simulation, goals and
+all five planted faults pass; `levels` fails: the partition's GDS in the flow's
 results was written again (same layout, new bytes) by `make top-final`,
 whose `part-views` step lets ORFS redo the partition's GDS merge, after the
 partition's own sign-off, so no partition run had judged that file. A new
-partition run on it was in progress; the fault checks of the top run had
-not ended. The third closure had failed routing (the closure wrote its
+partition run on it was in progress. The third closure had failed routing (the closure wrote its
 database after an extraction, which takes the detailed router's patches
 out) and LVS (the GDS writer dropped 6 nm at the router's 3 nm end stubs);
 the sixth closure fixes both. Flat timing over all levels, with both sides
@@ -69,8 +69,7 @@ commit 2664d8c), repeated to the same figures by kdet_part 10 (flow of
 commit ada6a89, sign-off at 0a69138); the ECO partition's from ECO 03
 (script of commit 622f4c4, sign-off recorded in commit 932ce71); the top's
 from the whole sign-off of kdet_top 15's sixth closure (closure script of
-commit 1225bf9, run on the tree of commit 5d76a57, its fault checks not
-ended at this writing) on kdet_part 10's views; flat timing and the clock tree
+commit 1225bf9, run on the tree of commit 5d76a57) on kdet_part 10's views; flat timing and the clock tree
 over all levels from the own scripts on kdet_top 14 with kdet_part 10
 (sign-off's extraction of both, crossing nets joined, run own 03). The SRAM views are typical only, so paths through the SRAMs
 are estimates, and the top is timed by the partition's views. `runs/` holds
@@ -149,8 +148,8 @@ Closed:
 Open (`signoff/pending` lists each sign-off miss with its figure):
 - `kdet_top:levels`: the top's whole sign-off on the sixth closure fails
   only `levels` (the partition's GDS bytes changed after its sign-off, see
-  above); its fault checks had not ended at this writing, and flat timing
-  has not been run on kdet_top 15.
+  above); flat timing has not been run on kdet_top 15 by the own scripts,
+  though sign-off's fault check ran it on the flow's files.
 - The top's ECO revision has not been signed off; release 1.0 has not
   been made: of the four release runs, the two partitions' pass and the two
   tops' have not been run.
