@@ -179,3 +179,8 @@ again, and the file's bytes changed (its header holds the write time),
 while the copy beside the views, which the top's GDS merges, kept the old
 bytes. A partition run on the current file was started; the fault checks
 of this top run had not ended when this was written.
+
+A new ``signoff run signoff/kdet_part.toml -j 8`` on the partition's current
+GDS gave ``SIGNOFF PASS kdet_part: 29 passed`` (record within 2%), and
+``signoff run signoff/kdet_top.toml --only levels`` then failed only on the
+pending row ``kdet_top:levels``, which this record's commit removes.

@@ -40,7 +40,10 @@ all five planted faults pass; `levels` fails: the partition's GDS in the flow's
 results was written again (same layout, new bytes) by `make top-final`,
 whose `part-views` step lets ORFS redo the partition's GDS merge, after the
 partition's own sign-off, so no partition run had judged that file. A new
-partition run on it was in progress. The third closure had failed routing (the closure wrote its
+`signoff run signoff/kdet_part.toml` on that file gives `SIGNOFF PASS
+kdet_part` (29 checks), and `signoff run signoff/kdet_top.toml --only
+levels` then passes. Every group of the top has so passed on the sixth
+closure, but no single whole run has yet said `SIGNOFF PASS kdet_top`. The third closure had failed routing (the closure wrote its
 database after an extraction, which takes the detailed router's patches
 out) and LVS (the GDS writer dropped 6 nm at the router's 3 nm end stubs);
 the sixth closure fixes both. Flat timing over all levels, with both sides
@@ -146,9 +149,10 @@ Closed:
   notes (`doc/integration.rst`).
 
 Open (`signoff/pending` lists each sign-off miss with its figure):
-- `kdet_top:levels`: the top's whole sign-off on the sixth closure fails
-  only `levels` (the partition's GDS bytes changed after its sign-off, see
-  above); flat timing has not been run on kdet_top 15 by the own scripts,
+- The top's whole sign-off in one run: the sixth closure failed only
+  `levels` (the partition's GDS bytes changed after its sign-off, see
+  above), which passes after a new partition run; one whole run that says
+  `SIGNOFF PASS kdet_top` is the next step. Flat timing has not been run on kdet_top 15 by the own scripts,
   though sign-off's fault check ran it on the flow's files.
 - The top's ECO revision has not been signed off; release 1.0 has not
   been made: of the four release runs, the two partitions' pass and the two
