@@ -22,6 +22,16 @@ PART_RESULTS = $(BUILD)/part/results/asap7/kdet_part/base
 TOP_RESULTS = $(BUILD)/top/results/asap7/kdet_top/base
 PART_VIEWS = $(BUILD)/part/views
 
+# A level's final stage runs as ORFS decides. ORFS's finish target merges
+# the GDS again on every call (it waits on a phony check), which gave a
+# signed-off partition's GDS new bytes, same layout, under the top, whose
+# levels check then found no run that had judged it. The merge runs only when
+# the GDS is missing or older than the final DEF.
+define final_stage
+	$(1) $(2)/6_final.v $(2)/6_final.sdc
+	if [ ! $(2)/6_final.gds -nt $(2)/6_final.def ]; then $(1) finish; fi
+endef
+
 .PHONY: all part part-synth part-views part-floorplan part-global-place part-place part-cts part-route part-final \
 	part-views top top-synth top-floorplan top-place top-cts top-route top-final \
 	check-part check-top ci-flow report-part report-top images
@@ -51,7 +61,7 @@ part-route:
 	$(PART) route
 
 part-final:
-	$(PART) finish
+	$(call final_stage,$(PART),$(PART_RESULTS))
 
 # The top reads the routed partition as a macro: its abstract LEF and one
 # timing model a corner, each corner in a session of its own, with the flow's
@@ -91,7 +101,7 @@ part-views:
 ifeq ($(VIEWS_FROM),gp)
 	$(PART) $(VIEWS_ODB)
 else
-	$(PART) finish
+	$(call final_stage,$(PART),$(PART_RESULTS))
 endif
 	$(MAKE) --no-print-directory $(PART_VIEWS)/kdet_part.lef VIEWS_FROM=$(VIEWS_FROM)
 
@@ -115,7 +125,7 @@ top-route: part-views
 	$(TOP) route
 
 top-final: part-views
-	$(TOP) finish
+	$(call final_stage,$(TOP),$(TOP_RESULTS))
 
 # checks
 # Each level's placed database is held to its constraints in every mode
@@ -195,7 +205,9 @@ early-top: top-synth
 	signoff run signoff/kdet_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/early_top
 
 # Every level to GDS, then sign-off and the own checks. Each part runs even
-# when one before it fails, and make fails if any of them did.
+# when one before it fails, and make fails if any of them did. Once the
+# partition and its views are built, its sign-off runs beside the top's
+# build.
 signoff-part: part-final
 	signoff run signoff/kdet_part.toml
 
@@ -204,8 +216,8 @@ signoff-top: top-final
 
 signoff:
 	status=0; \
-	$(MAKE) signoff-part || status=1; \
-	$(MAKE) signoff-top || status=1; \
+	$(MAKE) part-views || status=1; \
+	$(MAKE) -j2 -k signoff-part signoff-top || status=1; \
 	$(MAKE) -k fourstate own-checks check-part check-top || status=1; \
 	exit $$status
 

@@ -19,12 +19,15 @@ gds = "$eco/top/6_final.gds"
 # expected; one that the ECO layout needs is listed under except, by the name
 # that the check prints, with its reason.
 # The ECO changes no cell, wire or pin of the top (the ECO partition keeps
-# the base abstract, byte for byte), so files.odb is the base's database
-# itself, and sign-off does not compare a start with an identical file. The
-# start is therefore the base's DEF, written from that database by the
-# flow's final stage: the comparison then reads two forms of one layout.
+# the base abstract, byte for byte), so files.odb is the base's final
+# database itself, and sign-off does not compare a start with an identical
+# file. OpenROAD cannot read back the base's DEF (its soft, partial placement
+# blockages stop the parser). The start is therefore the base's 6_1_fill.odb,
+# the closure's database from which the flow's final report wrote
+# 6_final.odb: other bytes, the same layout, so the comparison shows what the
+# ECO revision changed against the base's last edit.
 [frozen]
-start = "$flow/top/results/asap7/kdet_top/base/6_final.def"
+start = "$flow/top/results/asap7/kdet_top/base/6_1_fill.odb"
 keep = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 reason = "the ECO of the specification freezes the base placement and clock tree, and the chip's spine reaches the top's pins unchanged"
 
