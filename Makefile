@@ -204,10 +204,11 @@ early-part: ci-flow
 early-top: top-synth
 	signoff run signoff/kdet_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/early_top
 
-# Every level to GDS, then sign-off and the own checks. Each part runs even
-# when one before it fails, and make fails if any of them did. Once the
-# partition and its views are built, its sign-off runs beside the top's
-# build.
+# Every level to GDS, then sign-off and the own checks, and make fails if any
+# of them did. Once the partition and its views are built, its sign-off runs
+# beside the top's build, which then finds the partition up to date. Without
+# them neither level's sign-off can run, and the two would otherwise build the
+# partition at once in one folder; the own checks run in either case.
 signoff-part: part-final
 	signoff run signoff/kdet_part.toml
 
@@ -216,8 +217,11 @@ signoff-top: top-final
 
 signoff:
 	status=0; \
-	$(MAKE) part-views || status=1; \
-	$(MAKE) -j2 -k signoff-part signoff-top || status=1; \
+	if $(MAKE) part-views; then \
+		$(MAKE) -j2 -k signoff-part signoff-top || status=1; \
+	else \
+		echo "signoff: the partition or its views failed, so neither level is signed off"; status=1; \
+	fi; \
 	$(MAKE) -k fourstate own-checks check-part check-top || status=1; \
 	exit $$status
 
