@@ -3,6 +3,13 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES = 8
 export OMP_NUM_THREADS = $(NUM_CORES)
+# The detailed router's result depends on its thread count. Every stage ran
+# at 8 threads but two: the top's final stage, whose closure ECO routes every
+# net again (kdet_top 15), at 10, and the partition's ECO (ECO 03) at 6, to
+# fit its 28 GB beside other runs. They are pinned here so that make repeats
+# those layouts.
+TOP_FINAL_CORES = 10
+ECO_PART_CORES = 6
 
 # The platform sets DONT_USE_CELLS and PLATFORM_TCL itself, so ours go on the
 # command line. DFFHQx4 has no scan twin.
@@ -125,7 +132,7 @@ top-route: part-views
 	$(TOP) route
 
 top-final: part-views
-	$(call final_stage,$(TOP),$(TOP_RESULTS))
+	$(call final_stage,$(TOP) NUM_CORES=$(TOP_FINAL_CORES),$(TOP_RESULTS))
 
 # checks
 # Each level's placed database is held to its constraints in every mode

@@ -38,7 +38,7 @@ $(ECO_PART_RESULTS)/inputs.sha256: $(if $(filter file,$(origin ECO_BASE_PART)),p
 # The script writes its results before it judges the route, so a failed
 # run's database is deleted, or make would take it as current.
 $(ECO_PART_RESULTS)/6_final.odb: $(ECO_PART_RESULTS)/inputs.sha256
-	$(ECO_PART_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco/part_eco.tcl RUN_LOG_NAME_STEM=part_eco \
+	$(ECO_PART_FLOW) NUM_CORES=$(ECO_PART_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco/part_eco.tcl RUN_LOG_NAME_STEM=part_eco \
 		KDET_ECO_BASE=$(ECO_BASE_PART) || { rm -f $@; exit 1; }
 
 $(ECO_PART_RESULTS)/6_final.gds: $(ECO_PART_RESULTS)/6_final.odb
