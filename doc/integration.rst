@@ -71,8 +71,8 @@ spread between the earliest and the latest arrival late. On kdet_part 10,
 ``make part-output-spread`` measured that spread over the 93 registered
 outputs at 8.8 ps on the mean and 12.0 ps at most at FF (``scan_out[0]``),
 17.1 and 21.6 ps at SS. Hold across the partition's edge in flat timing of
-both netlists, which reads the real arrivals, passes on kdet_top 14 with
-kdet_part 10 (own 03: +26.1 ps at FF, +55.5 ps at SS).
+both netlists, which reads the real arrivals, passes on kdet_top 15's sixth
+closure with kdet_part 10 (own 04: +26.2 ps at FF, +57.3 ps at SS).
 
 The models' clock tree arcs do not give the insertion delay, so each corner
 also has a latency file, in ps from the clock pin. The partition's has one
@@ -453,8 +453,11 @@ the derate (0.90 early, 1.10 late). This has four consequences:
   figures do not depend on the SRAM views.
 * The GDS holds the SRAMs as empty cells, so the chip's DRC and LVS cannot
   check inside them.
-* The top is timed on the partition's models, so its figures are estimates
-  until flat timing over all levels is measured on the final layouts.
+* Sign-off times the top on the partition's models. Flat timing over all
+  levels on the final layouts (own 04: kdet_top 15's sixth closure with
+  kdet_part 10) gives the same worst setup and hold as sign-off, +11.0 ps
+  and +10.3 ps, both on the top's own paths, and +15.4 ps of hold inside
+  the partitions; paths through the SRAMs remain estimates there too.
 
 Open items
 ==========
