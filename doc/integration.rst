@@ -118,7 +118,8 @@ arrival, and the exceptions name the final netlist's instances.
      - ECO 03 top
      - Written by ``make handoff`` from ``make eco-top``: kdet_top 15's
        sixth closure with its placement, tree and wires unchanged, retimed
-       on ECO 03's views and with ECO 03's GDS; not signed off.
+       on ECO 03's views and with ECO 03's GDS (``SIGNOFF PASS
+       kdet_top_eco``, 0 cells added or moved).
 
 Pins
 ====
@@ -462,19 +463,19 @@ the derate (0.90 early, 1.10 late). This has four consequences:
 Open items
 ==========
 
-The block is not signed off. The list gives what is open, and the project's
-pending list keeps each sign-off miss with its figure.
+The block is not signed off as a whole, and release 1.0 has not been
+made. The partition is signed off in both revisions (kdet_part 10, and ECO
+03 with 12 cells added and none moved), each with ``SIGNOFF PASS`` under
+``signoff run --release``, and the top's ECO revision on ECO 03 (0 cells
+added or moved) with ``SIGNOFF PASS kdet_top_eco``. The base top, kdet_top
+15's sixth closure, has passed every check of sign-off, but its one whole
+release run failed the record of its power, which has been recorded again
+since. Flat timing over all levels on the final layouts passes (own 04). The
+list gives what is still open; the project's pending list keeps each
+sign-off miss with its figure.
 
-* The partition is signed off in both revisions: kdet_part 10 (base) and
-  ECO 03 (``SIGNOFF PASS kdet_part_eco``, 12 cells added, none moved).
-* The top, kdet_top 15 on kdet_part 10's views: its sixth closure passes
-  sign-off's slack (setup +11.0 ps, hold +10.3 ps at FF), clocks, routing
-  and LVS groups; the rest of its sign-off has not been run (the third
-  closure passed IR drop, RTL comparison, equivalence, power and
-  gate-level simulation; DRC and the fault checks have not run on either).
-* Flat timing over all levels, with both sides of each crossing net joined,
-  passes across the partitions' edges on kdet_top 14 (own 03); it has not
-  been run on kdet_top 15.
+* A whole run that says ``SIGNOFF PASS kdet_top``, and the release runs of
+  both tops.
 * The SINR of the gain passes leaves out the noise that the Richardson steps
   carry over from other users, so the LLRs of strongly coupled users at two
   or more iterations are too large, though their signs are right.
@@ -482,5 +483,6 @@ pending list keeps each sign-off miss with its figure.
   the reset but dispatched after it, for lack of a staging credit, opens a
   new round that the first tones after the reset join. The testbench does
   not reach this case.
-* The top's ECO revision has not been signed off, and release 1.0 has not
-  been made.
+* The build has not been run in one piece from a clean checkout (``make
+  signoff`` and ``make handoff``); the views above were written by ``make
+  handoff`` on the built levels.

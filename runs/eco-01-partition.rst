@@ -140,3 +140,39 @@ antennas                    0
 slack, flow's extraction    before: setup +14.6 ps, hold +15.4 ps;
                             after: setup +15.6 ps, hold +16.8 ps
 ==========================  ==========================================
+
+The ECO top
+===========
+
+``make eco-top`` times kdet_top 15's sixth closure on ECO 03's views. The
+ECO partition keeps the base abstract byte for byte (make compares the two
+LEFs), and the top meets timing on the new models with no edit, so the ECO
+top's database is the base top's final database, unchanged, and its GDS
+merges ECO 03's GDS in place of the base partition's. Sign-off does not
+compare a frozen start with an identical file ("frozen.start is the final
+layout itself"), and OpenROAD does not read back the base top's DEF (its
+soft, partial placement blockages stop the parser), so
+``signoff/kdet_top_eco.toml`` names the base top's ``6_1_fill.odb`` as the
+start: the closure's database, from which the final report wrote
+``6_final.odb`` with other bytes and the same layout.
+
+``signoff run signoff/kdet_top_eco.toml -j 6 --record`` on the tree of commit
+a88b208, beside the top's release run: ``SIGNOFF PASS kdet_top_eco: 31
+passed``, recorded in ``runs/signoff.csv``.
+
+==========================  ==========================================
+item                        kdet_top_eco, sign-off
+==========================  ==========================================
+frozen                      6 of 6 (placement, clock tree, ports, pins,
+                            pin order, outline)
+cells added, moved          0, 0 (goal ``eco_cells_added_moved`` at most
+                            200)
+cells resized, removed      0, 0
+nets rerouted               0
+equivalence                 passes, against the base synthesis (the
+                            top's RTL is the same in both revisions)
+levels                      passes on kdet_part_eco's run
+slack                       setup +11.0 ps (SS), hold +10.3 ps (FF),
+                            the same top paths as the base
+power                       209.9 mW at TT, four ECO partitions included
+==========================  ==========================================

@@ -442,21 +442,83 @@ macros, both over the core.
      - eco-01-partition
    * - kdet_top 15
      - kdet_top 14's route with the closure ECO's second version (six
-       closures); partial sign-off of the sixth (slack, clocks, routing,
-       LVS pass)
+       closures); whole sign-off and release runs of the sixth (the
+       first release run failed only the power record; the second was cut
+       off by a machine shutdown)
      - +11.0 (sign-off, SS, sixth closure)
      - 0
      - +10.3 (sign-off, FF, sixth closure)
      - 0 (global route, M6 at 16%)
-     - 0 router markers, sign-off's router check and LVS pass (third
-       closure: 34,103 markers, 11 shapes missing); DRC not run
-     - not taken
+     - 0 router markers, sign-off's routing, LVS and DRC pass (third
+       closure: 34,103 markers, 11 shapes missing)
+     - 7,651 (sign-off)
      - not taken
      - top-15-closure
+   * - ECO top
+     - kdet_top 15's sixth closure on ECO 03's views and GDS: 0 cells
+       added or moved; SIGNOFF PASS (31 checks, recorded)
+     - +11.0 (sign-off, SS)
+     - 0
+     - +10.3 (sign-off, FF)
+     - n/a
+     - DRC, LVS and routing pass
+     - 7,651 (sign-off)
+     - not taken
+     - eco-01-partition
+   * - own 04
+     - own checks on kdet_top 15's sixth closure with kdet_part 10
+       (sign-off's netlists and parasitics): flat timing, clock tree, scan
+       shift and SLVT share pass
+     - +11.0 (flat, func SS)
+     - n/a
+     - +10.3 (flat, FF, at the top; +26.2 across edges)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - own-04-top-15
+   * - make 01
+     - ``make signoff`` from a clean clone of a88b208 beside two sign-off
+       runs: the partition repeated kdet_part 10 through global route; its
+       detailed route was killed for memory, and the run stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - n/a
+     - n/a
+     - make-01-clean-signoff
    * - CI 14
      - ``.ci/run`` from a clean clone of 622f4c4, empty HOME, lowest
        priority beside the top's closure and two sign-offs: 11 passed
        (61.6 min)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - n/a
+     - n/a
+     - this table
+   * - CI 15
+     - ``.ci/run`` with the flow's strand beside the function runs, from a
+       clean clone of b19daff beside two sign-offs in their fault checks:
+       9 passed, 2 failed (the partition's global placement killed for
+       memory, so its early check had no database; 45.5 min)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - n/a
+     - n/a
+     - this table
+   * - CI 16
+     - ``.ci/run`` with the flow's strand beside the function runs, from a
+       clean clone of ccab5bf, empty HOME, lowest priority beside two
+       release runs: 11 passed (48.4 min; the steps' own times add up to
+       93.6 min)
      - n/a
      - n/a
      - n/a

@@ -184,3 +184,36 @@ A new ``signoff run signoff/kdet_part.toml -j 8`` on the partition's current
 GDS gave ``SIGNOFF PASS kdet_part: 29 passed`` (record within 2%), and
 ``signoff run signoff/kdet_top.toml --only levels`` then failed only on the
 pending row ``kdet_top:levels``, which this record's commit removes.
+
+Release runs of the sixth closure
+=================================
+
+Nothing rewrote the partition's GDS after its last run (the same SHA-256 in
+the flow's results and in kdet_part's report). ``signoff run
+signoff/kdet_top.toml -j 8 --release`` on the tree of commit 896a928 (out
+``build/signoff/kdet_top_release``), beside the ECO top's sign-off and make
+01, took 3 hours and passed every check but the record::
+
+    PASS  levels       1 of 1 items passed
+    PASS  faults       5 of 5 items passed, 4344 s
+    FAIL  record       18 of 19 items passed
+            fail power_mw: 209.86, recorded as 37.068 (within 0.741)
+    SIGNOFF FAIL kdet_top (not signed off): 30 passed; failed: record
+
+The power check counts each placed partition with the power of its own run
+once ``levels`` has judged that run's GDS: 37.1 mW at the top and 4 x 43.2
+mW in the partitions. The recorded 37.1 mW came from the whole run of the
+previous session, whose ``levels`` failed, so the partitions were left out
+of it. ``signoff run signoff/kdet_top.toml --only power --record`` renewed
+the figure (209.86 mW); every other figure of the release run lies within 2%
+of the record (setup +11.0 ps, hold +10.3 ps, 45,880 timed endpoints,
+456,595 um of wire, 7,651 um2 of cells).
+
+The second release runs, ``signoff run signoff/kdet_top.toml -j 7
+--release`` and ``signoff run signoff/kdet_top_eco.toml -j 7 --release`` on
+the tree of commit ccab5bf, ran side by side for about 1 hour 30 minutes. By
+their logs, read at that point, every check that had ended had passed, up
+to and including the gate-level simulation; mutants, DRC, the planted
+faults and the record had not ended. A shutdown of the machine then cut
+both off, and their logs and reports were lost with the build folder, so
+neither run gave a verdict.

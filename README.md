@@ -11,46 +11,49 @@ core clock. It is built for ASAP7 with OpenROAD-flow-scripts as one top level,
 
 <img src="runs/kdet_part_route.png" width="160" alt="kdet_part routed, run kdet_part 09"> <img src="runs/kdet_top_route.png" width="420" alt="kdet_top routed, run kdet_top 15, sixth closure">
 
-**Status: not signed off.** The partition is signed off, in both
-revisions. The base partition, run kdet_part 10 (kdet_part 09 built again
-from an empty build folder), gives `SIGNOFF PASS kdet_part` with all 28
-checks (setup +14.6 ps, hold +15.4 ps, IR drop 0.59%, clocks, slew, DRC,
-LVS, RTL comparison, equivalence, bench, coverage, mutants and gate-level
-simulation), with the recorded figures of kdet_part 09 (`runs/signoff.csv`).
-The ECO revision of the partition, run ECO 03 (the half step for users
-whose reciprocal is 4.0 or more, on kdet_part 10's routed database: 12 cells
-added, none moved), gives `SIGNOFF PASS kdet_part_eco` with 29 checks
-(frozen, equivalence with the patched RTL, setup +15.6 ps, hold +16.8 ps,
-signal slew within its limit), recorded in commit 932ce71 (the run was made on
-the tree of commit 622f4c4). Both partition configurations also pass
-`signoff run --release` (on the tree of commit 932ce71: `SIGNOFF PASS
-kdet_part`, 29 checks, and `SIGNOFF PASS kdet_part_eco`, 30 checks, the
-record among them).
+**Status: not signed off; release 1.0 not made.** The partition is signed
+off in both revisions, and the top's ECO revision is signed off; the base
+top has passed every check, but not all in one run. The table gives the
+latest whole run of each configuration:
 
-The top is not signed off. Run kdet_top 15 is kdet_top 14's route with the
-second version of the closure ECO (`flow/eco/closure_eco.tcl`, six
-closures, `runs/top-15-closure.rst`). Its sixth closure (commit 1225bf9,
-`make top-final NUM_CORES=10`) went through a whole sign-off (`signoff run
-signoff/kdet_top.toml -j 12 --record` on the tree of commit 5d76a57,
-figures recorded in `runs/signoff.csv`): `SIGNOFF FAIL kdet_top: 29
-passed; failed: levels`. Setup +11.0 ps at SS, hold +10.3 ps at FF, clocks,
-port skew, slew, routing, LVS, DRC, IR drop, RTL comparison, equivalence,
-bench, coverage, mutants, power (37.1 mW), gate-level simulation, goals and
-all five planted faults pass; `levels` fails: the partition's GDS in the flow's
-results was written again (same layout, new bytes) by `make top-final`,
-whose `part-views` step lets ORFS redo the partition's GDS merge, after the
-partition's own sign-off, so no partition run had judged that file. A new
-`signoff run signoff/kdet_part.toml` on that file gives `SIGNOFF PASS
-kdet_part` (29 checks), and `signoff run signoff/kdet_top.toml --only
-levels` then passes. Every group of the top has so passed on the sixth
-closure, but no single whole run has yet said `SIGNOFF PASS kdet_top`. The third closure had failed routing (the closure wrote its
-database after an extraction, which takes the detailed router's patches
-out) and LVS (the GDS writer dropped 6 nm at the router's 3 nm end stubs);
-the sixth closure fixes both. Flat timing over all levels, with both sides
-of each crossing net joined (own 03, on kdet_top 14), passes across the
-partitions' edges. The top's ECO revision was retimed on ECO 03's views
-(sixth closure) and not signed off, and release 1.0 has not been made.
-Every miss stands in `signoff/pending` with its figure.
+| configuration | layout | whole run (tree) | verdict |
+| --- | --- | --- | --- |
+| `kdet_part` | kdet_part 10 | `--release`, commit 932ce71 | `SIGNOFF PASS kdet_part`, 29 checks |
+| `kdet_part_eco` | ECO 03 on kdet_part 10 | `--release`, commit 932ce71 | `SIGNOFF PASS kdet_part_eco`, 30 checks |
+| `kdet_top` | kdet_top 15, sixth closure, on kdet_part 10 | `--release`, commit 896a928 | `SIGNOFF FAIL`: 30 passed, `record` failed (power) |
+| `kdet_top_eco` | kdet_top 15's sixth closure on ECO 03's views and GDS | `--record`, commit a88b208 | `SIGNOFF PASS kdet_top_eco`, 31 checks |
+
+The base top's release run failed only its record: the power that it
+measured, 209.9 mW with the four partitions, against the 37.1 mW recorded
+by an earlier run whose `levels` check had failed, so that the partitions
+were left out of its power. The figure was recorded again (`--only power
+--record`, commit ccab5bf). The second release runs of both tops, on the
+tree of commit ccab5bf, were cut off by a shutdown of the machine before
+their last checks, and the build folder with the layouts was lost with it.
+
+The partition, run kdet_part 10 (kdet_part 09 built again from an empty
+build folder), meets setup by +14.6 ps and hold by +15.4 ps, IR drop 0.59%,
+with clocks, slew, DRC, LVS, RTL comparison, equivalence, bench, coverage,
+mutants and gate-level simulation passing. ECO 03, the half step for users
+whose reciprocal is 4.0 or more, adds 12 cells to kdet_part 10's routed
+database and moves none (setup +15.6 ps, hold +16.8 ps). The top, run
+kdet_top 15, is kdet_top 14's route with six closures of the closure ECO
+(`flow/eco/closure_eco.tcl`, `runs/top-15-closure.rst`); its sixth meets
+setup by +11.0 ps at SS and hold by +10.3 ps at FF, with clocks, port skew,
+slew, routing, LVS, DRC, IR drop, RTL comparison, equivalence, bench,
+coverage, mutants, gate-level simulation, levels and all five planted
+faults passing, and 209.9 mW at TT with the four partitions. The ECO top is
+the same database timed on ECO 03's views: 0 cells added or moved, the same
+slack. Flat timing over all levels on the final layouts, with both sides
+of each crossing net joined (own 04), gives the same worst setup and hold as
+sign-off and passes across the partitions' edges (+26.2 ps of hold at FF).
+
+Open: a whole run that says `SIGNOFF PASS kdet_top`, and the release runs
+of both tops; one `make signoff` from a clean checkout in one piece (run make 01
+stopped at the partition's detailed routing); the SINR of the gain passes leaves out the noise carried
+over from other users (`gain_noise` in `signoff/pending`); a tone committed
+across a sample-domain flush can open a round that the fresh stream joins.
+Each is listed under What is closed and what is open.
 
 ## RTL freeze
 
@@ -71,10 +74,12 @@ corner (FF) for hold unless stated. The partition's come from run kdet_part
 commit 2664d8c), repeated to the same figures by kdet_part 10 (flow of
 commit ada6a89, sign-off at 0a69138); the ECO partition's from ECO 03
 (script of commit 622f4c4, sign-off recorded in commit 932ce71); the top's
-from the whole sign-off of kdet_top 15's sixth closure (closure script of
-commit 1225bf9, run on the tree of commit 5d76a57) on kdet_part 10's views; flat timing and the clock tree
-over all levels from the own scripts on kdet_top 14 with kdet_part 10
-(sign-off's extraction of both, crossing nets joined, run own 03). The SRAM views are typical only, so paths through the SRAMs
+from the release run of kdet_top 15's sixth closure (closure script of
+commit 1225bf9, run on the tree of commit ccab5bf) on kdet_part 10's views,
+the ECO top's from its recorded run (tree of commit a88b208); flat timing,
+the clock tree, scan shift and the SLVT share over all levels from the own
+scripts on kdet_top 15's sixth closure with kdet_part 10 (sign-off's
+netlists and extraction of both, crossing nets joined, run own 04). The SRAM views are typical only, so paths through the SRAMs
 are estimates, and the top is timed by the partition's views. `runs/` holds
 the run table and records, and `runs/signoff.csv` sign-off's figures of the
 partition.
@@ -98,11 +103,14 @@ partition.
 | port skew, `kdet_top` | 50 ps | passes | kdet_top 15, sixth closure |
 | signal slew, `kdet_top` | 320 ps | passes (electrical group) | kdet_top 15, sixth closure |
 | static IR drop, `kdet_top` | 1.75% at the top | passes (VDD 1.47%, VSS 1.55% in kdet_top 14) | kdet_top 15, sixth closure |
-| RTL comparison, equivalence, gate-level simulation, power, `kdet_top` | sign-off's | pass | kdet_top 15, sixth closure |
+| RTL comparison, equivalence, gate-level simulation, `kdet_top` | sign-off's | pass | kdet_top 15, sixth closure |
+| power, `kdet_top` | reported | 209.9 mW at TT, the four partitions' 43.2 mW each included | kdet_top 15, sixth closure |
+| ECO disturbance | at most 200 cells added or moved, each level | `kdet_part_eco` 12 added, 0 moved; `kdet_top_eco` 0, 0 | ECO 03, ECO top |
+| setup and hold, ECO revision | 0 ps | partition +15.6 ps, +16.8 ps; top +11.0 ps, +10.3 ps | ECO 03, ECO top |
 | LVS, routing and DRC, `kdet_top` | clean | pass (third closure: 11 shapes missing from the GDS, 34,103 router-check markers) | kdet_top 15, sixth closure |
-| flat timing, all levels | 0 ps | on kdet_top 14: setup +2.7 ps; hold across partition edges +26.1 ps (FF) and +55.5 ps (SS), inside +15.4 ps, at the top -2.3 ps (the miss that kdet_top 15 closes) | own 03 |
-| clock tree, all levels | measured | passes; `clk_core` skew 181.7 ps, insertion 596.6 to 778.2 ps at SS over 42,703 registers | own 03 |
-| SLVT share | at most 25% of cells | 0.71% and 0.63% of the final netlists | own 02 |
+| flat timing, all levels | 0 ps | setup +11.0 ps (func, SS), hold +10.3 ps (func, FF), both on the top's own paths; across partition edges hold +26.2 ps (FF) and +57.3 ps (SS); inside a partition +15.4 ps | own 04 |
+| clock tree, all levels | measured | passes; `clk_core` skew 167.0 ps, insertion 597.1 to 764.2 ps at SS over 42,703 registers | own 04 |
+| SLVT share | at most 25% of cells | 0.81% (partition) and 0.61% (top) of the final netlists | own 04 |
 | partition outline | frozen at 100.224 x 233.55 um | held (goal `die_area_um2` passes) | kdet_part 09 |
 | channel between partitions | at most 12 um | 10.03 um | kdet_top 03 |
 | top outline | 1.6:1, long edge north | 461.808 x 288.63 um (1.60:1) | kdet_top 03 |
@@ -126,13 +134,15 @@ Closed:
   leaf of their own root, hold buffers to 15 ps (25 ps at macro pins) on
   the flow's extraction, SLVT swaps where setup is under 10 ps, every net
   routed again, the router's 3 nm end stubs taken out, and nothing written
-  after the extraction. kdet_top 15's sixth closure passes sign-off's
-  slack (setup +11.0 ps, hold +10.3 ps), clocks, routing and LVS.
+  after the extraction. kdet_top 15's sixth closure passes every check of
+  sign-off but the record in its release run (setup +11.0 ps, hold +10.3
+  ps).
 - Flat timing over all levels (`scripts/flat_timing.sh`) now joins the two
   sides of each of the 952 nets across a partition's edge into one net
   (`scripts/spef_crossing.py`, tested by `scripts/test_spef_crossing.py` in
   CI); before, only the driver's side counted, and hold out of a partition
-  read up to 60 ps too early (own 03).
+  read up to 60 ps too early (own 03). On kdet_top 15 all four own checks
+  pass (own 04).
 - The top's clock structure (`flow/top/clock_trunk.tcl`,
   `flow/top/clock_balance.tcl`), the reset hold that shift mode times, the
   grid's reach over the strip and the top's scan chains, none longer than a
@@ -141,7 +151,16 @@ Closed:
   of the frozen RTL, the model option and the case `eco_steps`; its layout
   on the partition (`make eco-part`, ECO 03: 12 cells added, 0 moved, two of
   them slew buffers) with `SIGNOFF PASS kdet_part_eco`, recorded; its views
-  (`make eco-part-views`) and the top retimed on them (`make eco-top`).
+  (`make eco-part-views`) and the top retimed on them (`make eco-top`,
+  `SIGNOFF PASS kdet_top_eco`, recorded: 0 cells added or moved).
+- Release runs: `signoff run --release` passes on both partition
+  configurations; the base top's failed only the record of its power,
+  since recorded again (table above).
+- `make` no longer rewrites a signed-off GDS: a level's final stage merges
+  its GDS only when it is missing or older than the final DEF (ORFS's
+  `finish` merged it again on every call). The thread counts of the two
+  runs that did not use eight are pinned (the top's final stage at 10, the
+  partition's ECO at 6).
 - The hand-off views of both revisions and both levels (`make handoff`,
   into `build/handoff/`), written from kdet_part 10, ECO 03 and kdet_top
   15's sixth closure (the ECO top retimed on it by `make eco-top`: setup
@@ -149,14 +168,11 @@ Closed:
   notes (`doc/integration.rst`).
 
 Open (`signoff/pending` lists each sign-off miss with its figure):
-- The top's whole sign-off in one run: the sixth closure failed only
-  `levels` (the partition's GDS bytes changed after its sign-off, see
-  above), which passes after a new partition run; one whole run that says
-  `SIGNOFF PASS kdet_top` is the next step. Flat timing has not been run on kdet_top 15 by the own scripts,
-  though sign-off's fault check ran it on the flow's files.
-- The top's ECO revision has not been signed off; release 1.0 has not
-  been made: of the four release runs, the two partitions' pass and the two
-  tops' have not been run.
+- No whole run has yet said `SIGNOFF PASS kdet_top`: its release run on
+  the tree of commit 896a928 failed only the record of its power (recorded
+  again since), and the second release runs of both tops, on the tree of
+  commit ccab5bf, were cut off by a shutdown of the machine. Release 1.0 has
+  not been made.
 - `gain_noise`: the SINR of the gain passes leaves out the noise that the
   steps carry over from other users (design review G2).
 - A tone popped from the sample FIFO before a sample-domain flush but
@@ -165,9 +181,16 @@ Open (`signoff/pending` lists each sign-off miss with its figure):
   passes also run when a partition is idle; with passes only before a
   slot's tone it dropped a group in the `resets` runs. The fix belongs in
   the dispatcher.
-- One `make signoff` from a clean checkout has not been run in one piece:
-  this pass built the partition from an empty build folder with `make
-  part-final` and `make part-views`, and the top stage by stage.
+- One `make signoff` from a clean checkout has not been run in one piece.
+  The partition was built from an empty build folder (kdet_part 10) and the
+  top stage by stage. Run make 01 (`runs/make-01-clean-signoff.rst`), on a
+  clean clone beside two sign-off runs, repeated kdet_part 10's figures
+  through global routing; its detailed routing was killed for memory, after
+  which both levels' sign-off targets started routing the partition at
+  once (fixed: they now start only once the partition is built). The whole
+  run needs about 6.5 hours on an idle machine.
+- `make handoff` from a clean checkout has not been run in one piece; the
+  hand-off views were written by it on the built levels.
 - The cell count is 2.8 times the plan (the specification's Size section).
 
 ## Tests
@@ -180,14 +203,19 @@ lock,design,bench,coverage,mutants` on both levels, the partition's flow
 through global placement with its checks (scan chains included), and
 `signoff run --early` on the partition's placed database and on the top's
 synthesized netlist, whose partition views come from that placed database
-(`VIEWS_FROM=gp`). It ends with a line `N passed, N failed`. From a clean
-clone of commit 622f4c4, with an empty HOME and at the lowest priority
-beside the top's closure, two sign-off runs and the hand-off views, all
-eleven steps passed in 61.6 minutes (run CI 14: part function 649 s, top
-function 1,180 s, partition flow 1,377 s); from commit 3fcf3d0 on an idle
-machine the ten steps of then took 27.0 minutes (run CI 09). Later commits
-change the top's closure script, the documents, the pending list and
-`runs/signoff.csv`, which no CI step reads. The four-state step parses the
+(`VIEWS_FROM=gp`). It ends with a line `N passed, N failed`. The
+partition's flow, the top's synthesis and the two early checks run as one
+strand beside the two function runs, since neither reads the other's files.
+From a clean clone of commit ccab5bf, with an empty HOME and at the lowest
+priority beside the release runs of both tops, all eleven steps passed in
+48.4 minutes, where the steps' own times add up to 93.6 minutes (run CI 16:
+part function 852 s, top function 1,862 s, partition flow 2,290 s). Run CI
+15, the same on commit b19daff, lost the partition's global placement to the
+kernel's out-of-memory killer beside two sign-offs in their fault checks.
+On an idle machine the ten steps of commit 3fcf3d0, one after another, took
+27.0 minutes (run CI 09); no idle run of the present script has been made.
+Later commits change only the documents and `runs/`, which no CI step
+reads. The four-state step parses the
 RTL on one thread, since Yosys's parallel parsing crashed about once in six
 runs (run CI 07).
 
