@@ -18,8 +18,12 @@ PLATFORM_TCL = $(CURDIR)/flow/common/platform.tcl
 
 # Each level runs OpenROAD-flow-scripts in build/flow/<level>. stages.mk adds
 # a stamp to each stage, so that a stage also runs again when its settings or
-# hooks change content, and only then.
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/flow/common/stages.mk \
+# hooks change content, and only then. ORFS always runs serially (-j1): a
+# stage writes its .sdc beside its .odb with no rule of its own, so under the
+# -j2 of `make signoff` the top's final stage looked for 2_1_floorplan.sdc
+# and 5_1_grt.sdc before they existed and stopped (run make 02). The tools'
+# threads are NUM_CORES, not make's jobs.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/flow/common/stages.mk \
 	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)" PLATFORM_TCL=$(PLATFORM_TCL)
 BUILD ?= $(CURDIR)/build/flow
 PART = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/part/config.mk WORK_HOME=$(BUILD)/part
@@ -229,7 +233,7 @@ signoff:
 	else \
 		echo "signoff: the partition or its views failed, so neither level is signed off"; status=1; \
 	fi; \
-	$(MAKE) -k fourstate own-checks check-part check-top || status=1; \
+	$(MAKE) -k -j4 fourstate own-checks check-part check-top || status=1; \
 	exit $$status
 
 ci:
