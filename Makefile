@@ -135,7 +135,10 @@ top-cts: part-views
 top-route: part-views
 	$(TOP) route
 
+# The stages up to the route run at NUM_CORES; only the final stage, whose
+# closure routes every net again, at TOP_FINAL_CORES (kdet_top 14 and 15).
 top-final: part-views
+	$(TOP) route
 	$(call final_stage,$(TOP) NUM_CORES=$(TOP_FINAL_CORES),$(TOP_RESULTS))
 
 # checks
