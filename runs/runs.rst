@@ -489,6 +489,21 @@ macros, both over the core.
      - n/a
      - n/a
      - make-01-clean-signoff
+   * - make 02
+     - ``make signoff`` from a clean clone of ccab5bf, idle machine: the
+       partition to GDS (113 min) and SIGNOFF PASS with kdet_part 10's
+       figures; the top stopped on ORFS under make's -j2, fixed, taken up
+       at 9b6b2a9 in the same clone: the top to GDS with kdet_top 15's
+       figures; the top's sign-off had passed every check that had ended, with
+       faults and record still running, at this record
+     - +11.0 (flow, SS)
+     - 0
+     - +10.3 (flow, FF)
+     - 0 (global route)
+     - 0 router markers
+     - n/a
+     - n/a
+     - make-02-clean-signoff
    * - CI 14
      - ``.ci/run`` from a clean clone of 622f4c4, empty HOME, lowest
        priority beside the top's closure and two sign-offs: 11 passed

@@ -49,8 +49,9 @@ of each crossing net joined (own 04), gives the same worst setup and hold as
 sign-off and passes across the partitions' edges (+26.2 ps of hold at FF).
 
 Open: a whole run that says `SIGNOFF PASS kdet_top`, and the release runs
-of both tops; one `make signoff` from a clean checkout in one piece (run make 01
-stopped at the partition's detailed routing); the SINR of the gain passes leaves out the noise carried
+of both tops; one `make signoff` from a clean checkout in one piece (run make
+02 built both levels and signed off the partition, taken up once after a
+fault of the Makefile); the SINR of the gain passes leaves out the noise carried
 over from other users (`gain_noise` in `signoff/pending`); a tone committed
 across a sample-domain flush can open a round that the fresh stream joins.
 Each is listed under What is closed and what is open.
@@ -182,13 +183,20 @@ Open (`signoff/pending` lists each sign-off miss with its figure):
   slot's tone it dropped a group in the `resets` runs. The fix belongs in
   the dispatcher.
 - One `make signoff` from a clean checkout has not been run in one piece.
-  The partition was built from an empty build folder (kdet_part 10) and the
-  top stage by stage. Run make 01 (`runs/make-01-clean-signoff.rst`), on a
-  clean clone beside two sign-off runs, repeated kdet_part 10's figures
-  through global routing; its detailed routing was killed for memory, after
-  which both levels' sign-off targets started routing the partition at
-  once (fixed: they now start only once the partition is built). The whole
-  run needs about 6.5 hours on an idle machine.
+  Run make 02 (`runs/make-02-clean-signoff.rst`), on a clean clone of
+  commit ccab5bf on an idle machine, built and signed off the partition
+  (`SIGNOFF PASS kdet_part`, every recorded figure the same as kdet_part
+  10's), then stopped at the top on a fault of the Makefile (ORFS under
+  make's `-j2`), fixed with a second one in commits ed38f6e and 9b6b2a9.
+  Taken up in the same clone, it built the top to GDS with kdet_top 15's
+  figures (the same 1,350 hold buffers; setup +11.0 ps, hold +10.3 ps at FF
+  on the flow's extraction). Its sign-off of the top had passed every
+  check that had ended (drc, LVS, slack, levels among them) when this
+  commit was made, with the planted faults and the record still running. By its stage times a whole run
+  takes about 6 hours 20 minutes on this machine: the partition 2 hours,
+  the top 2 hours 25 minutes, the top's sign-off about 1 hour 40 minutes,
+  then the own checks. Run make 01 (`runs/make-01-clean-signoff.rst`) had
+  repeated kdet_part 10 through global routing.
 - `make handoff` from a clean checkout has not been run in one piece; the
   hand-off views were written by it on the built levels.
 - The cell count is 2.8 times the plan (the specification's Size section).
@@ -214,8 +222,12 @@ part function 852 s, top function 1,862 s, partition flow 2,290 s). Run CI
 kernel's out-of-memory killer beside two sign-offs in their fault checks.
 On an idle machine the ten steps of commit 3fcf3d0, one after another, took
 27.0 minutes (run CI 09); no idle run of the present script has been made.
-Later commits change only the documents and `runs/`, which no CI step
-reads. The four-state step parses the
+Later commits change the documents and `runs/`, which no CI step reads,
+and the Makefile: ORFS is called with `-j1`, the top's final stage routes
+at eight threads first, and `make signoff` runs the own checks four at a
+time. CI's flow steps call ORFS through the same variables, which run make
+02 used through every stage of both levels; `.ci/run` itself has not been
+run on these commits. The four-state step parses the
 RTL on one thread, since Yosys's parallel parsing crashed about once in six
 runs (run CI 07).
 
