@@ -72,7 +72,8 @@ spread between the earliest and the latest arrival late. On kdet_part 10,
 outputs at 8.8 ps on the mean and 12.0 ps at most at FF (``scan_out[0]``),
 17.1 and 21.6 ps at SS. Hold across the partition's edge in flat timing of
 both netlists, which reads the real arrivals, passes on kdet_top 15's sixth
-closure with kdet_part 10 (own 04: +26.2 ps at FF, +57.3 ps at SS).
+closure with kdet_part 10 (own 04, and own 05 on the released layouts:
++26.2 ps at FF, +57.3 ps at SS).
 
 The models' clock tree arcs do not give the insertion delay, so each corner
 also has a latency file, in ps from the clock pin. The partition's has one
@@ -98,28 +99,32 @@ arrival, and the exceptions name the final netlist's instances.
      - state
    * - base
      - ``kdet_part``
-     - kdet_part 10
-     - Written by ``make handoff`` from the signed-off database of kdet_part
-       10 (kdet_part 09 rebuilt to the same figures): its three models,
+     - make 02's partition (kdet_part 10's figures)
+     - Written by ``make handoff`` from the database that ``make`` built in
+       run make 02 from a clean clone, released in run release 01
+       (``SIGNOFF PASS kdet_part`` under ``--release``): its three models,
        abstract and latency files are identical to those the flow wrote for
        the top.
    * - base
      - ``kdet_top``
-     - kdet_top 15, sixth closure
-     - Written by ``make handoff`` from kdet_top 15's sixth closure, on the
-       base partition's hand-off models.
+     - make 02's top (kdet_top 15's sixth closure)
+     - Written by ``make handoff`` from make 02's top, released in run
+       release 01 (``SIGNOFF PASS kdet_top``), on the base partition's
+       hand-off models.
    * - eco
      - ``kdet_part``
-     - ECO 03
-     - Written by ``make handoff`` from ECO 03, the ECO script's run on
-       kdet_part 10.
+     - make 02's ECO partition (ECO 03's figures)
+     - Written by ``make handoff`` from ``make eco-part`` in make 02,
+       released in run release 01 (``SIGNOFF PASS kdet_part_eco``, 12 cells
+       added and none moved); its models are identical to those of ``make
+       eco-part-views``.
    * - eco
      - ``kdet_top``
-     - ECO 03 top
-     - Written by ``make handoff`` from ``make eco-top``: kdet_top 15's
-       sixth closure with its placement, tree and wires unchanged, retimed
-       on ECO 03's views and with ECO 03's GDS (``SIGNOFF PASS
-       kdet_top_eco``, 0 cells added or moved).
+     - make 02's ECO top
+     - Written by ``make handoff`` from ``make eco-top`` in make 02: the
+       base top with its placement, tree and wires unchanged, timed on the
+       ECO partition's views and with its GDS, released in run release 01
+       (``SIGNOFF PASS kdet_top_eco``, 0 cells added or moved).
 
 Pins
 ====
@@ -456,26 +461,20 @@ the derate (0.90 early, 1.10 late). This has four consequences:
   check inside them.
 * Sign-off times the top on the partition's models. Flat timing over all
   levels on the final layouts (own 04: kdet_top 15's sixth closure with
-  kdet_part 10) gives the same worst setup and hold as sign-off, +11.0 ps
+  kdet_part 10; own 05: the released layouts, the same figures) gives the same worst setup and hold as sign-off, +11.0 ps
   and +10.3 ps, both on the top's own paths, and +15.4 ps of hold inside
   the partitions; paths through the SRAMs remain estimates there too.
 
 Open items
 ==========
 
-The block is not signed off as a whole, and release 1.0 has not been
-made. The partition is signed off in both revisions (kdet_part 10, and ECO
-03 with 12 cells added and none moved), each with ``SIGNOFF PASS`` under
-``signoff run --release``, and the top's ECO revision on ECO 03 (0 cells
-added or moved) with ``SIGNOFF PASS kdet_top_eco``. The base top, kdet_top
-15's sixth closure, has passed every check of sign-off, but its one whole
-release run failed the record of its power, which has been recorded again
-since. Flat timing over all levels on the final layouts passes (own 04). The
-list gives what is still open; the project's pending list keeps each
-sign-off miss with its figure.
+Release 1.0 is signed off: ``signoff run --release`` gives ``SIGNOFF
+PASS`` on both levels in both revisions (run release 01, with the project's
+tree at commit 1a1d0b8), on the layouts that ``make`` built from a clean
+clone (run make 02), and flat timing over all levels on the same netlists
+and extraction passes (own 05). The list gives what is still open; the
+project's pending list keeps each sign-off miss with its figure.
 
-* A whole run that says ``SIGNOFF PASS kdet_top``, and the release runs of
-  both tops.
 * The SINR of the gain passes leaves out the noise that the Richardson steps
   carry over from other users, so the LLRs of strongly coupled users at two
   or more iterations are too large, though their signs are right.
@@ -484,5 +483,9 @@ sign-off miss with its figure.
   new round that the first tones after the reset join. The testbench does
   not reach this case.
 * The build has not been run in one piece from a clean checkout (``make
-  signoff`` and ``make handoff``); the views above were written by ``make
-  handoff`` on the built levels.
+  signoff`` and ``make handoff``): make 02 built every level from a clean
+  clone, taken up once after a fault of the Makefile, and the views above
+  were written by ``make handoff`` from its built levels.
+* Sign-off's RTL comparison rests on 20,000 random cycles, not on a proof,
+  for 5 of the partition's 24,931 compare points (7 in the ECO revision)
+  and 2 of the top's 33,610.

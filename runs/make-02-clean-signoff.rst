@@ -102,7 +102,11 @@ follow it::
 (with placement, size, structure, grid, design, equiv, coverage, bench,
 crossings, electrical, parasitics, corners, exceptions, constrained, sdc
 and macros passed too; lock, rebuilt, frozen and antenna not applicable).
-No verdict had been given.
+No verdict had been given. The run was then stopped in the planted faults,
+with make 02's own checks after it, and never gave a verdict: the release
+runs of all four configurations on these layouts (run release 01,
+``runs/release-01-release-1.0.rst``) and the own checks on them (own 05)
+took its place.
 
 The ECO partition beside it
 ===========================

@@ -494,8 +494,9 @@ macros, both over the core.
        partition to GDS (113 min) and SIGNOFF PASS with kdet_part 10's
        figures; the top stopped on ORFS under make's -j2, fixed, taken up
        at 9b6b2a9 in the same clone: the top to GDS with kdet_top 15's
-       figures; the top's sign-off had passed every check that had ended, with
-       faults and record still running, at this record
+       figures; the ECO levels by make eco-part, eco-part-views and
+       eco-top; the top's own sign-off passed every check that ended and was
+       stopped in its planted faults, with no verdict
      - +11.0 (flow, SS)
      - 0
      - +10.3 (flow, FF)
@@ -504,6 +505,31 @@ macros, both over the core.
      - n/a
      - n/a
      - make-02-clean-signoff
+   * - release 01
+     - ``signoff run --release`` of all four configurations, tree of
+       1a1d0b8, on make 02's layouts: SIGNOFF PASS kdet_part (29 checks),
+       kdet_part_eco (30), kdet_top (31), kdet_top_eco (32); every
+       record item within tolerance
+     - +11.0 (sign-off, SS, top); +14.6 (partition)
+     - 0
+     - +10.3 (sign-off, FF, top); +15.4 (partition)
+     - n/a
+     - 0 router markers, DRC and LVS pass at both levels
+     - 7,651 (top), 11,310 (partition), sign-off
+     - 80.0% (top), 63.8% (partition), sign-off
+     - release-01-release-1.0
+   * - own 05
+     - own checks on release 01's netlists and extraction (kdet_top and
+       kdet_part): flat timing, clock tree, scan shift and SLVT share pass,
+       the same figures as own 04
+     - +11.0 (flat, func SS)
+     - n/a
+     - +10.3 (flat, FF, at the top; +26.2 across edges)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release-01-release-1.0
    * - CI 14
      - ``.ci/run`` from a clean clone of 622f4c4, empty HOME, lowest
        priority beside the top's closure and two sign-offs: 11 passed
@@ -534,6 +560,17 @@ macros, both over the core.
        clean clone of ccab5bf, empty HOME, lowest priority beside two
        release runs: 11 passed (48.4 min; the steps' own times add up to
        93.6 min)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - n/a
+     - n/a
+     - this table
+   * - CI 17
+     - ``.ci/run`` from a clean clone of 1a1d0b8, empty HOME, beside the
+       ECO top's release run: 11 passed (20.8 min)
      - n/a
      - n/a
      - n/a

@@ -11,50 +11,45 @@ core clock. It is built for ASAP7 with OpenROAD-flow-scripts as one top level,
 
 <img src="runs/kdet_part_route.png" width="160" alt="kdet_part routed, run kdet_part 09"> <img src="runs/kdet_top_route.png" width="420" alt="kdet_top routed, run kdet_top 15, sixth closure">
 
-**Status: not signed off; release 1.0 not made.** The partition is signed
-off in both revisions, and the top's ECO revision is signed off; the base
-top has passed every check, but not all in one run. The table gives the
-latest whole run of each configuration:
+**Status: release 1.0, signed off at both levels in both revisions.** Run
+release 01 (`runs/release-01-release-1.0.rst`) ran `signoff run --release`
+on the four configurations with the project's tree at commit 1a1d0b8, on
+the layouts that `make` built from a clean clone (run make 02):
 
-| configuration | layout | whole run (tree) | verdict |
+| configuration | layout | release run (tree) | verdict |
 | --- | --- | --- | --- |
-| `kdet_part` | kdet_part 10 | `--release`, commit 932ce71 | `SIGNOFF PASS kdet_part`, 29 checks |
-| `kdet_part_eco` | ECO 03 on kdet_part 10 | `--release`, commit 932ce71 | `SIGNOFF PASS kdet_part_eco`, 30 checks |
-| `kdet_top` | kdet_top 15, sixth closure, on kdet_part 10 | `--release`, commit 896a928 | `SIGNOFF FAIL`: 30 passed, `record` failed (power) |
-| `kdet_top_eco` | kdet_top 15's sixth closure on ECO 03's views and GDS | `--record`, commit a88b208 | `SIGNOFF PASS kdet_top_eco`, 31 checks |
+| `kdet_part` | make 02's partition (kdet_part 10's figures) | `--release`, commit 1a1d0b8 | `SIGNOFF PASS kdet_part`, 29 checks |
+| `kdet_part_eco` | make 02's ECO partition (ECO 03's figures) | `--release`, commit 1a1d0b8 | `SIGNOFF PASS kdet_part_eco`, 30 checks |
+| `kdet_top` | make 02's top (kdet_top 15's sixth closure, figure for figure) | `--release`, commit 1a1d0b8 | `SIGNOFF PASS kdet_top`, 31 checks |
+| `kdet_top_eco` | make 02's ECO top (`make eco-top` on the ECO partition) | `--release`, commit 1a1d0b8 | `SIGNOFF PASS kdet_top_eco`, 32 checks |
 
-The base top's release run failed only its record: the power that it
-measured, 209.9 mW with the four partitions, against the 37.1 mW recorded
-by an earlier run whose `levels` check had failed, so that the partitions
-were left out of its power. The figure was recorded again (`--only power
---record`, commit ccab5bf). The second release runs of both tops, on the
-tree of commit ccab5bf, were cut off by a shutdown of the machine before
-their last checks, and the build folder with the layouts was lost with it.
+Every figure of the four runs lies within the tolerance of
+`runs/signoff.csv`. The partition meets setup by +14.6 ps and hold by +15.4
+ps, IR drop 0.59%, with clocks, slew, DRC, LVS, RTL comparison,
+equivalence, bench, coverage, mutants and gate-level simulation passing.
+The ECO revision, the half step for users whose reciprocal is 4.0 or more,
+adds 12 cells to the routed partition and moves none (setup +15.6 ps, hold
++16.8 ps); the ECO top adds or moves none. The top, kdet_top 14's route with
+six closures of the closure ECO (`flow/eco/closure_eco.tcl`,
+`runs/top-15-closure.rst`), meets setup by +11.0 ps at SS and hold by +10.3
+ps at FF, with clocks, port skew, slew, routing, LVS, DRC, IR drop (1.60%),
+RTL comparison, equivalence, bench, coverage, mutants, gate-level
+simulation, levels and all five planted faults passing, and 209.9 mW at TT
+with the four partitions. The own checks on the released layouts (run own
+05: flat timing over all levels with both sides of each crossing net
+joined, the clock tree, scan shift through every chain, SLVT share) pass,
+with the same worst setup and hold as sign-off.
 
-The partition, run kdet_part 10 (kdet_part 09 built again from an empty
-build folder), meets setup by +14.6 ps and hold by +15.4 ps, IR drop 0.59%,
-with clocks, slew, DRC, LVS, RTL comparison, equivalence, bench, coverage,
-mutants and gate-level simulation passing. ECO 03, the half step for users
-whose reciprocal is 4.0 or more, adds 12 cells to kdet_part 10's routed
-database and moves none (setup +15.6 ps, hold +16.8 ps). The top, run
-kdet_top 15, is kdet_top 14's route with six closures of the closure ECO
-(`flow/eco/closure_eco.tcl`, `runs/top-15-closure.rst`); its sixth meets
-setup by +11.0 ps at SS and hold by +10.3 ps at FF, with clocks, port skew,
-slew, routing, LVS, DRC, IR drop, RTL comparison, equivalence, bench,
-coverage, mutants, gate-level simulation, levels and all five planted
-faults passing, and 209.9 mW at TT with the four partitions. The ECO top is
-the same database timed on ECO 03's views: 0 cells added or moved, the same
-slack. Flat timing over all levels on the final layouts, with both sides
-of each crossing net joined (own 04), gives the same worst setup and hold as
-sign-off and passes across the partitions' edges (+26.2 ps of hold at FF).
-
-Open: a whole run that says `SIGNOFF PASS kdet_top`, and the release runs
-of both tops; one `make signoff` from a clean checkout in one piece (run make
-02 built both levels and signed off the partition, taken up once after a
-fault of the Makefile); the SINR of the gain passes leaves out the noise carried
-over from other users (`gain_noise` in `signoff/pending`); a tone committed
-across a sample-domain flush can open a round that the fresh stream joins.
-Each is listed under What is closed and what is open.
+Open, each listed under What is closed and what is open: one `make
+signoff` from a clean checkout in one piece (make 02 built and signed off
+both levels from a clean clone, but was taken up once after a fault of the
+Makefile, and a whole run takes longer than a working session here); the
+SINR of the gain passes leaves out the noise carried over from other users
+(`gain_noise` in `signoff/pending`); a tone committed across a sample-domain
+flush can open a round that the fresh stream joins; in sign-off's RTL
+comparison, 5 of the partition's 24,931 compare points (7 in the ECO
+revision) and 2 of the top's 33,610 rest on 20,000 random cycles, not on a
+proof.
 
 ## RTL freeze
 
@@ -70,53 +65,51 @@ the frozen core), and 24 scan ports at the top instead of 19 (commit
 
 Figures are sign-off's, with extracted parasitics, 5% OCV and the
 specification's uncertainty, at the slow corner (SS) for setup and the fast
-corner (FF) for hold unless stated. The partition's come from run kdet_part
-09 (flow of commit e0b60a5, views and sign-off with the configuration of
-commit 2664d8c), repeated to the same figures by kdet_part 10 (flow of
-commit ada6a89, sign-off at 0a69138); the ECO partition's from ECO 03
-(script of commit 622f4c4, sign-off recorded in commit 932ce71); the top's
-from the release run of kdet_top 15's sixth closure (closure script of
-commit 1225bf9, run on the tree of commit ccab5bf) on kdet_part 10's views,
-the ECO top's from its recorded run (tree of commit a88b208); flat timing,
-the clock tree, scan shift and the SLVT share over all levels from the own
-scripts on kdet_top 15's sixth closure with kdet_part 10 (sign-off's
-netlists and extraction of both, crossing nets joined, run own 04). The SRAM views are typical only, so paths through the SRAMs
-are estimates, and the top is timed by the partition's views. `runs/` holds
-the run table and records, and `runs/signoff.csv` sign-off's figures of the
-partition.
+corner (FF) for hold unless stated. They come from run release 01, the
+release runs of all four configurations with the tree at commit 1a1d0b8,
+on the layouts of run make 02 (`make` from a clean clone of commit ccab5bf,
+its top taken up at commit 9b6b2a9): the partition's flow of kdet_part 10,
+the ECO script of ECO 03 and the top's closure of kdet_top 15's sixth, each
+with the figures of the run it repeats. Flat timing, the clock tree, scan
+shift and the SLVT share over all levels come from the own scripts on the
+released netlists and extraction of both levels, crossing nets joined (run
+own 05). The SRAM views are typical only, so paths through the SRAMs are
+estimates, and sign-off times the top on the partition's views. `runs/`
+holds the run table and records, and `runs/signoff.csv` sign-off's
+recorded figures of each configuration.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | tone interval, sustained workload with reloads | at most 32 cycles | 32 (steady mean 32.13), passes at most 928 cycles a round | bench `test=workload` |
 | symbol time, quarter carrier, two reloads a partition a symbol | 35,714 cycles | 31,904 | bench `test=workload` |
 | coupled users (design review C1) | level 7 decided as 7 at K = 2; SINR 4 after one step | both, bit-exact with the model | bench `test=coupled`, `model/test_model.py` |
-| setup, `kdet_part` | 0 ps, every mode and corner | +14.6 ps (func, SS) | kdet_part 09, 10 |
-| hold, `kdet_part` | 0 ps, every mode and corner | +15.4 ps (FF) | kdet_part 09, 10 |
-| clocks, `kdet_part` | 60 ps clock slew at TT, 50 ps port skew | 22.3 ps, 18.5 ps (all 10 items pass) | kdet_part 09 |
-| signal slew, `kdet_part` | 320 ps | passes | kdet_part 09 |
-| static IR drop, `kdet_part` | 0.75% in the partition | 0.59% | kdet_part 09 |
-| RTL comparison, DRC, LVS, crossings, equivalence, gate-level simulation, `kdet_part` | sign-off's | pass | kdet_part 09 |
-| coverage, `kdet_part` | 90% lines and branches | 100% lines, 99.4% branches | kdet_part 09 |
-| power, `kdet_part` | reported | 43.2 mW at TT | kdet_part 09 |
-| setup, `kdet_top` | 0 ps | +11.0 ps (func, SS) | kdet_top 15, sixth closure |
-| hold, `kdet_top` | 0 ps | +10.3 ps (FF), +35.8 ps (SS) | kdet_top 15, sixth closure |
-| clock-pin slew, `kdet_top` | 60 ps at TT | passes (the 2 pins of kdet_top 14 moved to a nearer leaf) | kdet_top 15, sixth closure |
-| port skew, `kdet_top` | 50 ps | passes | kdet_top 15, sixth closure |
-| signal slew, `kdet_top` | 320 ps | passes (electrical group) | kdet_top 15, sixth closure |
-| static IR drop, `kdet_top` | 1.75% at the top | passes (VDD 1.47%, VSS 1.55% in kdet_top 14) | kdet_top 15, sixth closure |
-| RTL comparison, equivalence, gate-level simulation, `kdet_top` | sign-off's | pass | kdet_top 15, sixth closure |
-| power, `kdet_top` | reported | 209.9 mW at TT, the four partitions' 43.2 mW each included | kdet_top 15, sixth closure |
-| ECO disturbance | at most 200 cells added or moved, each level | `kdet_part_eco` 12 added, 0 moved; `kdet_top_eco` 0, 0 | ECO 03, ECO top |
-| setup and hold, ECO revision | 0 ps | partition +15.6 ps, +16.8 ps; top +11.0 ps, +10.3 ps | ECO 03, ECO top |
-| LVS, routing and DRC, `kdet_top` | clean | pass (third closure: 11 shapes missing from the GDS, 34,103 router-check markers) | kdet_top 15, sixth closure |
-| flat timing, all levels | 0 ps | setup +11.0 ps (func, SS), hold +10.3 ps (func, FF), both on the top's own paths; across partition edges hold +26.2 ps (FF) and +57.3 ps (SS); inside a partition +15.4 ps | own 04 |
-| clock tree, all levels | measured | passes; `clk_core` skew 167.0 ps, insertion 597.1 to 764.2 ps at SS over 42,703 registers | own 04 |
-| SLVT share | at most 25% of cells | 0.81% (partition) and 0.61% (top) of the final netlists | own 04 |
-| partition outline | frozen at 100.224 x 233.55 um | held (goal `die_area_um2` passes) | kdet_part 09 |
+| setup, `kdet_part` | 0 ps, every mode and corner | +14.6 ps (func, SS) | release 01 |
+| hold, `kdet_part` | 0 ps, every mode and corner | +15.4 ps (FF) | release 01 |
+| clocks, `kdet_part` | 60 ps clock slew at TT, 50 ps port skew | 22.3 ps, 18.5 ps (all 10 items pass) | release 01 |
+| signal slew, `kdet_part` | 320 ps | passes | release 01 |
+| static IR drop, `kdet_part` | 0.75% in the partition | 0.59% | release 01 |
+| RTL comparison, DRC, LVS, crossings, equivalence, gate-level simulation, `kdet_part` | sign-off's | pass (RTL comparison: 5 of 24,931 compare points on random cycles, not proved) | release 01 |
+| coverage, `kdet_part` | 90% lines and branches | 100% lines, 99.4% branches | release 01 |
+| power, `kdet_part` | reported | 43.2 mW at TT | release 01 |
+| setup, `kdet_top` | 0 ps | +11.0 ps (func, SS) | release 01 |
+| hold, `kdet_top` | 0 ps | +10.3 ps (FF), +35.8 ps (SS) | release 01 |
+| clock-pin slew, `kdet_top` | 60 ps at TT | 48.4 ps (the 2 pins over it in kdet_top 14 moved to a nearer leaf) | release 01 |
+| port skew, `kdet_top` | 50 ps | 25.8 ps (`clk_core`, SS) | release 01 |
+| signal slew, `kdet_top` | 320 ps | passes (electrical group) | release 01 |
+| static IR drop, `kdet_top` | 1.75% at the top | VDD 1.60%, VSS 1.56% | release 01 |
+| RTL comparison, equivalence, gate-level simulation, `kdet_top` | sign-off's | pass (RTL comparison: 2 of 33,610 compare points on random cycles, not proved) | release 01 |
+| power, `kdet_top` | reported | 209.9 mW at TT, the four partitions' 43.2 mW each included | release 01 |
+| ECO disturbance | at most 200 cells added or moved, each level | `kdet_part_eco` 12 added, 0 moved; `kdet_top_eco` 0, 0 | release 01 |
+| setup and hold, ECO revision | 0 ps | partition +15.6 ps, +16.8 ps; top +11.0 ps, +10.3 ps | release 01 |
+| LVS, routing and DRC, `kdet_top` | clean | pass: 0 router markers, 0 DRC violations in the judged rules | release 01 |
+| flat timing, all levels | 0 ps | setup +11.0 ps (func, SS), hold +10.3 ps (func, FF), both on the top's own paths; across partition edges hold +26.2 ps (FF) and +57.3 ps (SS); inside a partition +15.4 ps | own 05 |
+| clock tree, all levels | measured | passes; `clk_core` skew 167.0 ps, insertion 597.1 to 764.2 ps at SS over 42,703 registers | own 05 |
+| SLVT share | at most 25% of cells | 0.81% (partition) and 0.61% (top) of the final netlists | own 05 |
+| partition outline | frozen at 100.224 x 233.55 um | held (goal `die_area_um2` passes) | release 01 |
 | channel between partitions | at most 12 um | 10.03 um | kdet_top 03 |
 | top outline | 1.6:1, long edge north | 461.808 x 288.63 um (1.60:1) | kdet_top 03 |
 | scan chains | one clock each, none longer than a partition's | partition 4 x 2,012; top 7 of 1,500 to 1,506 and 292 (`clk_smp`) | kdet_part 09, kdet_top 13 |
-| cells | about 118,000 | 75,096 a partition and 42,192 at the top at synthesis (LANES = 1: 57,270 a partition, at half the rate) | kdet_part 09, synthesis |
+| cells | about 118,000 | 75,096 a partition and 42,340 at the top at synthesis (LANES = 1: 57,270 a partition, at half the rate) | release 01; LANES = 1 from its synthesis run |
 
 ## What is closed and what is open
 
@@ -135,15 +128,15 @@ Closed:
   leaf of their own root, hold buffers to 15 ps (25 ps at macro pins) on
   the flow's extraction, SLVT swaps where setup is under 10 ps, every net
   routed again, the router's 3 nm end stubs taken out, and nothing written
-  after the extraction. kdet_top 15's sixth closure passes every check of
-  sign-off but the record in its release run (setup +11.0 ps, hold +10.3
-  ps).
+  after the extraction. kdet_top 15's sixth closure, built again by make
+  02, passes every check of its release run (release 01: setup +11.0 ps,
+  hold +10.3 ps).
 - Flat timing over all levels (`scripts/flat_timing.sh`) now joins the two
   sides of each of the 952 nets across a partition's edge into one net
   (`scripts/spef_crossing.py`, tested by `scripts/test_spef_crossing.py` in
   CI); before, only the driver's side counted, and hold out of a partition
   read up to 60 ps too early (own 03). On kdet_top 15 all four own checks
-  pass (own 04).
+  pass (own 04), and on the released netlists and extraction (own 05).
 - The top's clock structure (`flow/top/clock_trunk.tcl`,
   `flow/top/clock_balance.tcl`), the reset hold that shift mode times, the
   grid's reach over the strip and the top's scan chains, none longer than a
@@ -154,26 +147,40 @@ Closed:
   them slew buffers) with `SIGNOFF PASS kdet_part_eco`, recorded; its views
   (`make eco-part-views`) and the top retimed on them (`make eco-top`,
   `SIGNOFF PASS kdet_top_eco`, recorded: 0 cells added or moved).
-- Release runs: `signoff run --release` passes on both partition
-  configurations; the base top's failed only the record of its power,
-  since recorded again (table above).
+- Release 1.0 (run release 01): `signoff run --release` gives `SIGNOFF
+  PASS` on `kdet_part`, `kdet_part_eco`, `kdet_top` and `kdet_top_eco`,
+  with the tree at commit 1a1d0b8, on layouts that `make` built from a
+  clean clone (run make 02). The own checks on the same netlists and
+  extraction pass (own 05).
 - `make` no longer rewrites a signed-off GDS: a level's final stage merges
   its GDS only when it is missing or older than the final DEF (ORFS's
   `finish` merged it again on every call). The thread counts of the two
   runs that did not use eight are pinned (the top's final stage at 10, the
   partition's ECO at 6).
 - The hand-off views of both revisions and both levels (`make handoff`,
-  into `build/handoff/`), written from kdet_part 10, ECO 03 and kdet_top
-  15's sixth closure (the ECO top retimed on it by `make eco-top`: setup
-  +11.0 ps, hold +10.3 ps on the flow's extraction), and the integration
-  notes (`doc/integration.rst`).
+  into `build/handoff/`), written in 15 minutes in make 02's clone from its
+  four released layouts (given on the command line, so that make took them
+  as they stood): the partition's three models and abstract are the same
+  files as those the flow wrote for the top, and the ECO partition's the
+  same as `make eco-part-views` wrote. The integration notes are in
+  `doc/integration.rst`.
 
 Open (`signoff/pending` lists each sign-off miss with its figure):
-- No whole run has yet said `SIGNOFF PASS kdet_top`: its release run on
-  the tree of commit 896a928 failed only the record of its power (recorded
-  again since), and the second release runs of both tops, on the tree of
-  commit ccab5bf, were cut off by a shutdown of the machine. Release 1.0 has
-  not been made.
+- One `make signoff` from a clean checkout has not been run in one piece.
+  Run make 02 (`runs/make-02-clean-signoff.rst`), on a clean clone of
+  commit ccab5bf on an idle machine, built and signed off the partition
+  (`SIGNOFF PASS kdet_part`, every recorded figure the same as kdet_part
+  10's), then stopped at the top on a fault of the Makefile (ORFS under
+  make's `-j2`), fixed in commits ed38f6e and 9b6b2a9. Taken up in the same
+  clone, it built the top to GDS with kdet_top 15's figures, and the ECO
+  levels with `make eco-part eco-part-views eco-top`; its own sign-off of
+  the top was stopped in the planted faults before it gave a verdict, and
+  the release runs (release 01) signed off all four configurations on its
+  layouts. By its stage times a whole run takes
+  about 6 hours 20 minutes on this machine: the partition 2 hours, the top
+  2 hours 25 minutes, the top's sign-off about 1 hour 40 minutes, then the
+  own checks, longer than the 6 hours for which one run can hold this
+  machine.
 - `gain_noise`: the SINR of the gain passes leaves out the noise that the
   steps carry over from other users (design review G2).
 - A tone popped from the sample FIFO before a sample-domain flush but
@@ -182,23 +189,14 @@ Open (`signoff/pending` lists each sign-off miss with its figure):
   passes also run when a partition is idle; with passes only before a
   slot's tone it dropped a group in the `resets` runs. The fix belongs in
   the dispatcher.
-- One `make signoff` from a clean checkout has not been run in one piece.
-  Run make 02 (`runs/make-02-clean-signoff.rst`), on a clean clone of
-  commit ccab5bf on an idle machine, built and signed off the partition
-  (`SIGNOFF PASS kdet_part`, every recorded figure the same as kdet_part
-  10's), then stopped at the top on a fault of the Makefile (ORFS under
-  make's `-j2`), fixed with a second one in commits ed38f6e and 9b6b2a9.
-  Taken up in the same clone, it built the top to GDS with kdet_top 15's
-  figures (the same 1,350 hold buffers; setup +11.0 ps, hold +10.3 ps at FF
-  on the flow's extraction). Its sign-off of the top had passed every
-  check that had ended (drc, LVS, slack, levels among them) when this
-  commit was made, with the planted faults and the record still running. By its stage times a whole run
-  takes about 6 hours 20 minutes on this machine: the partition 2 hours,
-  the top 2 hours 25 minutes, the top's sign-off about 1 hour 40 minutes,
-  then the own checks. Run make 01 (`runs/make-01-clean-signoff.rst`) had
-  repeated kdet_part 10 through global routing.
-- `make handoff` from a clean checkout has not been run in one piece; the
-  hand-off views were written by it on the built levels.
+- Sign-off's RTL comparison proves the final netlists equal to the RTL but
+  for a few compare points, which rest on 20,000 random cycles: 5 of the
+  partition's 24,931 (multiplier high bits and Richardson sums), 7 of the
+  ECO partition's and 2 of the top's 33,610 (the Gram unit's products).
+  Equivalence of each final netlist to its synthesis, the patched RTL's for
+  the ECO revision, has no such note.
+- `make handoff` has not been run from a clean checkout in one piece; the
+  hand-off views were written by it from built levels.
 - The cell count is 2.8 times the plan (the specification's Size section).
 
 ## Tests
@@ -214,20 +212,15 @@ synthesized netlist, whose partition views come from that placed database
 (`VIEWS_FROM=gp`). It ends with a line `N passed, N failed`. The
 partition's flow, the top's synthesis and the two early checks run as one
 strand beside the two function runs, since neither reads the other's files.
-From a clean clone of commit ccab5bf, with an empty HOME and at the lowest
-priority beside the release runs of both tops, all eleven steps passed in
-48.4 minutes, where the steps' own times add up to 93.6 minutes (run CI 16:
-part function 852 s, top function 1,862 s, partition flow 2,290 s). Run CI
-15, the same on commit b19daff, lost the partition's global placement to the
-kernel's out-of-memory killer beside two sign-offs in their fault checks.
-On an idle machine the ten steps of commit 3fcf3d0, one after another, took
-27.0 minutes (run CI 09); no idle run of the present script has been made.
-Later commits change the documents and `runs/`, which no CI step reads,
-and the Makefile: ORFS is called with `-j1`, the top's final stage routes
-at eight threads first, and `make signoff` runs the own checks four at a
-time. CI's flow steps call ORFS through the same variables, which run make
-02 used through every stage of both levels; `.ci/run` itself has not been
-run on these commits. The four-state step parses the
+From a clean clone of commit 1a1d0b8, with an empty HOME, beside the ECO
+top's release run (eight checks at a time), all eleven steps passed in 20.8
+minutes (run CI 17: part function 367 s, top function 862 s, partition flow
+846 s, the top's synthesis 174 s). Run CI 16, on commit ccab5bf at the
+lowest priority beside the release runs of both tops, had taken 48.4
+minutes; run CI 15, on commit b19daff, lost the partition's global
+placement to the kernel's out-of-memory killer beside two sign-offs in their
+fault checks. Later commits change only the documents and `runs/`, which no
+CI step reads. The four-state step parses the
 RTL on one thread, since Yosys's parallel parsing crashed about once in six
 runs (run CI 07).
 
@@ -254,7 +247,9 @@ Icarus Verilog, KLayout and Python 3 with numpy.
 
 `make top` builds both levels through placement, `make ci` runs the landing
 checks, and `make signoff` takes every level to GDS and runs `signoff run` on
-each, then the own checks. It has not been run through in one piece: the
-levels were built stage by stage. Each stage has a content stamp, so a stage
+each, then the own checks; `make handoff` writes the hand-off views of both
+revisions and both levels. Run make 02 built every level with them from a
+clean clone, taken up once after a fault of the Makefile, so no run of
+`make signoff` in one piece has been made. Each stage has a content stamp, so a stage
 runs again when the content of its settings or scripts changes, and only
 then.
