@@ -121,16 +121,18 @@ class Case:
             y.append((quantize(total.real), quantize(total.imag)))
         return km.sample_beats(y)
 
-    def tone(self, slot, tone, eog=False, eos=False, gap=0, levels=None, noise=True):
+    def tone(self, slot, tone, eog=False, eos=False, gap=0, levels=None, noise=True, words=None):
         tuser = km.smp_tuser(slot, tone, eog, eos)
-        for j, word in enumerate(self.tone_words(slot, levels, noise)):
+        if words is None:
+            words = self.tone_words(slot, levels, noise)
+        for j, word in enumerate(words):
             self.smp.append((word, tuser, int(j == km.TONE_BEATS - 1),
                              gap if j == 0 else 0))
 
-    def raw_tone(self, words, tuser, lasts, later_tuser=None):
+    def raw_tone(self, words, tuser, lasts, later_tuser=None, gap=0):
         for j, word in enumerate(words):
             user = tuser if j == 0 or later_tuser is None else later_tuser
-            self.smp.append((word, user, lasts[j], 0))
+            self.smp.append((word, user, lasts[j], gap if j == 0 else 0))
 
     def symbol(self, rounds, shuffle=False, gap=None, before=None):
         """rounds: lists of (slot, tones) in PRB order; the last tone ends the symbol.
@@ -604,6 +606,20 @@ def malformed():
     case.tone(16, 1, eos=True)
     case.tone(13, 1)
     case.tone(13, 2, eog=True, eos=True)
+
+    # one-beat tones after an idle port
+    # The port takes such a tone every two sample cycles, far faster than the
+    # dispatcher sends, so the sample FIFO fills at once and stays full while
+    # the dispatcher starts from idle. Slots 20 to 23 are unused above.
+    burst_slots = range(20, 24)
+    for slot in burst_slots:
+        case.load(slot, case.random_n0(), case.channel())
+        case.configure(slot, *random_config(rng))
+    for _ in range(3):
+        schedule = interleave([(slot, 6) for slot in burst_slots], None)
+        for index, (slot, tone, eog) in enumerate(schedule):
+            tuser = km.smp_tuser(slot, tone, eog, index == len(schedule) - 1)
+            case.raw_tone(case.tone_words(slot)[:1], tuser, [1], gap=511 if index == 0 else 0)
     return case
 
 
@@ -657,6 +673,73 @@ def reset():
     return case
 
 
+# s' precision
+
+def gain_terms(A, d, steps, K, users):
+    """g^2 and I of the eight users, as the gain passes form them for N0 of 0."""
+    T = [[None] * km.USERS for _ in range(km.USERS)]
+    for v in range(km.USERS):
+        column = [A[u][v] if u != v else (A[v][v][0], 0) for u in range(km.USERS)]
+        x = km.richardson(A, d, column, steps, K)
+        for u in range(km.USERS):
+            T[u][v] = x[u]
+    power = [km.usat(T[u][u][0], 13) ** 2 for u in range(km.USERS)]
+    interference = [sum(T[u][v][0] ** 2 + T[u][v][1] ** 2 for v in range(users) if v != u)
+                    for u in range(km.USERS)]
+    return power, interference
+
+
+def divisor_reach(H, users, K, w, mods, tones):
+    """Pairs (user mod 2, bit 3 of I) of the users whose LLRs change on some
+    tone when bit 3 of I flips. With N0 of 0 the divisor of s' is I itself,
+    and even and odd users take turns on the two dividers."""
+    A, d, s, _, _ = km.gram(H, 0)
+    steps = [w] * km.USERS
+    g, s_eff = km.gain_passes(A, d, s, 0, steps, K, users)
+    power, interference = gain_terms(A, d, steps, K, users)
+    estimates = [km.richardson(A, d, km.matched_filter(H, km.unpack_sample_beats(words)), steps, K)
+                 for words in tones]
+    reached = set()
+    for u in range(users):
+        flipped = interference[u] ^ 8
+        if power[u] == 0 or interference[u] == 0 or flipped == 0:
+            continue
+        assert s_eff[u] == min(0xFFFF, (power[u] << 8) // interference[u])
+        # Keep to quotients that the 16 steps of a division hold either way.
+        if max(s_eff[u], (power[u] << 8) // flipped) >= 0xFFFF:
+            continue
+        other = list(s_eff)
+        other[u] = (power[u] << 8) // flipped
+        if any(km.postdet(x, g, s_eff, mods, users) != km.postdet(x, g, other, mods, users)
+               for x in estimates):
+            reached.add((u % 2, (interference[u] >> 3) & 1))
+    return reached
+
+
+def sinr_precision(case, slots):
+    """Appends slots, one a partition, whose LLRs follow the low bits of the
+    s' divisor, and one more symbol with a round of their 24-tone groups."""
+    rng = case.rng
+    tones = {}
+    for slot in slots:
+        # One step of 0x04 keeps g and I small, so that s' resolves a change of 8 in I.
+        while True:
+            H = case.channel()
+            mods = [rng.randint(1, 4) for _ in range(km.USERS)]
+            case.channels[slot] = (H, 0)
+            case.users[slot] = (km.USERS, mods)
+            words = [case.tone_words(slot) for _ in range(24)]
+            if len(divisor_reach(H, km.USERS, 1, 0x04, mods, words)) == 4:
+                break
+        case.load(slot, 0, H)
+        case.configure(slot, km.USERS, 1, 0x04, mods)
+        tones[slot] = words
+
+    schedule = interleave([(slot, len(tones[slot])) for slot in slots], None)
+    for index, (slot, tone, eog) in enumerate(schedule):
+        case.tone(slot, tone, eog, index == len(schedule) - 1, words=tones[slot][tone])
+
+
 def sparse():
     case = Case("sparse", 707)
     rng = case.rng
@@ -666,6 +749,7 @@ def sparse():
     for _ in range(2):
         case.symbol([[(0, 10), (5, 10), (10, 10), (15, 10)]], shuffle=True,
                     gap=lambda: rng.choice((0, 0, 1, 2, 7, 40, 300)))
+    sinr_precision(case, (20, 21, 22, 23))
     return case
 
 

@@ -340,6 +340,7 @@ module kdet_top_tb;
   int     chest_first_min = 0;
   int     chest_first_max = 0;
   int     chest_run = 0;
+  longint chest_taken_cycle = 0;
 
   function automatic logic [75:0] chest_line(input int index);
     return chest_second ? chest2_lines[index] : chest_lines[index];
@@ -395,6 +396,7 @@ module kdet_top_tb;
   function automatic void chest_accepted();
     int latency;
     chest_presenting = 1'b0;
+    chest_taken_cycle = core_cycle;
     if (chest_first_pending) begin
       chest_first_pending = 1'b0;
       latency = int'(core_cycle - chest_release_cycle) + 1;
@@ -453,6 +455,10 @@ module kdet_top_tb;
   int          probe_epoch = -1;
   int          probes_seen = 0;
   longint      smp_reached = -1;
+
+  // first beat of each tone, edge and wait
+  longint      tone_taken_cycle [0:MAX_TONES-1];
+  int          tone_taken_wait [0:MAX_TONES-1];
 
   function automatic void present_smp();
     logic [87:0] line;
@@ -557,6 +563,10 @@ module kdet_top_tb;
                         smp_first_min, smp_first_max);
     end
     if (!smp_in_tone) begin
+      if (tone_first_beats < MAX_TONES) begin
+        tone_taken_cycle[tone_first_beats] = smp_cycle;
+        tone_taken_wait[tone_first_beats] = int'((now_ns() - smp_present_time) / smp_period);
+      end
       tone_first_beats++;
       if (smp_source == FROM_CASE && smp_stop_after_tone && rst_core_n) begin
         held_allowed = 1'b1;
@@ -1670,6 +1680,164 @@ module kdet_top_tb;
     end
   endtask
 
+  // last configuration packet of a slot, one beat
+  function automatic int config_line(input int slot);
+    bit header;
+    int found;
+    header = 1'b1;
+    found = -1;
+    for (int line = 0; line < int'(counts[1]); line++) begin
+      if (header && chest_lines[line][63:60] == 4'h1 && chest_lines[line][4:0] == 5'(slot) && chest_lines[line][64]) begin
+        found = line;
+      end
+      header = chest_lines[line][64];
+    end
+    return found;
+  endfunction
+
+  // A configuration packet starts the eight gain passes of its slot, and a
+  // tone of the slot follows at every offset over two pass periods. The
+  // passes go on only while the matched filter is idle, so every pass begun
+  // before the tone enters the filter saves one pass period, and the tone
+  // leaves within the same pass period after the write whatever the offset.
+  // The packet is the slot's own, so the tone keeps the LLRs of the case.
+  // The window is one pass of 29 cycles at K = 1, and its last cycle follows
+  // the partition's pipeline latencies, so a retimed partition must set it again.
+  localparam int GRID_PASS    = 29;
+  localparam int GRID_OFFSETS = 2 * GRID_PASS;
+  localparam int GRID_LAST    = 581;
+  localparam int GRID_FIRST   = GRID_LAST - GRID_PASS + 1;
+
+  task automatic check_pass_grid();
+    int     slot;
+    int     line;
+    int     low;
+    int     high;
+    longint written;
+    longint start;
+    longint left;
+    ready_mode = READY_ALWAYS;
+    check_mode = CHECK_PICKED;
+    for (int part = 0; part < 4; part++) begin
+      slot = -1;
+      for (int candidate = part; candidate < 24 && slot < 0; candidate += 4) begin
+        picked_count = 0;
+        if (slot_iterations(candidate) == 1 && pick_tone(candidate) && config_line(candidate) >= 0) begin
+          slot = candidate;
+        end
+      end
+      if (slot < 0) begin
+        fail_now($sformatf("case %s has no loaded slot of partition %0d with K = 1 and a configuration packet", case_name, part));
+      end
+      line = config_line(slot);
+      low = 0;
+      high = 0;
+
+      for (int offset = 0; offset < GRID_OFFSETS; offset++) begin
+        chest_second = 1'b0;
+        chest_index = line;
+        chest_count = line + 1;
+        chest_presenting = 1'b0;
+        chest_gap_left = 0;
+        chest_active = 1'b1;
+        while (chest_active) begin
+          @(posedge clk_core);
+        end
+        written = chest_taken_cycle;
+        core_cycles(offset);
+
+        picked_count = 0;
+        void'(pick_tone(slot));
+        picked_sent = 0;
+        picked_done = 0;
+        smp_source = FROM_PICKED;
+        smp_index = 0;
+        smp_presenting = 1'b0;
+        smp_gap_left = 0;
+        smp_active = 1'b1;
+        start = core_cycle;
+        while (picked_done < picked_count) begin
+          if (core_cycle - start > watchdog_cycles) begin
+            fail_now($sformatf("tone of slot %0d did not come out within %0d cycles of its configuration write", slot,
+                               watchdog_cycles));
+          end
+          @(posedge clk_core);
+        end
+
+        left = picked_cycle[0] - written;
+        if (offset == 0 || left < low) begin
+          low = int'(left);
+        end
+        if (left > high) begin
+          high = int'(left);
+        end
+        if (left < GRID_FIRST || left > GRID_LAST) begin
+          report($sformatf("partition %0d: tone of slot %0d sent %0d cycles after its configuration write left %0d cycles after it, outside %0d to %0d",
+                           part, slot, offset, left, GRID_FIRST, GRID_LAST));
+        end
+        core_cycles(50);
+      end
+
+      $display("passes: partition %0d, tones of slot %0d left %0d to %0d cycles after its configuration write",
+               part, slot, low, high);
+    end
+  endtask
+
+  // The dispatcher pops a tone only once every beat of the tone before has
+  // arrived, 16 core cycles after that pop at the earliest, and the FIFO frees
+  // each tone a fixed 13 cycles after its pop. So while the port waits for
+  // FIFO room, five tones in a row span at least four such pops. The bound
+  // leaves one sample cycle for a late capture in the pointer synchronizer.
+  function automatic void check_burst_pace();
+    int line;
+    int first;
+    int taken;
+    int bound;
+    int spans;
+    int shortest;
+    bit waited;
+
+    // tones of the case's closing run of one-beat tones
+    line = int'(counts[0]);
+    while (line > 1 && smp_lines[line-1][64] && smp_lines[line-2][64]) begin
+      line--;
+    end
+    first = 0;
+    for (int beat = 0; beat < line; beat++) begin
+      first += int'(smp_lines[beat][64]);
+    end
+
+    taken = tone_first_beats < MAX_TONES ? int'(tone_first_beats) : MAX_TONES;
+    bound = $rtoi(4.0 * 16.0 * core_period / smp_period) - 1;
+    spans = 0;
+    shortest = 0;
+    for (int tone = first; tone + 4 < taken; tone++) begin
+      int span;
+      waited = 1'b1;
+      for (int next = tone; next <= tone + 4; next++) begin
+        waited &= tone_taken_wait[next] >= 3;
+      end
+      if (!waited) begin
+        continue;
+      end
+      span = int'(tone_taken_cycle[tone+4] - tone_taken_cycle[tone]);
+      if (spans == 0 || span < shortest) begin
+        shortest = span;
+      end
+      spans++;
+      if (span < bound) begin
+        report($sformatf("tones %0d to %0d were taken in %0d sample cycles while the port waited for FIFO room, under the %0d of four pops 16 core cycles apart",
+                         tone, tone + 4, span, bound));
+      end
+    end
+    if (spans == 0) begin
+      report("no five tones in a row waited for FIFO room, so the dispatcher's pace was not measured");
+    end else begin
+      $display("%s: %0d spans of five one-beat tones taken while the port waited for FIFO room, the shortest %0d sample cycles, bound %0d",
+               test_name, spans, shortest, bound);
+    end
+  endfunction
+
   // last resort behind the watchdogs, from the size of the case
   bit case_loaded = 1'b0;
 
@@ -1741,6 +1909,10 @@ module kdet_top_tb;
         run_case();
         if (test_name == "corners") begin
           check_timeline();
+          check_pass_grid();
+        end
+        if (test_name == "malformed") begin
+          check_burst_pace();
         end
       end
       "backpressure": begin
