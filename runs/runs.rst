@@ -518,6 +518,19 @@ macros, both over the core.
      - 7,651 (top), 11,310 (partition), sign-off
      - 80.0% (top), 63.8% (partition), sign-off
      - release-01-release-1.0
+   * - bench 02
+     - checks for surviving mutants 8, 15 and 19 in the corners, sparse and
+       malformed runs; function groups and gate-level simulation on all
+       four configurations, tree of 91c66de: pass, survivors 25, 94 and 98
+       left, none visible at the ports
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - n/a
+     - n/a
+     - bench-02-surviving-mutants
    * - own 05
      - own checks on release 01's netlists and extraction (kdet_top and
        kdet_part): flat timing, clock tree, scan shift and SLVT share pass,

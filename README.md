@@ -90,6 +90,7 @@ recorded figures of each configuration.
 | static IR drop, `kdet_part` | 0.75% in the partition | 0.59% | release 01 |
 | RTL comparison, DRC, LVS, crossings, equivalence, gate-level simulation, `kdet_part` | sign-off's | pass (RTL comparison: 5 of 24,931 compare points on random cycles, not proved) | release 01 |
 | coverage, `kdet_part` | 90% lines and branches | 100% lines, 99.4% branches | release 01 |
+| mutants, both levels | 85% of all, 70% of control logic | partition 96.7% and 100%; top 100% and 90% (survivors 25, 94 and 98, none visible at the ports) | bench 02 (release 01: 93.3%) |
 | power, `kdet_part` | reported | 43.2 mW at TT | release 01 |
 | setup, `kdet_top` | 0 ps | +11.0 ps (func, SS) | release 01 |
 | hold, `kdet_top` | 0 ps | +10.3 ps (FF), +35.8 ps (SS) | release 01 |
@@ -195,6 +196,14 @@ Open (`signoff/pending` lists each sign-off miss with its figure):
   ECO partition's and 2 of the top's 33,610 (the Gram unit's products).
   Equivalence of each final netlist to its synthesis, the patched RTL's for
   the ECO revision, has no such note.
+- Three mutants of sign-off's draw survive: 25 in the partition's draw (the
+  Richardson turnaround's bank select) and 94 and 98 in the top's, both in
+  control logic (the matched filter's `valid_m` reset value, the
+  dispatcher's `smp_tag` load). By the RTL and by simulation none of them
+  can change a port with legal inputs (`runs/bench-02-surviving-mutants.rst`),
+  so no test catches them. The other three survivors of release 01 are
+  caught by checks added to the `corners`, `sparse` and `malformed` runs
+  (bench 02).
 - `make handoff` has not been run from a clean checkout in one piece; the
   hand-off views were written by it from built levels.
 - The cell count is 2.8 times the plan (the specification's Size section).
@@ -219,8 +228,12 @@ minutes (run CI 17: part function 367 s, top function 862 s, partition flow
 lowest priority beside the release runs of both tops, had taken 48.4
 minutes; run CI 15, on commit b19daff, lost the partition's global
 placement to the kernel's out-of-memory killer beside two sign-offs in their
-fault checks. Later commits change only the documents and `runs/`, which no
-CI step reads. The four-state step parses the
+fault checks. Commit 91c66de changes the bench, the case generator and
+two cases (bench 02); `.ci/run` itself was not run on it, but the steps that
+read those files passed on its tree: the model's checks, the case check
+(`10 passed, 0 failed`) and sign-off's function groups of both levels,
+there with gate-level simulation added. Later commits change only the
+documents and `runs/`, which no CI step reads. The four-state step parses the
 RTL on one thread, since Yosys's parallel parsing crashed about once in six
 runs (run CI 07).
 
