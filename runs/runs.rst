@@ -531,6 +531,19 @@ macros, both over the core.
      - n/a
      - n/a
      - bench-02-surviving-mutants
+   * - release 02
+     - ``signoff run --release`` on the tree of 91c66de (bench 02), same
+       layouts: SIGNOFF PASS kdet_part (29), kdet_part_eco (30), kdet_top
+       (31); the ECO top's run stopped before its verdict; first starts of
+       both ECO runs killed for memory beside the other two
+     - +11.0 (sign-off, SS, top); +14.6 (partition)
+     - 0
+     - +10.3 (sign-off, FF, top); +15.4 (partition)
+     - n/a
+     - 0 router markers, DRC and LVS pass
+     - 7,651 (top), 11,310 (partition), sign-off
+     - 80.0% (top), 63.8% (partition), sign-off
+     - release-02-bench-02
    * - own 05
      - own checks on release 01's netlists and extraction (kdet_top and
        kdet_part): flat timing, clock tree, scan shift and SLVT share pass,

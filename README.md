@@ -24,7 +24,14 @@ the layouts that `make` built from a clean clone (run make 02):
 | `kdet_top_eco` | make 02's ECO top (`make eco-top` on the ECO partition) | `--release`, commit 1a1d0b8 | `SIGNOFF PASS kdet_top_eco`, 32 checks |
 
 Every figure of the four runs lies within the tolerance of
-`runs/signoff.csv`. The partition meets setup by +14.6 ps and hold by +15.4
+`runs/signoff.csv`. Commit 91c66de then added checks for three surviving
+mutants to the `corners`, `sparse` and `malformed` runs of the bench (bench
+02); sign-off's function groups and gate-level simulation pass on its tree
+for all four configurations, and release runs on its tree (run release
+02, `runs/release-02-bench-02.rst`) again say `SIGNOFF PASS` for
+`kdet_part`, `kdet_part_eco` and `kdet_top`, with the same figures. The ECO
+top's release run on that tree was stopped before its verdict, so its
+release stands on the tree of commit 1a1d0b8. The partition meets setup by +14.6 ps and hold by +15.4
 ps, IR drop 0.59%, with clocks, slew, DRC, LVS, RTL comparison,
 equivalence, bench, coverage, mutants and gate-level simulation passing.
 The ECO revision, the half step for users whose reciprocal is 4.0 or more,
@@ -152,7 +159,9 @@ Closed:
   PASS` on `kdet_part`, `kdet_part_eco`, `kdet_top` and `kdet_top_eco`,
   with the tree at commit 1a1d0b8, on layouts that `make` built from a
   clean clone (run make 02). The own checks on the same netlists and
-  extraction pass (own 05).
+  extraction pass (own 05). On the tree of commit 91c66de, with bench 02's
+  checks, the release runs of `kdet_part`, `kdet_part_eco` and `kdet_top`
+  pass again (release 02).
 - `make` no longer rewrites a signed-off GDS: a level's final stage merges
   its GDS only when it is missing or older than the final DEF (ORFS's
   `finish` merged it again on every call). The thread counts of the two
