@@ -56,7 +56,8 @@ SINR of the gain passes leaves out the noise carried over from other users
 flush can open a round that the fresh stream joins; in sign-off's RTL
 comparison, 5 of the partition's 24,931 compare points (7 in the ECO
 revision) and 2 of the top's 33,610 rest on 20,000 random cycles, not on a
-proof.
+proof; three mutants of sign-off's draw survive, none of which can change a
+port with legal inputs (bench 02).
 
 ## RTL freeze
 
