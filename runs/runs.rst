@@ -594,6 +594,17 @@ macros, both over the core.
      - n/a
      - n/a
      - this table
+   * - CI 18
+     - ``.ci/run`` from a clean clone of 529ea4e (bench 02), empty HOME,
+       idle machine: 11 passed (19.2 min)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - n/a
+     - n/a
+     - this table
    * - CI 17
      - ``.ci/run`` from a clean clone of 1a1d0b8, empty HOME, beside the
        ECO top's release run: 11 passed (20.8 min)

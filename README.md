@@ -238,12 +238,10 @@ minutes (run CI 17: part function 367 s, top function 862 s, partition flow
 lowest priority beside the release runs of both tops, had taken 48.4
 minutes; run CI 15, on commit b19daff, lost the partition's global
 placement to the kernel's out-of-memory killer beside two sign-offs in their
-fault checks. Commit 91c66de changes the bench, the case generator and
-two cases (bench 02); `.ci/run` itself was not run on it, but the steps that
-read those files passed on its tree: the model's checks, the case check
-(`10 passed, 0 failed`) and sign-off's function groups of both levels,
-there with gate-level simulation added. Later commits change only the
-documents and `runs/`, which no CI step reads. The four-state step parses the
+fault checks. On commit 529ea4e, which holds bench 02's checks, a clean
+clone with an empty HOME on an otherwise idle machine passed all eleven
+steps in 19.2 minutes (run CI 18: part function 354 s, top function
+777 s, partition flow 628 s), within the aim of 20 minutes. The four-state step parses the
 RTL on one thread, since Yosys's parallel parsing crashed about once in six
 runs (run CI 07).
 
