@@ -544,6 +544,20 @@ macros, both over the core.
      - 7,651 (top), 11,310 (partition), sign-off
      - 80.0% (top), 63.8% (partition), sign-off
      - release-02-bench-02
+   * - make 03
+     - ``make signoff`` in one piece from a clean clone of 453acd9, idle
+       machine, exit status 0 in 3 h 39 min: both levels from synthesis to
+       GDS, SIGNOFF PASS kdet_part (28 checks) and kdet_top (30), every own
+       check passing; final DEF and netlists the same files as make 02's,
+       every recorded figure the same
+     - +11.0 (sign-off, SS, top); +14.6 (partition)
+     - 0
+     - +10.3 (sign-off, FF, top); +15.4 (partition)
+     - n/a
+     - 0 router markers, DRC and LVS pass at both levels
+     - 7,651 (top), 11,310 (partition), sign-off
+     - 80.0% (top), 63.8% (partition), sign-off
+     - make-03-clean-signoff
    * - own 05
      - own checks on release 01's netlists and extraction (kdet_top and
        kdet_part): flat timing, clock tree, scan shift and SLVT share pass,
@@ -711,6 +725,9 @@ constraint checks in func, shift and flow and all 38 floorplan checks. Run
 kdet_top 03 holds 50,602 cells of its own, 0.0% SLVT, with the four
 partitions at 79.3% of the core, and passes all its checks (43 floorplan
 items).
+
+The placed pictures below are those of run make 03 (``make images``), the
+placed partition and top whose routed forms were signed off.
 
 .. image:: kdet_part_place.png
    :width: 30%

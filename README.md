@@ -9,9 +9,16 @@ core clock. It is built for ASAP7 with OpenROAD-flow-scripts as one top level,
 `kdet_top`, and one hardened partition, `kdet_part`, placed four times, with
 24 SRAM macros in all.
 
-<img src="runs/kdet_part_route.png" width="160" alt="kdet_part routed, run kdet_part 09"> <img src="runs/kdet_top_route.png" width="420" alt="kdet_top routed, run kdet_top 15, sixth closure">
+<img src="runs/kdet_part_route.png" width="160" alt="kdet_part routed, run make 03"> <img src="runs/kdet_top_route.png" width="420" alt="kdet_top routed, run make 03">
 
-**Status: release 1.0, signed off at both levels in both revisions.** Run
+**Status: release 1.0, signed off at both levels in both revisions; one
+`make signoff` from a clean checkout signs off both levels.** Run make 03
+(`runs/make-03-clean-signoff.rst`) ran `make signoff` in one piece on a
+fresh clone of commit 453acd9 with an empty build folder: it built both
+levels from synthesis to GDS, gave `SIGNOFF PASS kdet_part` (28 checks) and
+`SIGNOFF PASS kdet_top` (30 checks, planted faults included), and every own
+check passed, in 3 hours 39 minutes on an idle machine, with every recorded
+figure the same as release 01's. Run
 release 01 (`runs/release-01-release-1.0.rst`) ran `signoff run --release`
 on the four configurations with the project's tree at commit 1a1d0b8, on
 the layouts that `make` built from a clean clone (run make 02):
@@ -47,10 +54,7 @@ with the four partitions. The own checks on the released layouts (run own
 joined, the clock tree, scan shift through every chain, SLVT share) pass,
 with the same worst setup and hold as sign-off.
 
-Open, each listed under What is closed and what is open: one `make
-signoff` from a clean checkout in one piece (make 02 built and signed off
-both levels from a clean clone, but was taken up once after a fault of the
-Makefile, and a whole run takes longer than a working session here); the
+Open, each listed under What is closed and what is open: the
 SINR of the gain passes leaves out the noise carried over from other users
 (`gain_noise` in `signoff/pending`); a tone committed across a sample-domain
 flush can open a round that the fresh stream joins; in sign-off's RTL
@@ -84,7 +88,10 @@ released netlists and extraction of both levels, crossing nets joined (run
 own 05). The SRAM views are typical only, so paths through the SRAMs are
 estimates, and sign-off times the top on the partition's views. `runs/`
 holds the run table and records, and `runs/signoff.csv` sign-off's
-recorded figures of each configuration.
+recorded figures of each configuration. Run make 03 (`make signoff` in
+one piece from a clean clone of commit 453acd9) gave the same figures for
+`kdet_part` and `kdet_top` and the same own-check results, on the same
+final DEF and netlist of each level.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -176,22 +183,19 @@ Closed:
   same as `make eco-part-views` wrote. The integration notes are in
   `doc/integration.rst`.
 
+- One `make signoff` from a clean checkout, in one piece (run make 03,
+  `runs/make-03-clean-signoff.rst`): on a fresh clone of commit 453acd9
+  with an empty build folder, on an idle machine, it built the partition
+  and its views (85 minutes), signed it off beside the top's build, built
+  the top to GDS with the closure ECO (63 minutes), signed it off (60
+  minutes) and ran every own check, in 3 hours 39 minutes with exit status
+  0: `SIGNOFF PASS kdet_part` (28 checks), `SIGNOFF PASS kdet_top` (30
+  checks), four-state, floorplan and constraint checks, scan shift, clock
+  tree, flat timing and SLVT share all passing. Both levels' final DEF and
+  netlist are the same files as run make 02's, and every recorded figure
+  is the same.
+
 Open (`signoff/pending` lists each sign-off miss with its figure):
-- One `make signoff` from a clean checkout has not been run in one piece.
-  Run make 02 (`runs/make-02-clean-signoff.rst`), on a clean clone of
-  commit ccab5bf on an idle machine, built and signed off the partition
-  (`SIGNOFF PASS kdet_part`, every recorded figure the same as kdet_part
-  10's), then stopped at the top on a fault of the Makefile (ORFS under
-  make's `-j2`), fixed in commits ed38f6e and 9b6b2a9. Taken up in the same
-  clone, it built the top to GDS with kdet_top 15's figures, and the ECO
-  levels with `make eco-part eco-part-views eco-top`; its own sign-off of
-  the top was stopped in the planted faults before it gave a verdict, and
-  the release runs (release 01) signed off all four configurations on its
-  layouts. By its stage times a whole run takes
-  about 6 hours 20 minutes on this machine: the partition 2 hours, the top
-  2 hours 25 minutes, the top's sign-off about 1 hour 40 minutes, then the
-  own checks, longer than the 6 hours for which one run can hold this
-  machine.
 - `gain_noise`: the SINR of the gain passes leaves out the noise that the
   steps carry over from other users (design review G2).
 - A tone popped from the sample FIFO before a sample-domain flush but
@@ -269,8 +273,8 @@ Icarus Verilog, KLayout and Python 3 with numpy.
 `make top` builds both levels through placement, `make ci` runs the landing
 checks, and `make signoff` takes every level to GDS and runs `signoff run` on
 each, then the own checks; `make handoff` writes the hand-off views of both
-revisions and both levels. Run make 02 built every level with them from a
-clean clone, taken up once after a fault of the Makefile, so no run of
-`make signoff` in one piece has been made. Each stage has a content stamp, so a stage
+revisions and both levels. Run make 03 ran `make signoff` in one piece
+from a clean clone of commit 453acd9 (3 hours 39 minutes on an idle
+machine). Each stage has a content stamp, so a stage
 runs again when the content of its settings or scripts changes, and only
 then.
