@@ -72,14 +72,27 @@ At 22:59, once the top's GDS was written, ``make handoff`` was started in
 the same clone at the lowest priority, with the out-of-memory score of its
 processes at the maximum, so that the kernel would take it before the
 sign-off. It wrote the base revision's hand-off views of both levels by
-23:06. Against make 02's hand-off, the abstracts, netlists, timing models,
-latency files and SDC of both levels are the same files, the extractions
-differ only in their date line, and the GDS files were not compared. Its ECO partition, which
-``make handoff`` builds from the clone's routed partition, was killed by
+23:06. Its ECO partition, which ``make handoff`` builds from the clone's
+routed partition when no base is given on the command line, was killed by
 the kernel at 28 GB in its detailed route at 23:51, while the top's
 sign-off ran its planted faults; none of ``make signoff``'s processes was
-touched. ``make handoff-eco`` was started again at 23:52; its outcome is
-given in the README.
+touched.
+
+``make handoff-eco`` was started again at 23:52 in the same clone and
+ended with exit status 0 at 01:10 (78 minutes, beside the own checks and
+run CI 19): make built the ECO partition on the clone's routed partition
+(12 cells added, detailed route with 0 violations), its views one corner a
+session, the ECO top on them, and the ECO revision's hand-off views of
+both levels. The ECO partition's and the ECO top's final DEF and netlist
+are the same files as make 02's (ECO 03's figures).
+
+Against make 02's hand-off, the abstracts, netlists, timing models,
+latency files and SDC of both levels in both revisions are the same files,
+the extractions differ only in their date line, and the GDS files were not
+compared. So every hand-off view now comes from levels that make built in
+a clean clone, with no database given on the command line; it is still
+not one ``make handoff`` from an empty checkout in one piece, since it ran
+in two calls after ``make signoff`` had built the base levels.
 
 Layout pictures
 ===============

@@ -619,6 +619,18 @@ macros, both over the core.
      - n/a
      - n/a
      - this table
+   * - CI 19
+     - ``.ci/run`` from a clean clone of 0690acf (make 03's record), empty
+       HOME, beside the ECO partition's route of make 03's clone: 11 passed
+       (20.0 min)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - n/a
+     - n/a
+     - this table
    * - CI 17
      - ``.ci/run`` from a clean clone of 1a1d0b8, empty HOME, beside the
        ECO top's release run: 11 passed (20.8 min)

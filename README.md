@@ -182,7 +182,6 @@ Closed:
   files as those the flow wrote for the top, and the ECO partition's the
   same as `make eco-part-views` wrote. The integration notes are in
   `doc/integration.rst`.
-
 - One `make signoff` from a clean checkout, in one piece (run make 03,
   `runs/make-03-clean-signoff.rst`): on a fresh clone of commit 453acd9
   with an empty build folder, on an idle machine, it built the partition
@@ -218,8 +217,13 @@ Open (`signoff/pending` lists each sign-off miss with its figure):
   so no test catches them. The other three survivors of release 01 are
   caught by checks added to the `corners`, `sparse` and `malformed` runs
   (bench 02).
-- `make handoff` has not been run from a clean checkout in one piece; the
-  hand-off views were written by it from built levels.
+- `make handoff` has not been run from an empty checkout in one piece. In
+  run make 03's clone, after `make signoff`, `make handoff` wrote the base
+  revision's views and lost its ECO partition's route to the kernel's
+  out-of-memory killer beside the top's sign-off; `make handoff-eco` then
+  built the ECO levels and wrote their views (78 minutes). Every view but
+  the GDS, which was not compared, is the same file as make 02's, the
+  extractions but for their date line.
 - The cell count is 2.8 times the plan (the specification's Size section).
 
 ## Tests
@@ -245,7 +249,10 @@ placement to the kernel's out-of-memory killer beside two sign-offs in their
 fault checks. On commit 529ea4e, which holds bench 02's checks, a clean
 clone with an empty HOME on an otherwise idle machine passed all eleven
 steps in 19.2 minutes (run CI 18: part function 354 s, top function
-777 s, partition flow 628 s), within the aim of 20 minutes. The four-state step parses the
+777 s, partition flow 628 s), within the aim of 20 minutes. On commit
+0690acf (run make 03's record), beside the ECO partition's route, all
+eleven passed in 20.0 minutes (run CI 19: part function 362 s, top
+function 822 s, partition flow 887 s). The four-state step parses the
 RTL on one thread, since Yosys's parallel parsing crashed about once in six
 runs (run CI 07).
 
