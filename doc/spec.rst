@@ -517,6 +517,20 @@ side outputs sample words past the count as 0 and clears the tag word above
 bit 13. Word 0 of a tone reaches the dispatcher 3 core cycles after its pop,
 and words 1 to 12 follow on the next 12 cycles.
 
+A sample reset alone reaches the dispatcher as a flush from the FIFO's read
+side, once that side has delivered the tone it was reading. The flush closes
+every open group of the round log without end of group, so that the next tone
+starts a new round with rank 0. A tone that the dispatcher has popped but not
+yet committed still belongs to the stream before the reset, however long it
+waits for a staging credit, a slot hold or ring space. The flush then waits
+in ``flush_waiting`` until the cycle after that tone's commit, so the tone is
+planned and logged in the round of its own stream, and the flush closes its
+group with the others. The first tone of the fresh stream therefore starts a
+new round in every case, as C4 of the design review fixed it for the tones
+left in the FIFO. In release 1.0 the flush closed the round at once, and a
+held tone committed later opened a round of its own that the fresh stream
+joined.
+
 Each reset pin passes ``kdet_reset_sync`` and then a reset tree of a root
 register and one register for each unit. A partition's reset passes one more
 register at the top and the partition's own pin register. Every register is

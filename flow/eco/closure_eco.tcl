@@ -395,155 +395,6 @@ proc kdet_closure_setup {settings} {
     return $swapped
 }
 
-# Router stubs that the GDS loses. The detailed router may end a path
-# with a point of zero extension 3 nm past the previous one, in line with
-# it; KLayout's DEF reader, which writes the flow's GDS, joins such a path
-# and drops the 6 nm of the previous segment's extension that lies beyond
-# the stub, so sign-off's LVS found 11 shapes of the database missing from
-# kdet_top 15's first GDS (M2 at 56.994, 240.957 um and ten more). The stub
-# adds no metal (it lies inside that extension), so each one within 9 nm
-# of its previous point is taken out of the wire: the routed database is
-# written as DEF, the stubs are found in it, and each changed net's wire is
-# encoded anew from its edited statement. Returns the number of stubs.
-proc kdet_closure_stubs {folder} {
-    set in [file join $folder closure_stubs_in.def]
-    set out [file join $folder closure_stubs_out.def]
-    write_def $in
-    set stream [open $in]
-    set text [read $stream]
-    close $stream
-    set start [string first "\nNETS " $text]
-    set end [string first "\nEND NETS" $text]
-    if {$start < 0 || $end < 0} {
-        error "closure_eco.tcl: no NETS section in $in"
-    }
-    # the header up to the units, and the vias that the wires name
-    set header [string range $text 0 [expr {[string first "\nDIEAREA " $text]}]]
-    set vias_start [string first "\nVIAS " $text]
-    if {$vias_start >= 0} {
-        append header [string range $text [expr {$vias_start + 1}] [expr {[string first "\nEND VIAS" $text] + 9}]]
-    }
-    set nets [string range $text [expr {[string first "\n" $text [expr {$start + 1}]] + 1}] $end]
-    set changed {}
-    set wires {}
-    set count 0
-    foreach statement [split [string map [list "\n    - " "\x01    - "] $nets] \x01] {
-        if {[string first " 0 )" $statement] < 0} continue
-        set flat [string map [list "\n" " "] $statement]
-        set new $flat
-        # ( x1 y1 ) ( x2 y2 0 ) at a path's end, one coordinate shared
-        foreach {match x1 y1 x2 y2} [regexp -all -inline {\(\s+(\S+)\s+(\S+)\s+\)\s+\(\s+(\S+)\s+(\S+)\s+0\s+\)(?=\s+NEW\s|\s*;)} $flat] {
-            set drop 0
-            if {$y2 eq "*" && [string is integer -strict $x1] && [string is integer -strict $x2] && abs($x2 - $x1) <= 9} {
-                set drop 1
-            } elseif {$x2 eq "*" && [string is integer -strict $y1] && [string is integer -strict $y2] && abs($y2 - $y1) <= 9} {
-                set drop 1
-            }
-            if {$drop} {
-                set new [string map [list $match "( $x1 $y1 )"] $new]
-                incr count
-            }
-        }
-        if {$new ne $flat} {
-            lappend changed $new
-            regexp {^\s*- (\S+)} $new -> name
-            set net [[ord::get_db_block] findNet $name]
-            if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-                error "closure_eco.tcl: no wire of net $name"
-            }
-            lappend wires $net
-        }
-    }
-    file delete $in
-    if {![llength $changed]} {
-        return 0
-    }
-    set block [ord::get_db_block]
-    set tech [[ord::get_db] getTech]
-    foreach statement $changed net $wires {
-        odb::dbWire_destroy [$net getWire]
-        kdet_closure_encode $net $statement $block $tech
-    }
-    return $count
-}
-
-# The wiring of one DEF net statement, written into the net's new wire:
-# ROUTED and NEW paths, points with "*" and an optional extension, patches
-# (RECT) and vias of the technology or the block. Anything else stops the
-# script.
-proc kdet_closure_encode {net statement block tech} {
-    set routing [string range $statement [string first "+ ROUTED " $statement] end]
-    set routing [string trimright [string trim $routing] " ;"]
-    set tokens [regexp -all -inline {\(|\)|[^\s()]+} $routing]
-    set wire [odb::dbWire_create $net]
-    set encoder [odb::dbWireEncoder]
-    $encoder begin $wire
-    set x ""
-    set y ""
-    set i 0
-    set n [llength $tokens]
-    while {$i < $n} {
-        set token [lindex $tokens $i]
-        if {$token eq "+"} {
-            incr i
-            if {[lindex $tokens $i] ne "ROUTED"} {
-                error "closure_eco.tcl: [$net getName]: + [lindex $tokens $i] in its wiring"
-            }
-            incr i
-            set layer [$tech findLayer [lindex $tokens $i]]
-            $encoder newPath $layer ROUTED
-            incr i
-        } elseif {$token eq "NEW"} {
-            incr i
-            set layer [$tech findLayer [lindex $tokens $i]]
-            if {$layer eq "NULL"} {
-                error "closure_eco.tcl: [$net getName]: no layer [lindex $tokens $i]"
-            }
-            $encoder newPath $layer ROUTED
-            incr i
-        } elseif {$token eq "RECT"} {
-            # a patch, its corners relative to the last point
-            set values [lrange $tokens [expr {$i + 2}] [expr {$i + 5}]]
-            if {[lindex $tokens [expr {$i + 1}]] ne "(" || [lindex $tokens [expr {$i + 6}]] ne ")"} {
-                error "closure_eco.tcl: [$net getName]: RECT without its box"
-            }
-            $encoder addRect {*}$values
-            incr i 7
-        } elseif {$token eq "("} {
-            set values {}
-            incr i
-            while {[lindex $tokens $i] ne ")"} {
-                lappend values [lindex $tokens $i]
-                incr i
-            }
-            incr i
-            lassign $values px py ext
-            if {$px ne "*"} { set x $px }
-            if {$py ne "*"} { set y $py }
-            if {[llength $values] == 3} {
-                $encoder addPoint $x $y $ext
-            } elseif {[llength $values] == 2} {
-                $encoder addPoint $x $y
-            } else {
-                error "closure_eco.tcl: [$net getName]: point ( $values )"
-            }
-        } else {
-            set via [$tech findVia $token]
-            if {$via ne "NULL"} {
-                $encoder addTechVia $via
-            } else {
-                set via [$block findVia $token]
-                if {$via eq "NULL"} {
-                    error "closure_eco.tcl: [$net getName]: unknown item $token in its wiring"
-                }
-                $encoder addVia $via
-            }
-            incr i
-        }
-    }
-    $encoder end
-}
-
 set reports $::env(REPORTS_DIR)
 set spef $::env(RESULTS_DIR)/closure_eco.spef
 
@@ -581,7 +432,7 @@ if {$buffers || $resized || [llength $clock_nets] || $swaps} {
     remove_fillers
     kdet_eco_place
     set violations [kdet_eco_route $reports]
-    set stubs [kdet_closure_stubs $::env(RESULTS_DIR)]
+    set stubs [kdet_eco_stubs $::env(RESULTS_DIR)]
     puts "closure ECO: $stubs router stubs taken out"
     # the routed database first, so that the route is never lost to a later step
     orfs_write_db $::env(RESULTS_DIR)/closure_routed.odb

@@ -1,40 +1,58 @@
 # RTL and partition synthesis of the ECO revision
 
+# Each revision is the frozen RTL with its own patches from eco/, in a copy
+# of its own: the half step (release 1.0's ECO revision), the sample-flush
+# fix of release 1.1, and both together for release 1.1's ECO revision.
+# Each copy is a folder named rtl, since the patches name their files so.
 ECO_RTL = $(CURDIR)/build/eco/rtl
-ECO_RTL_STAMP = $(ECO_RTL)/.inputs.sha256
+ECO_RTL_PATCHES = eco/kdet_richardson.patch
+FLUSH_RTL = $(CURDIR)/build/flush/rtl
+FLUSH_RTL_PATCHES = eco/kdet_dispatch_flush.patch
+FLUSH_ECO_RTL = $(CURDIR)/build/flush_eco/rtl
+FLUSH_ECO_RTL_PATCHES = eco/kdet_richardson.patch eco/kdet_dispatch_flush.patch
 ECO_SYNTH_HOME = $(CURDIR)/build/eco/synth/part
 
-.PHONY: eco-rtl eco-synth
+.PHONY: eco-rtl flush-rtl flush-eco-rtl eco-synth
 
-# The copy is made again only when the content of rtl/ or eco/ changes, and
-# each file keeps the date of its source, or of its patch if that is newer,
-# so that the flow reruns only for a file that changed. A patch that needs
-# fuzz or an offset fails, because the frozen RTL must be exactly the one it
-# was written against.
-eco-rtl:
-	@inputs=$$(find rtl eco -type f | LC_ALL=C sort | xargs sha256sum | sha256sum | cut -d ' ' -f 1); \
-	if [ -f $(ECO_RTL_STAMP) ] && [ "$$(cat $(ECO_RTL_STAMP))" = "$$inputs" ]; then \
-		echo "eco-rtl: $(ECO_RTL) is current"; \
+# The copy is made again only when the content of rtl/ or of its patches
+# changes, and each file keeps the date of its source, or of its patch if
+# that is newer, so that the flow reruns only for a file that changed. A
+# patch that needs fuzz or an offset fails, because the frozen RTL must be
+# exactly the one it was written against.
+define rtl_copy
+	@inputs=$$( (find rtl -type f; echo $(2)) | xargs -n 1 | LC_ALL=C sort | xargs sha256sum | sha256sum | cut -d ' ' -f 1); \
+	if [ -f $(1)/.inputs.sha256 ] && [ "$$(cat $(1)/.inputs.sha256)" = "$$inputs" ]; then \
+		echo "$(1) is current"; \
 		exit 0; \
 	fi; \
-	rm -rf $(ECO_RTL); \
-	mkdir -p $(dir $(ECO_RTL)) || exit 1; \
-	cp -rp rtl $(ECO_RTL) || exit 1; \
-	for patch in $$(LC_ALL=C ls eco/*.patch); do \
-		echo "eco-rtl: $$patch"; \
-		output=$$(patch -p1 -d $(dir $(ECO_RTL)) --forward --batch --fuzz=0 --no-backup-if-mismatch -r - < $$patch 2>&1); \
+	rm -rf $(1); \
+	mkdir -p $(dir $(1)) || exit 1; \
+	cp -rp rtl $(1) || exit 1; \
+	for patch in $(2); do \
+		echo "$(1): $$patch"; \
+		output=$$(patch -p1 -d $(dir $(1)) --forward --batch --fuzz=0 --no-backup-if-mismatch -r - < $$patch 2>&1); \
 		status=$$?; \
 		echo "$$output"; \
 		if [ $$status -ne 0 ] || echo "$$output" | grep -q -e '^Hunk' -e 'offset' -e 'fuzz'; then \
-			echo "eco-rtl: $$patch does not apply cleanly"; \
-			rm -rf $(ECO_RTL); \
+			echo "$$patch does not apply cleanly"; \
+			rm -rf $(1); \
 			exit 1; \
 		fi; \
 		for file in $$(echo "$$output" | sed -n 's/^patching file //p'); do \
-			touch -r $$(ls -t $$file $$patch | head -n 1) $(dir $(ECO_RTL))$$file; \
+			touch -r $$(ls -t $$file $$patch | head -n 1) $(dir $(1))$$file; \
 		done; \
 	done; \
-	echo "$$inputs" > $(ECO_RTL_STAMP)
+	echo "$$inputs" > $(1)/.inputs.sha256
+endef
+
+eco-rtl:
+	$(call rtl_copy,$(ECO_RTL),$(ECO_RTL_PATCHES))
+
+flush-rtl:
+	$(call rtl_copy,$(FLUSH_RTL),$(FLUSH_RTL_PATCHES))
+
+flush-eco-rtl:
+	$(call rtl_copy,$(FLUSH_ECO_RTL),$(FLUSH_ECO_RTL_PATCHES))
 
 # the partition's sources as in flow/part/config.mk, taken from the copy
 ECO_PART_VERILOG = $(ECO_RTL)/common/kdet_pkg.sv \
