@@ -195,6 +195,7 @@ include scripts/own_checks.mk
 include flow/common/handoff.mk
 include flow/eco/rtl.mk
 include flow/eco/layout.mk
+include flow/eco/flush.mk
 
 .PHONY: model cases fourstate function early-part early-top signoff-part signoff-top signoff ci
 

@@ -125,24 +125,24 @@ says = "FOURSTATE FAIL"
 name = "scan_enable_on_data"
 build = "sed -i '0,/\\.SE([^)]*)/s//.SE(llr_ready)/' build/flow/part/results/asap7/kdet_part/base/6_final.v"
 needs = ["build/flow/part/results/asap7/kdet_part/base/6_final.v", "build/flush/top/6_final.v"]
-command = "make scan-shift"
+command = "make scan-shift KDET_TOP_NETLIST=build/flush/top/6_final.v"
 says = "SCAN_SHIFT FAIL"
 
 [[fault]]
 name = "lvt_turned_slvt"
 build = "sed -i 's/_ASAP7_75t_L /_ASAP7_75t_SL /' build/flow/part/results/asap7/kdet_part/base/6_final.v"
 needs = ["build/flow/part/results/asap7/kdet_part/base/6_final.v", "build/flush/top/6_final.v"]
-command = "make vt-share"
+command = "make vt-share KDET_TOP_NETLIST=build/flush/top/6_final.v"
 says = "VT_SHARE FAIL"
 
 [[fault]]
 patch = "tests/faults/flat_timing_hold.patch"
 needs = ["build/flow/part/results/asap7/kdet_part/base/6_final.v", "build/flush/top/6_final.v", "build/flow/part/results/asap7/kdet_part/base/6_final.spef", "build/flush/top/6_final.spef"]
-command = "make flat-timing"
+command = "make flat-timing KDET_TOP_NETLIST=build/flush/top/6_final.v KDET_TOP_PARASITICS=build/signoff/kdet_top_flush/parasitics KDET_TOP_FLOW_SPEF=build/flush/top/6_final.spef"
 says = "FLAT_TIMING FAIL"
 
 [[fault]]
 patch = "tests/faults/clock_tree_slew.patch"
 needs = ["build/flow/part/results/asap7/kdet_part/base/6_final.v", "build/flush/top/6_final.v", "build/flow/part/results/asap7/kdet_part/base/6_final.spef", "build/flush/top/6_final.spef"]
-command = "make clock-tree"
+command = "make clock-tree KDET_TOP_NETLIST=build/flush/top/6_final.v KDET_TOP_PARASITICS=build/signoff/kdet_top_flush/parasitics KDET_TOP_FLOW_SPEF=build/flush/top/6_final.spef"
 says = "CLOCK_TREE FAIL"

@@ -94,6 +94,39 @@ proc kdet_eco_changed_cells {} {
     return $changed
 }
 
+# The register that a net carries, and the inversions on the way. The
+# scan flops have only QN.
+proc kdet_eco_register_source {net} {
+    set inversions 0
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            error "kdet_eco_register_source: [$net getName] has no driver"
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$driver getMTerm] getName]
+        if {[regexp {^(SDFH|DFFH)} $master]} {
+            if {$pin eq "QN"} {
+                incr inversions
+            }
+            return [list $inst [expr {$inversions % 2}]]
+        }
+        if {[regexp {^(INV|CKINV)} $master]} {
+            incr inversions
+        } elseif {![regexp {^(BUF|HB)} $master]} {
+            error "kdet_eco_register_source: [$net getName] comes from $master [$inst getName], not a register"
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    error "kdet_eco_register_source: no register within 32 cells of [$net getName]"
+}
+
 # Legalize with every cell that the ECO left alone locked, so that only new
 # and resized cells move; then unlock them again.
 proc kdet_eco_place {} {
@@ -123,7 +156,7 @@ proc kdet_eco_place {} {
 # the changed nets' guides). A pin left without an access point (DRT-1231)
 # gets its net's wires removed and the router runs again. Returns the
 # router's violations.
-proc kdet_eco_route {reports} {
+proc kdet_eco_route {reports {only {}}} {
     set block [ord::get_db_block]
     set changed 0
     foreach net [$block getNets] {
@@ -137,6 +170,7 @@ proc kdet_eco_route {reports} {
     set rerouted 0
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND}} continue
+        if {[llength $only] && [$net getName] ni $only} continue
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
             incr rerouted

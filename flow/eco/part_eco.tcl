@@ -26,39 +26,6 @@ if {[dict size $w_word] != 8 || [dict size $g_q] != 2} {
     error "part_eco.tcl: found [dict size $w_word] w_word bits and [dict size $g_q] of g_q\[15:14\]"
 }
 
-# The register that a net carries, and the inversions on the way. The
-# scan flops have only QN.
-proc register_source {net} {
-    set inversions 0
-    for {set depth 0} {$depth < 32} {incr depth} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            }
-        }
-        if {$driver eq ""} {
-            error "part_eco.tcl: [$net getName] has no driver"
-        }
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        set pin [[$driver getMTerm] getName]
-        if {[regexp {^(SDFH|DFFH)} $master]} {
-            if {$pin eq "QN"} {
-                incr inversions
-            }
-            return [list $inst [expr {$inversions % 2}]]
-        }
-        if {[regexp {^(INV|CKINV)} $master]} {
-            incr inversions
-        } elseif {![regexp {^(BUF|HB)} $master]} {
-            error "part_eco.tcl: [$net getName] comes from $master [$inst getName], not a register"
-        }
-        set net [[$inst findITerm A] getNet]
-    }
-    error "part_eco.tcl: no register within 32 cells of [$net getName]"
-}
-
 # step[k] as the w_word D pins see it, true polarity
 set step_net [dict create]
 set step_register [dict create]
@@ -70,7 +37,7 @@ for {set bit 0} {$bit < 8} {incr bit} {
     }
     foreach flop $flops {
         set net [[$flop findITerm D] getNet]
-        lassign [register_source $net] source inverted
+        lassign [kdet_eco_register_source $net] source inverted
         if {$inverted} {
             error "part_eco.tcl: [$flop getName] loads an inverted step bit"
         }
