@@ -18,6 +18,9 @@ routing. A hold figure names the worst corner and mode where it differs.
 Cell area counts standard cells, taps and buffers, utilization adds the
 macros, both over the core.
 
+The release status, the full table of targets and results, and the times of
+the landing checks are kept in Release 1.0 and the runs behind it.
+
 .. list-table::
    :header-rows: 1
 
