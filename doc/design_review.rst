@@ -7,7 +7,8 @@ and were given only the requirements and the plan. They worked concrete cases
 through it and recomputed its budgets. A second review of the plan added cases
 C1 to C5 later. The fix of C1, made after RTL freeze, was reviewed the same
 way from the requirements and the changed sections of the specification, and
-gave G1 to G5. The table keeps each finding, its severity, the fix that went
+gave G1 to G5. The sample-flush fix of release 1.1 was reviewed in the same
+way and gave S1 to S5. The table keeps each finding, its severity, the fix that went
 into the specification, and the test or run that covers it. Run names are the
 testbench's ``+test=`` runs of ``kdet_top``.
 
@@ -233,4 +234,49 @@ testbench's ``+test=`` runs of ``kdet_top``.
      - Only N0 = 0 drops the noise term.
      - ``coupled_random`` (N0 = 0 slots);
        ``model/test_model.py``
-
+   * - S1
+     - With the LLR output held and a popped tone waiting for a credit, a
+       sample reset of minimum length left open where the tone's 12 words
+       wait, whether the FIFO's acknowledge waits for the commit, and so
+       when ``s_smp_tready`` rises again.
+     - serious
+     - Stated. The read side delivers the popped tone's words into the
+       dispatcher's tone buffer whatever the credits, then acknowledges, so
+       the reset ends as after any sample reset. Fresh tones fill the FIFO
+       and are not popped before the waiting tone's commit.
+     - ``resets`` (the held-output sweep; the first beat after each sample
+       reset is checked against the interface's bound)
+   * - S2
+     - A pop in the cycle in which the sample reset's request reaches the
+       read side had no stated outcome, and a pop refused without notice
+       would hang the dispatcher and the waiting flush.
+     - serious
+     - Stated. ``fifo_tone_ready`` is registered and a pop keeps the read
+       side busy, so every pop issued up to that cycle is served in full
+       before the flush.
+     - ``resets`` (sample resets at every cycle of a tone's transfer); a
+       request landing in the pop's own cycle is not confirmed by a check
+   * - S3
+     - A slot reloaded while the popped tone waits: the documents did not
+       say whether the tone takes the old or the new tables.
+     - serious
+     - Stated, no change. Every tone takes its slot's tables at its commit,
+       with or without a reset, as C2 and G1 set the copy against tones in
+       flight.
+     - ``rewrite`` (reloads racing dispatches, without a reset); a reload
+       during a held tone after a sample reset is not tested
+   * - S4
+     - The interface named the tone being read when the reset came, the
+       specification a tone popped and not yet committed, so a tone read in
+       full and then waiting was in neither.
+     - minor
+     - Both now name a tone popped before the reset and not yet dispatched.
+     - ``resets`` (the held-output sweep, resets after the tone's last word)
+   * - S5
+     - A waiting tone that ends its group (end of group, end of symbol, the
+       tone limit) would have its group closed twice by the text.
+     - minor
+     - Stated. The flush closes only the groups still open after the
+       tone's commit.
+     - ``resets`` (the held-output sweep, as far as its held tones carry
+       group ends); not directed

@@ -347,14 +347,20 @@ the dropped tones leave open are closed without end of group, as described in
 Output order, and the next tone starts a new round. After the reset the first
 beat accepted is the first beat of a tone.
 
-The tone that the core was reading belongs to the stream before the reset,
-even when it waits for a staging credit until after the reset (the LLR
-output held back, say). It joins its group and round as if no reset had
-come, and is output with the rest of them. Only then are the open groups
-closed, so the first tone of the fresh stream starts a new round with rank 0
-and without the order flag, and never joins a group or round of the old
-stream. Release 1.0 closed the groups at once and let the waiting tone open a
-round of its own, which the fresh stream then joined.
+A tone that the core popped from the FIFO before the reset and has not yet
+dispatched belongs to the stream before the reset, even when it waits for a
+staging credit until long after the reset (the LLR output held back, say). It
+joins its group and round as if no reset had come, and is output with the
+rest of them. Only then are the groups that are still open closed, so the
+first tone of the fresh stream starts a new round with rank 0 and without the
+order flag, and never joins a group or round of the old stream. The waiting
+tone does not hold the sample reset. Its words are already in the core, so
+the port takes the first beat of the fresh stream as after any sample reset
+(Minimum length, below), and the fresh tones wait in the FIFO, which fills
+and stops the port after four tones. The waiting tone is detected with its
+slot's tables as they stand when it is dispatched. Release 1.0 closed the
+groups at once and let the waiting tone open a round of its own, which the
+fresh stream then joined.
 
 When both are asserted together the outcome is that of a core reset, and the
 sample ingress also starts afresh.

@@ -518,18 +518,29 @@ bit 13. Word 0 of a tone reaches the dispatcher 3 core cycles after its pop,
 and words 1 to 12 follow on the next 12 cycles.
 
 A sample reset alone reaches the dispatcher as a flush from the FIFO's read
-side, once that side has delivered the tone it was reading. The flush closes
-every open group of the round log without end of group, so that the next tone
-starts a new round with rank 0. A tone that the dispatcher has popped but not
-yet committed still belongs to the stream before the reset, however long it
-waits for a staging credit, a slot hold or ring space. The flush then waits
-in ``flush_waiting`` until the cycle after that tone's commit, so the tone is
-planned and logged in the round of its own stream, and the flush closes its
-group with the others. The first tone of the fresh stream therefore starts a
-new round in every case, as C4 of the design review fixed it for the tones
-left in the FIFO. In release 1.0 the flush closed the round at once, and a
-held tone committed later opened a round of its own that the fresh stream
-joined.
+side. The read side serves every pop issued up to the cycle in which the
+reset request reaches it, because ``fifo_tone_ready`` is registered and a pop
+keeps the side busy. It delivers that tone's 13 words into the dispatcher's
+tone buffer whatever the staging credits, and only then clears its pointer,
+acknowledges and raises the flush. The end of the sample reset therefore never
+waits for a commit, and fresh tones may enter the FIFO while a popped tone
+waits, but the dispatcher pops none of them before that tone is committed.
+
+The flush closes every group of the round log that is still open, without
+end of group, so that the next tone starts a new round with rank 0. A tone
+that the dispatcher has popped but not yet committed still belongs to the
+stream before the reset, however long it waits for a staging credit, a slot
+hold or ring space. The flush then waits in ``flush_waiting`` until the cycle
+after that tone's commit, so the tone is planned and logged in the round of
+its own stream, and the flush closes what is still open after it. A group
+that the tone itself closed (end of group, end of symbol, the tone limit or a
+break of the round rule) is not closed a second time. The first tone of the
+fresh stream therefore starts a new round in every case, as C4 of the design
+review fixed it for the tones left in the FIFO. Like every tone, the waiting
+tone is detected with its slot's tables as they stand at its commit, so a
+slot that is reloaded while it waits gives it the new tables. In release 1.0
+the flush closed the round at once, and a held tone committed later opened a
+round of its own that the fresh stream joined.
 
 Each reset pin passes ``kdet_reset_sync`` and then a reset tree of a root
 register and one register for each unit. A partition's reset passes one more
