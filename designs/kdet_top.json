@@ -1,10 +1,10 @@
 {
   "top": "kdet_top",
   "files": [
-    "rtl/common/kdet_pkg.sv",
-    "rtl/common/kdet_[!p]*.sv",
-    "rtl/part/*.sv",
-    "rtl/top/*.sv"
+    "build/flush/rtl/common/kdet_pkg.sv",
+    "build/flush/rtl/common/kdet_[!p]*.sv",
+    "build/flush/rtl/part/*.sv",
+    "build/flush/rtl/top/*.sv"
   ],
   "inc": [],
   "clocks": [

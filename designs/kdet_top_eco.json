@@ -1,10 +1,10 @@
 {
   "top": "kdet_top",
   "files": [
-    "build/eco/rtl/common/kdet_pkg.sv",
-    "build/eco/rtl/common/kdet_[!p]*.sv",
-    "build/eco/rtl/part/*.sv",
-    "build/eco/rtl/top/*.sv"
+    "build/flush_eco/rtl/common/kdet_pkg.sv",
+    "build/flush_eco/rtl/common/kdet_[!p]*.sv",
+    "build/flush_eco/rtl/part/*.sv",
+    "build/flush_eco/rtl/top/*.sv"
   ],
   "inc": [],
   "clocks": [

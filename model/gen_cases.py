@@ -42,6 +42,7 @@ class Case:
         self.channels = {}
         self.users = {}
         self.decisions = {}
+        self.timed = False
 
     # channel estimates
 
@@ -70,6 +71,15 @@ class Case:
         self._add(km.config_packet(slot, users, K, w, mods), gap, second)
         if not second:
             self.users[slot] = (users, mods)
+
+    def take(self, slot, users, K, w, mods):
+        """A configuration packet that the port takes before the next tone is
+        sent. llr.hex keeps the first tables and llr_alt.hex has every packet."""
+        if self.chest2_start is None:
+            self.chest2_start = len(self.smp)
+        self._add(km.config_packet(slot, users, K, w, mods), 0, True, len(self.smp))
+        self.users[slot] = (users, mods)
+        self.timed = True
 
     def raw_chest(self, beats, gap=0):
         self._add(beats, gap, False)
@@ -663,6 +673,54 @@ def rewrite():
     return case
 
 
+def config_hold():
+    """Configuration packets taken while a slot has tones in flight, sent by
+    the rewrite run after its own case, one form a symbol."""
+    case = Case("config_hold", 1010)
+    rng = case.rng
+
+    def mods(users):
+        return [rng.randint(1, 4) for _ in range(users)] + [0] * (km.USERS - users)
+
+    first = {0: (6, 2, 0x3E, mods(6)), 1: (8, 2, 0x80, mods(8)), 2: (8, 1, 0x60, mods(8))}
+    for slot, config in first.items():
+        case.load(slot, case.random_n0(), case.channel(config[0]))
+        case.configure(slot, *config)
+
+    # Slot 1 has four tones in flight when its packet is taken, and slot 0's
+    # packet follows in the next cycle. Slot 1's packet repeats its
+    # configuration, so its tones keep their LLRs whenever they dispatch.
+    for tone in range(4):
+        case.tone(1, tone, eog=tone == 3)
+    updated = (7, 2, 0x9F, mods(7))
+    case.take(1, *first[1])
+    case.take(0, *updated)
+    for tone in range(3):
+        case.tone(0, tone, eog=tone == 2, eos=tone == 2)
+
+    # The output is held from slot 0's first tone, so slot 0's count cannot
+    # drain while its packet waits. Eight tones keep partition 0 busy for the
+    # whole form and stay below the nine that the block dispatched here with
+    # the output held, since a tone left in the sample FIFO would hold slot
+    # 1's tones behind it. Slot 1 joins the round as rank 1, and its end of
+    # symbol closes slot 0's group.
+    for tone in range(8):
+        case.tone(0, tone)
+    case.take(0, *updated)
+    case.take(1, 5, 3, 0xC0, mods(5))
+    for tone in range(3):
+        case.tone(1, tone, eog=tone == 2, eos=tone == 2)
+
+    # two packets of slot 2 back to back behind four tones in flight
+    for tone in range(4):
+        case.tone(2, tone, eog=tone == 3)
+    case.take(2, 4, 3, 0xB0, mods(4))
+    case.take(2, 8, 2, 0x48, mods(8))
+    for tone in range(2):
+        case.tone(2, tone, eog=tone == 1, eos=tone == 1)
+    return case
+
+
 def reset():
     case = Case("reset", 606)
     for slot in range(4):
@@ -840,7 +898,7 @@ def eco_steps():
     return case
 
 
-CASES = (workload, corners, symbol24, malformed, rewrite, reset, sparse, coupled, coupled_random)
+CASES = (workload, corners, symbol24, malformed, rewrite, config_hold, reset, sparse, coupled, coupled_random)
 ECO_CASES = (eco_steps,)
 ECO_FOLDER = "eco"
 
@@ -1026,6 +1084,8 @@ def check(root, name, case=None):
             problems.append(str(error))
     if case is not None and case.decisions:
         problems += check_decisions(case.decisions, llr)
+    if case is not None and case.timed:
+        problems += check_timed(chest, smp, chest2, at, llr, alt_lines)
 
     other, other_alt, _ = model_output(not eco)
     if eco:
@@ -1055,6 +1115,56 @@ def check_eco_differs(llr, base, chest):
                 for slot, count in sorted(differing.items()) if count == 0 and iterations.get(slot, 1) > 1]
     if not any(iterations.get(slot, 1) > 1 for slot in differing):
         problems.append("no slot with K of 2 or 3")
+    return problems
+
+
+def check_timed(chest, smp, chest2, at, llr, alt):
+    """A case whose packets are taken before the tone at their chest2_at.hex
+    line. The bench expects llr_alt.hex for a tone that follows a packet of
+    its slot and llr.hex for any other, so that choice must be the model's
+    output with each packet written at its beat. The tones must come out in
+    the order sent, and every earlier configuration of the slot must give
+    other LLRs, so that a tone detected with one of them fails."""
+    problems = []
+    beats = km.RECORD_BEATS
+    timed = llr_lines(expected(chest, smp, chest2, at)[0])
+    ahead = [llr_lines(expected(chest, smp, chest2[:count])[0]) for count in range(len(chest2) + 1)]
+
+    def config_of(slot, count):
+        found = None
+        header = True
+        for data, last, _ in chest + chest2[:count]:
+            if header and data >> 60 == km.PKT_CONFIG and data & 0x1F == slot:
+                found = data
+            header = bool(last)
+        return found
+
+    starts = []
+    header = True
+    for index, (_, tuser, last, _) in enumerate(smp):
+        if header:
+            starts.append((index, tuser))
+        header = bool(last)
+    if len(starts) * beats != len(llr):
+        return [f"{len(starts)} tones sent and {len(llr) // beats} in llr.hex"]
+
+    for tone, (beat, tuser) in enumerate(starts):
+        record = slice(tone * beats, (tone + 1) * beats)
+        slot = tuser & 0x1F
+        if (llr[record.start] >> 65) & 0x7FF != tuser & 0x7FF:
+            problems.append(f"tone {tone} (slot {slot}) does not come out in the order sent")
+            continue
+        taken = sum(1 for line in at if line <= beat)
+        after = any(data & 0x1F == slot for data, _, _ in chest2[:taken])
+        wanted = (alt if after else llr)[record]
+        if timed[record] != wanted:
+            problems.append(f"tone {tone} (slot {slot}): the model with each packet at its beat "
+                            f"gives other LLRs than {'llr_alt.hex' if after else 'llr.hex'}")
+        if after:
+            for count in range(len(chest2) + 1):
+                if config_of(slot, count) != config_of(slot, taken) and ahead[count][record] == wanted:
+                    problems.append(f"tone {tone} (slot {slot}): the configuration after packet {count} "
+                                    f"gives the same LLRs as the one it must be detected with")
     return problems
 
 

@@ -1,15 +1,34 @@
 # bump sites of the power grid, generated (make bumps)
 include = ["signoff/kdet_top.limits.toml", "signoff/kdet_top.bumps.toml"]
-design = "designs/kdet_top.json"
+design = "designs/kdet_top_flush.json"
 
-# the flow's build folder; a trial build elsewhere is judged with -D flow=PATH
+# the flow's build folder and the sample-flush fix's; a trial build elsewhere
+# is judged with -D flow=PATH or -D flush=PATH
 [vars]
 flow = "build/flow"
+flush = "build/flush"
 
+# the released top with the sample-flush fix of the dispatcher, as a
+# functional ECO of its routed database; files.synth is the patched RTL's
+# synthesis
 [files]
-synth = "$flow/top/results/asap7/kdet_top/base/1_2_yosys.v"
-odb = "$flow/top/results/asap7/kdet_top/base/6_final.odb"
-gds = "$flow/top/results/asap7/kdet_top/base/6_final.gds"
+synth = "$flush/synth/results/asap7/kdet_top/base/1_2_yosys.v"
+odb = "$flush/top/6_final.odb"
+gds = "$flush/top/6_final.gds"
+
+# The start is the database that release 1.0's sign-off judged. The new
+# register is a new sink of the dispatcher's clock leaf.
+[frozen]
+start = "$flow/top/results/asap7/kdet_top/base/6_final.odb"
+keep = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+except = ["u_dispatch.flush_waiting*"]
+reason = "the ECO of the specification freezes the released placement and clock tree, and adds one register on an existing leaf of the dispatcher's clock"
+
+# disturbance of the ECO, at most 200 cells added or moved
+[[goal]]
+figure = "eco_cells_added_moved"
+value = "cells_added + cells_moved"
+max = 200
 
 [[mode]]
 name = "func"
@@ -105,25 +124,25 @@ says = "FOURSTATE FAIL"
 [[fault]]
 name = "scan_enable_on_data"
 build = "sed -i '0,/\\.SE([^)]*)/s//.SE(llr_ready)/' build/flow/part/results/asap7/kdet_part/base/6_final.v"
-needs = ["build/flow/part/results/asap7/kdet_part/base/6_final.v", "build/flow/top/results/asap7/kdet_top/base/6_final.v"]
-command = "make scan-shift"
+needs = ["build/flow/part/results/asap7/kdet_part/base/6_final.v", "build/flush/top/6_final.v"]
+command = "make scan-shift KDET_TOP_NETLIST=build/flush/top/6_final.v"
 says = "SCAN_SHIFT FAIL"
 
 [[fault]]
 name = "lvt_turned_slvt"
 build = "sed -i 's/_ASAP7_75t_L /_ASAP7_75t_SL /' build/flow/part/results/asap7/kdet_part/base/6_final.v"
-needs = ["build/flow/part/results/asap7/kdet_part/base/6_final.v", "build/flow/top/results/asap7/kdet_top/base/6_final.v"]
-command = "make vt-share"
+needs = ["build/flow/part/results/asap7/kdet_part/base/6_final.v", "build/flush/top/6_final.v"]
+command = "make vt-share KDET_TOP_NETLIST=build/flush/top/6_final.v"
 says = "VT_SHARE FAIL"
 
 [[fault]]
 patch = "tests/faults/flat_timing_hold.patch"
-needs = ["build/flow/part/results/asap7/kdet_part/base/6_final.v", "build/flow/top/results/asap7/kdet_top/base/6_final.v", "build/flow/part/results/asap7/kdet_part/base/6_final.spef", "build/flow/top/results/asap7/kdet_top/base/6_final.spef"]
-command = "make flat-timing"
+needs = ["build/flow/part/results/asap7/kdet_part/base/6_final.v", "build/flush/top/6_final.v", "build/flow/part/results/asap7/kdet_part/base/6_final.spef", "build/flush/top/6_final.spef"]
+command = "make flat-timing KDET_TOP_NETLIST=build/flush/top/6_final.v KDET_TOP_PARASITICS=build/signoff/kdet_top_flush/parasitics KDET_TOP_FLOW_SPEF=build/flush/top/6_final.spef"
 says = "FLAT_TIMING FAIL"
 
 [[fault]]
 patch = "tests/faults/clock_tree_slew.patch"
-needs = ["build/flow/part/results/asap7/kdet_part/base/6_final.v", "build/flow/top/results/asap7/kdet_top/base/6_final.v", "build/flow/part/results/asap7/kdet_part/base/6_final.spef", "build/flow/top/results/asap7/kdet_top/base/6_final.spef"]
-command = "make clock-tree"
+needs = ["build/flow/part/results/asap7/kdet_part/base/6_final.v", "build/flush/top/6_final.v", "build/flow/part/results/asap7/kdet_part/base/6_final.spef", "build/flush/top/6_final.spef"]
+command = "make clock-tree KDET_TOP_NETLIST=build/flush/top/6_final.v KDET_TOP_PARASITICS=build/signoff/kdet_top_flush/parasitics KDET_TOP_FLOW_SPEF=build/flush/top/6_final.spef"
 says = "CLOCK_TREE FAIL"

@@ -334,30 +334,98 @@ module kdet_part_tb;
   // monitor, at the falling edge
   int           beat = 0;
   logic [383:0] record;
+  logic [383:0] record_unused;
   logic [15:0]  record_tag;
   bit           record_sat;
   bit           quiet = 1'b0;
+
+  // Bits of the record that must be 0: every LLR of a tone without tables or
+  // of a user at or above the user count, and LLRs 2m to 7 of an active user
+  // with m bits per dimension.
+  function automatic logic [383:0] unused_mask(input int tone);
+    int           slot;
+    logic [383:0] mask;
+    slot = int'(tone_tag[tone][2:0]);
+    mask = '0;
+    for (int u = 0; u < 8; u++) begin
+      for (int b = 0; b < 8; b++) begin
+        if (tone_tag[tone][3] || u >= slot_users[slot] || b >= 2 * int'(slot_codes[slot][u])) begin
+          mask[6*(8*u+b)+:6] = 6'h3f;
+        end
+      end
+    end
+    return mask;
+  endfunction
+
+  // unused LLRs, checked on each beat as it leaves
+  function automatic void check_unused(input int tone, input int beat_number, input logic [63:0] data,
+                                       input logic [383:0] mask);
+    logic [63:0] wrong;
+    int          first;
+    wrong = data & mask[64*beat_number+:64];
+    if (wrong == '0) begin
+      return;
+    end
+    first = 0;
+    while (!wrong[first]) begin
+      first++;
+    end
+    first = (64 * beat_number + first) / 6;
+    report($sformatf("tone %0d slot %0d beat %0d: unused LLR bits %h set, the first in LLR %0d (user %0d, bit %0d)",
+                     tone, tone_tag[tone][2:0], beat_number, wrong, first, first / 8, first % 8));
+  endfunction
+
+  // Nonzero LLRs seen at each used position, by bits per dimension. Random
+  // tables and samples give every position a nonzero LLR within a few tones,
+  // so a position that stays 0 is a lost field.
+  int used_nonzero [1:4][8];
+  int used_records [1:4];
+
+  function automatic void count_used(input int tone);
+    int slot;
+    int m;
+    slot = int'(tone_tag[tone][2:0]);
+    if (tone_tag[tone][3]) begin
+      return;
+    end
+    for (int u = 0; u < slot_users[slot]; u++) begin
+      m = int'(slot_codes[slot][u]);
+      used_records[m]++;
+      for (int b = 0; b < 2 * m; b++) begin
+        if (record[6*(8*u+b)+:6] != '0) begin
+          used_nonzero[m][b]++;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void check_used();
+    string counts;
+    for (int m = 1; m <= 4; m++) begin
+      if (used_records[m] == 0) begin
+        report($sformatf("no record of an active user with m = %0d", m));
+        continue;
+      end
+      counts = "";
+      for (int b = 0; b < 2 * m; b++) begin
+        counts = {counts, $sformatf(" %0d", used_nonzero[m][b])};
+        if (used_nonzero[m][b] == 0) begin
+          report($sformatf("LLR %0d of users with m = %0d was 0 in all %0d records", b, m, used_records[m]));
+        end
+      end
+      $display("LLRs: m = %0d, %0d user records, nonzero at each position:%s", m, used_records[m], counts);
+    end
+  endfunction
 
   function automatic void check_record(input int tone);
     int   slot;
     int   set;
     bit   no_tables;
     bit   sat_expected;
-    logic [5:0] llr;
     slot = int'(tone_tag[tone][2:0]);
     set = tone_set[tone];
     no_tables = tone_tag[tone][3];
-
-    // LLRs of inactive users and unused bits
-    for (int u = 0; u < 8; u++) begin
-      for (int b = 0; b < 8; b++) begin
-        llr = record[6*(8*u+b)+:6];
-        if (llr != '0 && (no_tables || u >= slot_users[slot] || b >= 2 * int'(slot_codes[slot][u]))) begin
-          report($sformatf("tone %0d slot %0d: LLR %0d of user %0d is %0d, expected 0", tone, slot, 8 * u + b, u,
-                           $signed(llr)));
-        end
-      end
-    end
+    count_used(tone);
 
     // saturation of active users only, and never without tables
     sat_expected = 1'b0;
@@ -420,6 +488,7 @@ module kdet_part_tb;
             record_start[records_done] = cycle;
             record_tag = llr_tag;
             record_sat = llr_sat;
+            record_unused = unused_mask(records_done);
             if (releases_seen <= records_done) begin
               report($sformatf("record of tone %0d before its slot release", records_done));
             end
@@ -433,6 +502,7 @@ module kdet_part_tb;
           if (llr_last !== (beat == BEATS - 1)) begin
             report($sformatf("llr_last %0b at beat %0d of record %0d", llr_last, beat, records_done));
           end
+          check_unused(records_done, beat, llr_data, record_unused);
           record[64*beat+:64] = llr_data;
           beat++;
           if (beat == BEATS) begin
@@ -638,6 +708,7 @@ module kdet_part_tb;
       report($sformatf("%0d tones sent, %0d credits and %0d slot releases returned", tones_sent, credits_seen,
                        releases_seen));
     end
+    check_used();
   endtask
 
   // last resort behind the per-record watchdog

@@ -16,10 +16,10 @@ module kdet_top_tb;
   localparam int PART_TONE_CYCLES = 128;
   localparam int PASS_CYCLES = 9 * PART_TONE_CYCLES;
 
-  typedef enum int {CHECK_OFF, CHECK_EXACT, CHECK_LOOSE, CHECK_PICKED} check_mode_t;
+  typedef enum int {CHECK_OFF, CHECK_EXACT, CHECK_LOOSE, CHECK_PICKED, CHECK_HOLD} check_mode_t;
   typedef enum int {READY_ALWAYS, READY_RANDOM, READY_STALLS} ready_mode_t;
   typedef enum int {RESET_SMP, RESET_CORE, RESET_BOTH} reset_kind_t;
-  typedef enum int {FROM_CASE, FROM_PROBE, FROM_PICKED} smp_source_t;
+  typedef enum int {FROM_CASE, FROM_PROBE, FROM_PICKED, FROM_SEGMENT} smp_source_t;
 
   // run settings
   string  test_name = "";
@@ -455,6 +455,7 @@ module kdet_top_tb;
   int          probe_epoch = -1;
   int          probes_seen = 0;
   longint      smp_reached = -1;
+  int          segment_end = 0;
 
   // first beat of each tone, edge and wait
   longint      tone_taken_cycle [0:MAX_TONES-1];
@@ -476,6 +477,9 @@ module kdet_top_tb;
     end else if (smp_source == FROM_PICKED) begin
       s_smp_tlast = smp_index == TONE_BEATS_IN - 1;
       s_smp_tuser = picked_user[picked_sent];
+    end else if (smp_source == FROM_SEGMENT) begin
+      s_smp_tlast = line[64];
+      s_smp_tuser = line[77:65];
     end else begin
       s_smp_tlast = smp_index == TONE_BEATS_IN - 1;
       s_smp_tuser = probe_user;
@@ -593,6 +597,12 @@ module kdet_top_tb;
         picked_sent++;
         smp_active = picked_sent < picked_count;
       end
+    end else if (smp_source == FROM_SEGMENT) begin
+      if (smp_index >= segment_end) begin
+        smp_active = 1'b0;
+      end else begin
+        smp_gap_left = int'(smp_lines[smp_index][86:78]);
+      end
     end else if (smp_index >= TONE_BEATS_IN) begin
       if (smp_stop_after_tone) begin
         probe_or_wait();
@@ -619,10 +629,19 @@ module kdet_top_tb;
   bit          ready_level = 1'b1;
   int          stall_countdown = 1500;
   int          long_stalls = 0;
+  bit          ready_held = 1'b0;
+  bit          held_active = 1'b0;
+  bit          llr_held = 1'b0;
 
   // random tready in runs, and for READY_STALLS a stall of thousands of
   // cycles after every few thousand cycles of traffic
   function automatic bit next_ready();
+    if (ready_held) begin
+      return 1'b0;
+    end
+    if (llr_held) begin
+      return 1'b0;
+    end
     if (ready_mode == READY_ALWAYS) begin
       return 1'b1;
     end
@@ -770,6 +789,10 @@ module kdet_top_tb;
   function automatic void check_loose();
     logic [16:0] user;
     bit          zero;
+    if (held_active) begin
+      check_held();
+      return;
+    end
     user = tone_beats[0][81:65];
     if (waiting_fresh && stream_fresh_tone_sent && tone_equals(1'b0, 0)) begin
       check_mode = CHECK_EXACT;
@@ -862,6 +885,8 @@ module kdet_top_tb;
       check_exact();
     end else if (check_mode == CHECK_PICKED) begin
       check_picked();
+    end else if (check_mode == CHECK_HOLD) begin
+      check_hold();
     end else begin
       check_loose();
     end
@@ -1463,6 +1488,263 @@ module kdet_top_tb;
     #((real'(offset) + random_phase()) * core_period);
   endtask
 
+  // Sample resets against a tone that the dispatcher has popped and holds for
+  // a staging credit. Tones of slot 4, which the case never loads, go to
+  // partition 0 with the table flag while the LLR port is held low, until
+  // partition 0 has used its credits and the sample port stops. The port is
+  // then raised, and a sample reset follows at an offset swept around the
+  // commit of the held tone. The fresh stream is a probe tone of slot 0, in
+  // the same partition. The tones of slot 4 must come out in the order sent,
+  // all but the four at most that the FIFO dropped, and the probe after them
+  // as the first group of a round of its own, without the order flag. A step
+  // takes about 3,400 cycles, most of them for partition 0's backlog.
+  //
+  // The held tone is committed HELD_CREDIT cycles after the port is raised,
+  // and the flush reaches the dispatcher about HELD_FLUSH cycles after the
+  // pin, so a delta of 0 puts the flush in the cycle of the commit. Both
+  // follow the latencies of the merge, the partition and the reset
+  // handshake, so a retimed design must set them again. Each seed takes the
+  // deltas of its own parity, and a run with twice the usual sample sweeps
+  // takes them all. Every run adds one flush just after the port is raised.
+  // +held_early, +held_late and +held_stride set the sweep by hand.
+  localparam int HELD_SLOT   = 4;
+  localparam int HELD_CREDIT = 119;
+  localparam int HELD_FLUSH  = 20;
+  localparam int HELD_STALL  = 2 * PART_TONE_CYCLES;
+  localparam int FIFO_TONES  = 4;
+  localparam int HELD_MAX    = 64;
+
+  int          held_early = 4;
+  int          held_late = 3;
+  int          held_stride = 0;
+  bit          held_feeding = 1'b0;
+  int          held_tone = 0;
+  int          held_fills = 0;
+  int          held_resets = 0;
+  int          held_fill_out = 0;
+  int          held_probes = 0;
+  int          held_last_out = -1;
+  int          held_first [0:HELD_MAX-1];
+  int          held_out [0:HELD_MAX-1];
+  int          held_taken [0:HELD_MAX-1];
+  int          held_offset [0:HELD_MAX-1];
+  int          held_delta [0:HELD_MAX-1];
+
+  // rounds and groups as the port shows them, and as expected
+  int          held_seen_round = -1;
+  int          held_seen_group = 0;
+  int          held_seen_groups = 0;
+  bit [3:0]    held_seen_parts = '0;
+  logic [16:0] held_seen_last = '0;
+  int          held_round = -1;
+  bit          held_in_slot = 1'b0;
+
+  // A tone with the order flag broke the round before it, so it starts one.
+  function automatic void held_track(input logic [16:0] user);
+    if (held_seen_round < 0 || user[4:0] != held_seen_last[4:0] || held_seen_last[11]) begin
+      if (held_seen_round < 0 || held_seen_last[12] || user[16] || held_seen_groups == 4
+          || held_seen_parts[user[1:0]]) begin
+        held_seen_round++;
+        held_seen_groups = 0;
+        held_seen_parts = '0;
+      end
+      held_seen_group = held_seen_groups;
+      held_seen_groups++;
+      held_seen_parts[user[1:0]] = 1'b1;
+    end
+    held_seen_last = user;
+  endfunction
+
+  function automatic string held_place(input int round, input int group, input logic [16:0] user);
+    return $sformatf("round %0d group %0d tag %05h (slot %0d tone %0d)", round, group, user, user[4:0], user[10:5]);
+  endfunction
+
+  function automatic void check_held();
+    logic [16:0] user;
+    logic [16:0] wanted;
+    bit          same_data;
+    int          fill;
+    string       notes;
+    user = tone_beats[0][81:65];
+    if (beat_count != BEATS) begin
+      report($sformatf("partial tone of %0d beats near a held tone: %s", beat_count, describe(tone_beats[0])));
+      return;
+    end
+    held_track(user);
+    fill = held_fill_out;
+
+    // probe, the fresh stream of a reset
+    if (user[4:0] == 5'd0) begin
+      held_round++;
+      held_in_slot = 1'b0;
+      if (fill >= held_resets) begin
+        report($sformatf("probe tone with no sample reset before it: %s", describe(tone_beats[0])));
+        return;
+      end
+      wanted = llr_lines[0][81:65] | 17'h01800;
+      same_data = 1'b1;
+      for (int beat = 0; beat < BEATS; beat++) begin
+        same_data &= tone_beats[beat][63:0] === llr_lines[beat][63:0];
+      end
+      $display("held flush %0d: reset %0d cycles after the LLR port was raised (delta %0d), %0d of %0d tones of slot %0d out before the probe, the last tone %0d; probe tag %05h",
+               fill, held_offset[fill], held_delta[fill], held_out[fill], held_taken[fill], HELD_SLOT, held_last_out, user);
+      if (held_out[fill] > held_taken[fill] || held_out[fill] + FIFO_TONES < held_taken[fill]) begin
+        report($sformatf("held flush %0d: %0d of the %0d tones of slot %0d taken before it came out, where the FIFO drops %0d at most",
+                         fill, held_out[fill], held_taken[fill], HELD_SLOT, FIFO_TONES));
+      end
+      if (user !== wanted || !same_data) begin
+        notes = "";
+        if (user[16]) begin
+          notes = ", with the order flag of a group that met an open round";
+        end
+        if (!same_data) begin
+          notes = {notes, ", and its LLRs differ from the case's tone 0"};
+        end
+        report($sformatf("held flush %0d: the fresh stream's first tone came out as %s, expected %s%s", fill,
+                         held_place(held_seen_round, held_seen_group, user), held_place(held_round, 0, wanted), notes));
+      end
+      held_fill_out++;
+      held_probes++;
+      return;
+    end
+
+    // slot 4 in the order sent, zero LLRs
+    if (user[4:0] == 5'(HELD_SLOT) && fill < held_fills) begin
+      if (!held_in_slot) begin
+        held_round++;
+        held_in_slot = 1'b1;
+      end
+      wanted = {4'b0010, 2'b00, 6'((held_first[fill] + held_out[fill]) % 48), 5'(HELD_SLOT)};
+      same_data = 1'b1;
+      for (int beat = 0; beat < BEATS; beat++) begin
+        same_data &= tone_beats[beat][63:0] === '0;
+      end
+      if (user !== wanted || !same_data) begin
+        notes = "";
+        if (!same_data) begin
+          notes = ", and its LLRs are not 0";
+        end
+        report($sformatf("tone %0d of slot %0d before held flush %0d came out as %s, expected %s%s", held_out[fill],
+                         HELD_SLOT, fill, held_place(held_seen_round, held_seen_group, user),
+                         held_place(held_round, 0, wanted), notes));
+      end
+      held_out[fill]++;
+      held_last_out = int'(user[10:5]);
+      return;
+    end
+    report($sformatf("tone other than a probe or a sent tone of slot %0d near a held tone: %s", HELD_SLOT,
+                     describe(tone_beats[0])));
+  endfunction
+
+  // slot 4 tones, back to back while feeding
+  initial begin
+    forever begin
+      @(posedge clk_smp);
+      if (held_feeding && rst_smp_n && !smp_active) begin
+        picked_count = 1;
+        picked_sent = 0;
+        picked_line[0] = 0;
+        picked_user[0] = {2'b00, 6'(held_tone % 48), 5'(HELD_SLOT)};
+        held_tone++;
+        smp_source = FROM_PICKED;
+        smp_index = 0;
+        smp_presenting = 1'b0;
+        smp_gap_left = 0;
+        smp_active = 1'b1;
+      end
+    end
+  end
+
+  // a sample reset of the minimum length, then the probe
+  task automatic held_reset();
+    epoch++;
+    resets_done[RESET_SMP]++;
+    held_taken[held_resets] = held_tone - held_first[held_resets] - int'(smp_active);
+    held_resets++;
+    rst_smp_n = 1'b0;
+    stop_smp();
+    repeat (smp_reset_cycles) @(posedge clk_smp);
+    #(smp_period / 4);
+    rst_smp_n = 1'b1;
+    smp_release_cycle = smp_cycle;
+    smp_first_slack = 0;
+    smp_first_pending = 1'b1;
+    start_probe(1'b1);
+  endtask
+
+  task automatic test_held_flush();
+    int     steps;
+    int     offset;
+    int     stalled;
+    int     out;
+    int     delta [0:HELD_MAX-1];
+    longint start;
+    void'($value$plusargs("held_early=%d", held_early));
+    void'($value$plusargs("held_late=%d", held_late));
+    held_stride = smp_sweeps < 64 ? 2 : 1;
+    void'($value$plusargs("held_stride=%d", held_stride));
+    steps = 1;
+    delta[0] = 1 + seed % 2 - (HELD_CREDIT - HELD_FLUSH);
+    for (int value = -held_early; value <= held_late && steps < HELD_MAX; value++) begin
+      if ((value - seed) % held_stride == 0) begin
+        delta[steps] = value;
+        steps++;
+      end
+    end
+
+    check_mode = CHECK_LOOSE;
+    waiting_fresh = 1'b0;
+    beat_count = 0;
+    held_active = 1'b1;
+    ready_mode = READY_ALWAYS;
+    for (int step = 0; step < steps; step++) begin
+
+      // partition 0 backs up behind the held LLR port
+      ready_held = 1'b1;
+      held_first[held_fills] = held_tone;
+      held_out[held_fills] = 0;
+      held_fills++;
+      held_feeding = 1'b1;
+      stalled = 0;
+      start = core_cycle;
+      while (stalled < HELD_STALL) begin
+        @(posedge clk_core);
+        stalled = smp_presenting && s_smp_tready === 1'b0 ? stalled + 1 : 0;
+        if (core_cycle - start > watchdog_cycles) begin
+          fail_now($sformatf("the sample port did not stop behind the held LLR port within %0d cycles", watchdog_cycles));
+        end
+      end
+
+      // raise the port, then the sample reset
+      @(posedge clk_core);
+      ready_held = 1'b0;
+      offset = HELD_CREDIT - HELD_FLUSH + delta[step];
+      core_cycles(offset);
+      #(random_phase() * core_period);
+      held_offset[held_resets] = offset;
+      held_delta[held_resets] = delta[step];
+      held_feeding = 1'b0;
+      held_reset();
+
+      // the probe comes out last
+      start = core_cycle;
+      while (held_probes <= step) begin
+        @(posedge clk_core);
+        if (core_cycle - start > watchdog_cycles) begin
+          fail_now($sformatf("the probe after held flush %0d did not come out within %0d cycles", step, watchdog_cycles));
+        end
+      end
+    end
+
+    // nothing may follow the last probe
+    core_cycles(2 * PART_TONE_CYCLES);
+    out = 0;
+    for (int fill = 0; fill < held_fills; fill++) begin
+      out += held_out[fill];
+    end
+    $display("held flush: %0d sample resets, %0d tones of slot %0d sent, %0d of them out", steps, held_tone, HELD_SLOT, out);
+  endtask
+
   task automatic test_resets();
     reset_kind_t kind;
     int          offset;
@@ -1513,6 +1795,7 @@ module kdet_top_tb;
     wait_all_tones();
     $display("resets: first beat taken %0d to %0d core cycles after a core reset, %0d to %0d sample cycles after a sample reset",
              chest_first_min, chest_first_max, smp_first_min, smp_first_max);
+    test_held_flush();
   endtask
 
   task automatic run_start();
@@ -1701,11 +1984,12 @@ module kdet_top_tb;
   // before the tone enters the filter saves one pass period, and the tone
   // leaves within the same pass period after the write whatever the offset.
   // The packet is the slot's own, so the tone keeps the LLRs of the case.
-  // The window is one pass of 29 cycles at K = 1, and its last cycle follows
-  // the partition's pipeline latencies, so a retimed partition must set it again.
+  // The window is one pass of 29 cycles at K = 1. Its last cycle follows the
+  // latency of the write after the port takes the packet as well as the
+  // partition's pipeline latencies, so a change to either must set it again.
   localparam int GRID_PASS    = 29;
   localparam int GRID_OFFSETS = 2 * GRID_PASS;
-  localparam int GRID_LAST    = 581;
+  localparam int GRID_LAST    = 580;
   localparam int GRID_FIRST   = GRID_LAST - GRID_PASS + 1;
 
   task automatic check_pass_grid();
@@ -1838,6 +2122,260 @@ module kdet_top_tb;
     end
   endfunction
 
+  // Configuration packets taken while their slot has tones in flight, from
+  // the config_hold case, one form a symbol. The port may keep a packet
+  // waiting until the one before it is written, so the tones after the
+  // packets are timed from the cycle at which the port took the last one.
+  // forms, cycles for a tone taken at the port to dispatch, longest output stall
+  localparam int HOLD_FORMS    = 3;
+  localparam int HOLD_DISPATCH = 100;
+  localparam int HOLD_STALL    = 400;
+
+  // per form, cycles from the last take to the tones after it, and output held
+  int     hold_gap [0:HOLD_FORMS-1] = '{60, 200, 0};
+  bit     hold_output [0:HOLD_FORMS-1] = '{1'b0, 1'b1, 1'b0};
+  int     hold_line [0:MAX_TONES-1];
+  bit     hold_new [0:MAX_TONES-1];
+  int     hold_form [0:MAX_TONES-1];
+  longint hold_delay [0:MAX_TONES-1];
+  longint hold_taken [0:31];
+  int     hold_after = 0;
+
+  function automatic string config_text(input logic [63:0] word);
+    return $sformatf("%0d users, K = %0d, step 0x%02h", word[11:8], word[13:12], word[23:16]);
+  endfunction
+
+  function automatic logic [63:0] hold_first_config(input int slot);
+    int line;
+    line = config_line(slot);
+    return line < 0 ? '0 : chest_lines[line][63:0];
+  endfunction
+
+  // last packet of a slot in chest2.hex that the port takes before a sample line
+  function automatic int hold_packet(input int slot, input int beat);
+    bit header;
+    int found;
+    header = 1'b1;
+    found = -1;
+    for (int line = 0; line < int'(counts[5]); line++) begin
+      if (header && longint'(chest2_at[line]) <= beat && chest2_lines[line][63:60] == 4'h1
+          && chest2_lines[line][4:0] == 5'(slot)) begin
+        found = line;
+      end
+      header = chest2_lines[line][64];
+    end
+    return found;
+  endfunction
+
+  // A tone that follows a packet of its slot must match llr_alt.hex, any
+  // other llr.hex, and the tones come out in the order sent.
+  function automatic void check_hold();
+    int          tone;
+    int          slot;
+    int          packet;
+    bit          old_match;
+    bit          new_match;
+    logic [63:0] former;
+    logic [63:0] wanted;
+    string       seen;
+    tone = expected_tone;
+    if (tone >= tone_total) begin
+      report($sformatf("tone beyond the %0d of %s: %s", tone_total, case_name, describe(tone_beats[0])));
+      return;
+    end
+    slot = int'(llr_lines[tone*BEATS][69:65]);
+    former = hold_first_config(slot);
+    old_match = tone_equals(1'b0, tone);
+    new_match = tone_equals(1'b1, tone);
+    if (hold_new[tone] && !new_match) begin
+      packet = hold_packet(slot, hold_line[tone]);
+      wanted = chest2_lines[packet][63:0];
+      if (old_match) begin
+        seen = $sformatf("the configuration from before its packets (%s)", config_text(former));
+      end else begin
+        seen = $sformatf("neither the configuration from before its packets (%s) nor that packet's", config_text(former));
+        for (int line = 0; line < packet; line++) begin
+          if (chest2_lines[line][63:60] == 4'h1 && chest2_lines[line][4:0] == 5'(slot)
+              && chest2_lines[line][63:0] != wanted && chest2_lines[line][63:0] != former) begin
+            seen = {seen, $sformatf(", after an earlier packet %0d (%s)", line, config_text(chest2_lines[line][63:0]))};
+          end
+        end
+      end
+      report_mismatch(tone, 1'b1, $sformatf("of form %0d, sent %0d cycles after the port took packet %0d of slot %0d (%s), came out with %s",
+                                            hold_form[tone] + 1, hold_delay[tone], packet, slot, config_text(wanted), seen));
+    end else if (!hold_new[tone] && !old_match) begin
+      report_mismatch(tone, 1'b0, $sformatf("of form %0d, sent before any packet of slot %0d, came out with %s instead of its configuration then (%s)",
+                                            hold_form[tone] + 1, slot, new_match ? "a later packet's configuration" : "neither configuration",
+                                            config_text(former)));
+    end
+    tone_done_cycle[tone] = core_cycle;
+    expected_tone++;
+  endfunction
+
+  // smp.hex lines first to last - 1 as they stand, until the port has taken them
+  task automatic hold_send(input int first, input int last);
+    smp_source = FROM_SEGMENT;
+    smp_index = first;
+    segment_end = last;
+    smp_presenting = 1'b0;
+    smp_gap_left = int'(smp_lines[first][86:78]);
+    smp_active = 1'b1;
+    while (smp_active || smp_presenting) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  function automatic int hold_tones_before(input int line);
+    int count;
+    count = 0;
+    while (count < tone_total && hold_line[count] < line) begin
+      count++;
+    end
+    return count;
+  endfunction
+
+  task automatic hold_run_form(input int form, input int first, input int at, input int last,
+                               input int packet_first, input int packet_last);
+    longint start;
+    longint take;
+    int     next;
+    int     tones_end;
+
+    // tones in flight before the packets
+    llr_held = hold_output[form];
+    for (int tone = hold_tones_before(first); tone < hold_tones_before(last); tone++) begin
+      hold_form[tone] = form;
+    end
+    for (int tone = hold_tones_before(first); tone < hold_tones_before(at); tone++) begin
+      hold_delay[tone] = core_cycle - hold_taken[smp_lines[hold_line[tone]][69:65]];
+    end
+    hold_send(first, at);
+    core_cycles(HOLD_DISPATCH);
+
+    // packets back to back
+    chest_second = 1'b1;
+    chest_index = packet_first;
+    chest_count = packet_last + 1;
+    chest_presenting = 1'b0;
+    chest_gap_left = 0;
+    smp_reached = longint'(chest2_at[packet_first]);
+    chest_active = 1'b1;
+    start = core_cycle;
+    next = packet_first;
+    while (next <= packet_last) begin
+      @(posedge clk_core);
+      if (chest_index > next) begin
+        hold_taken[chest2_lines[next][4:0]] = chest_taken_cycle;
+        $display("hold: form %0d, packet %0d of slot %0d (%s) taken at cycle %0d, %0d cycles after the first was presented",
+                 form + 1, next, chest2_lines[next][4:0], config_text(chest2_lines[next][63:0]), chest_taken_cycle,
+                 chest_taken_cycle - start);
+        next++;
+      end
+      // A packet behind one that waits for the held output may wait as long,
+      // so the output is let go after HOLD_STALL cycles.
+      if (llr_held && core_cycle - start >= HOLD_STALL) begin
+        llr_held = 1'b0;
+        $display("hold: form %0d, output released at cycle %0d with packet %0d still waiting", form + 1, core_cycle, next);
+      end
+    end
+    take = chest_taken_cycle;
+
+    // tones after the packets
+    while (core_cycle < take + hold_gap[form]) begin
+      @(posedge clk_core);
+    end
+    for (int tone = hold_tones_before(at); tone < hold_tones_before(last); tone++) begin
+      hold_delay[tone] = core_cycle - hold_taken[smp_lines[hold_line[tone]][69:65]];
+    end
+    hold_send(at, last);
+    if (llr_held) begin
+      core_cycles(HOLD_DISPATCH);
+      llr_held = 1'b0;
+      $display("hold: form %0d, output released at cycle %0d after the tones were taken", form + 1, core_cycle);
+    end
+
+    // every tone out before the next form
+    tones_end = hold_tones_before(last);
+    start = core_cycle;
+    while (expected_tone < tones_end) begin
+      if (core_cycle - start > watchdog_cycles) begin
+        fail_now($sformatf("form %0d: tone %0d of %s did not come out within %0d cycles", form + 1, expected_tone,
+                           case_name, watchdog_cycles));
+      end
+      @(posedge clk_core);
+    end
+  endtask
+
+  task automatic check_config_hold();
+    int tone;
+    int line;
+    int packet;
+    int at;
+    int last;
+    int packet_last;
+    bit first;
+
+    case_name = "config_hold";
+    load_case();
+    if (counts[5] == 0 || counts[6] == 0) begin
+      fail_now($sformatf("%s needs chest2.hex and llr_alt.hex", case_name));
+    end
+    tone = 0;
+    first = 1'b1;
+    for (line = 0; line < int'(counts[0]); line++) begin
+      if (first) begin
+        hold_line[tone] = line;
+        hold_new[tone] = hold_packet(int'(smp_lines[line][69:65]), line) >= 0;
+        hold_after += int'(hold_new[tone]);
+        tone++;
+      end
+      first = smp_lines[line][64];
+    end
+    if (tone != tone_total) begin
+      fail_now($sformatf("%s sends %0d tones and expects %0d", case_name, tone, tone_total));
+    end
+    foreach (hold_taken[slot]) begin
+      hold_taken[slot] = 0;
+    end
+
+    // tables, then one form a symbol
+    ready_mode = READY_ALWAYS;
+    start_chest(1'b0, 1'b0);
+    while (chest_active) begin
+      @(posedge clk_core);
+    end
+    core_cycles(int'(counts[3]));
+    check_mode = CHECK_HOLD;
+    expected_tone = 0;
+    beat_count = 0;
+    line = 0;
+    packet = 0;
+    for (int form = 0; form < HOLD_FORMS; form++) begin
+      if (packet >= int'(counts[5])) begin
+        fail_now($sformatf("%s has %0d forms, not %0d", case_name, form, HOLD_FORMS));
+      end
+      at = int'(chest2_at[packet]);
+      packet_last = packet;
+      while (packet_last + 1 < int'(counts[5]) && chest2_at[packet_last+1] == chest2_at[packet]) begin
+        packet_last++;
+      end
+      last = at;
+      while (last < int'(counts[0]) && !(smp_lines[last][64] && smp_lines[last][77])) begin
+        last++;
+      end
+      if (at <= line || last >= int'(counts[0])) begin
+        fail_now($sformatf("%s: form %0d has no tone before its packets or no end of symbol after them", case_name, form + 1));
+      end
+      hold_run_form(form, line, at, last + 1, packet, packet_last);
+      line = last + 1;
+      packet = packet_last + 1;
+    end
+    if (packet != int'(counts[5]) || line != int'(counts[0])) begin
+      fail_now($sformatf("%s has more than %0d forms", case_name, HOLD_FORMS));
+    end
+    $display("hold: %0d tones in %0d forms, %0d of them sent after a packet of their slot", tone_total, HOLD_FORMS, hold_after);
+  endtask
+
   // last resort behind the watchdogs, from the size of the case
   bit case_loaded = 1'b0;
 
@@ -1913,6 +2451,9 @@ module kdet_top_tb;
         end
         if (test_name == "malformed") begin
           check_burst_pace();
+        end
+        if (test_name == "rewrite") begin
+          check_config_hold();
         end
       end
       "backpressure": begin

@@ -1,84 +1,0 @@
-{
-  "top": "kdet_top",
-  "files": [
-    "build/flush/rtl/common/kdet_pkg.sv",
-    "build/flush/rtl/common/kdet_[!p]*.sv",
-    "build/flush/rtl/part/*.sv",
-    "build/flush/rtl/top/*.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk_core",
-      "period_ns": 1.0,
-      "target_ns": 1.0
-    },
-    {
-      "port": "clk_smp",
-      "period_ns": 2.0345,
-      "target_ns": 2.0345
-    }
-  ],
-  "reset": {
-    "port": "rst_core_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "rst_smp_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "kdet_top_tb",
-    "files": [
-      "tb/kdet_tb_*.sv",
-      "tb/kdet_top_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 40,
-    "plusargs": [
-      "+test=workload",
-      "+test=corners +seed=2",
-      "+test=symbol24 +seed=3",
-      "+test=malformed +seed=4",
-      "+test=rewrite +seed=5",
-      "+test=sparse +seed=6",
-      "+test=backpressure +seed=7",
-      "+test=resets +seed=8",
-      "+test=resets +seed=9",
-      "+test=scan +seed=10",
-      "+test=coupled +seed=11",
-      "+test=coupled_random +seed=12"
-    ]
-  },
-  "spec": "doc/spec.rst",
-  "model": "model/kdet_model.py",
-  "macros": [
-    "kdet_part",
-    "fakeram_256x64",
-    "fakeram_256x128",
-    "fakeregfile_64x64",
-    "fakeregfile_128x64"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/top/config.mk",
-    "sdc": [
-      "constraints/kdet_top.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_tone_interval_cycles",
-    "claimed": 32
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
