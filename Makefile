@@ -195,9 +195,9 @@ include scripts/own_checks.mk
 include flow/common/handoff.mk
 include flow/eco/rtl.mk
 include flow/eco/layout.mk
-include flow/eco/flush.mk
+include flow/eco/r11.mk
 
-.PHONY: model cases fourstate function early-part early-top signoff-part signoff-top signoff ci
+.PHONY: model cases fourstate function early-part early-top signoff-part signoff-top signoff-part-eco signoff-top-eco signoff ci
 
 model:
 	python3 model/test_model.py
@@ -205,13 +205,18 @@ model:
 cases:
 	python3 model/gen_cases.py --check
 
-fourstate:
-	scripts/fourstate.sh
+# release 1.1's RTL in both revisions; the same check reads rtl/ in the
+# fault that sign-off plants
+fourstate: r11-rtl r11-eco-rtl
+	scripts/fourstate.sh build/r11/rtl
+	scripts/fourstate.sh build/r11_eco/rtl
 
-# sign-off's function groups of both levels, as CI runs them
-function:
-	signoff run signoff/kdet_part.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_part
-	signoff run signoff/kdet_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_top
+# sign-off's function groups of every shipped configuration, as CI runs them
+SHIPPED = kdet_part kdet_part_eco kdet_top kdet_top_eco
+function: r11-rtl r11-eco-rtl eco-rtl
+	for config in $(SHIPPED); do \
+		signoff run signoff/$$config.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_$$config || exit 1; \
+	done
 
 early-part: ci-flow
 	signoff run signoff/kdet_part.toml --early $(PART_RESULTS)/3_3_place_gp.odb --out build/signoff/early_part
@@ -219,25 +224,36 @@ early-part: ci-flow
 early-top: top-synth
 	signoff run signoff/kdet_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/early_top
 
-# Every level to GDS, then sign-off and the own checks, and make fails if any
-# of them did. Once the partition and its views are built, its sign-off runs
-# beside the top's build, which then finds the partition up to date. Without
-# them neither level's sign-off can run, and the two would otherwise build the
-# partition at once in one folder; the own checks run in either case.
-signoff-part: part-final
+# Every shipped configuration to GDS, then sign-off and the own checks, and
+# make fails if any of them did. Once the partition and its views are built,
+# its sign-off runs beside the top's build, which then finds the partition up
+# to date; the top's levels check reads the partition's run, which ends
+# first. The ECO revision follows: its partition's route (28 GB) does not fit
+# beside a top's sign-off. Without the partition's views no level can be
+# signed off; the own checks run in either case.
+signoff-part: part-final r11-rtl
 	signoff run signoff/kdet_part.toml
 
-signoff-top: top-final
+signoff-top: r11-top r11-rtl
 	signoff run signoff/kdet_top.toml
+
+signoff-part-eco: eco-part eco-synth r11-eco-rtl
+	signoff run signoff/kdet_part_eco.toml
+
+signoff-top-eco: r11-eco-top r11-synth r11-eco-rtl
+	signoff run signoff/kdet_top_eco.toml
 
 signoff:
 	status=0; \
 	if $(MAKE) part-views; then \
 		$(MAKE) -j2 -k signoff-part signoff-top || status=1; \
+		$(MAKE) -k signoff-part-eco || status=1; \
+		$(MAKE) -k signoff-top-eco || status=1; \
 	else \
-		echo "signoff: the partition or its views failed, so neither level is signed off"; status=1; \
+		echo "signoff: the partition or its views failed, so no level is signed off"; status=1; \
 	fi; \
 	$(MAKE) -k -j4 fourstate own-checks check-part check-top || status=1; \
+	$(MAKE) -k own-checks-eco || status=1; \
 	exit $$status
 
 ci:

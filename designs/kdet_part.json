@@ -21,7 +21,7 @@
   "bench": {
     "top": "kdet_top_tb",
     "files": [
-      "rtl/top/*.sv",
+      "build/r11/rtl/top/*.sv",
       "tb/kdet_tb_*.sv",
       "tb/kdet_top_tb.sv"
     ],

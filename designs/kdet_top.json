@@ -1,10 +1,10 @@
 {
   "top": "kdet_top",
   "files": [
-    "build/flush/rtl/common/kdet_pkg.sv",
-    "build/flush/rtl/common/kdet_[!p]*.sv",
-    "build/flush/rtl/part/*.sv",
-    "build/flush/rtl/top/*.sv"
+    "build/r11/rtl/common/kdet_pkg.sv",
+    "build/r11/rtl/common/kdet_[!p]*.sv",
+    "build/r11/rtl/part/*.sv",
+    "build/r11/rtl/top/*.sv"
   ],
   "inc": [],
   "clocks": [

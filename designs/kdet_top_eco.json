@@ -1,10 +1,10 @@
 {
   "top": "kdet_top",
   "files": [
-    "build/flush_eco/rtl/common/kdet_pkg.sv",
-    "build/flush_eco/rtl/common/kdet_[!p]*.sv",
-    "build/flush_eco/rtl/part/*.sv",
-    "build/flush_eco/rtl/top/*.sv"
+    "build/r11_eco/rtl/common/kdet_pkg.sv",
+    "build/r11_eco/rtl/common/kdet_[!p]*.sv",
+    "build/r11_eco/rtl/part/*.sv",
+    "build/r11_eco/rtl/top/*.sv"
   ],
   "inc": [],
   "clocks": [

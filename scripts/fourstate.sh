@@ -4,16 +4,18 @@
 # Icarus does not read every SystemVerilog form of the RTL. The macro and
 # clock-gate models are elaborated with it, and the processes keep their X
 # semantics.
+# The RTL folder is the first argument (rtl/, release 1.0, by default).
 set -euo pipefail
 cd "$(dirname "$0")/.."
-out=build/fourstate
+src=${1:-rtl}
+out=build/fourstate/$(echo "$src" | tr / _)
 mkdir -p "$out"
 
 # read_slang's parallel parsing crashed about one run in six here (1 of 6,
 # then 0 of 15 with one thread), so it parses on one thread.
-rtl=(rtl/common/kdet_pkg.sv $(ls rtl/common/kdet_[!p]*.sv) $(ls rtl/part/*.sv) $(ls rtl/top/*.sv))
+rtl=($src/common/kdet_pkg.sv $(ls $src/common/kdet_[!p]*.sv) $(ls $src/part/*.sv) $(ls $src/top/*.sv))
 yosys -q -l "$out/yosys.log" -p "
-  read_slang --threads 1 ${rtl[*]} rtl/models/*.sv tb/kit/ICGx1_ASAP7_75t_R.sv --top kdet_top
+  read_slang --threads 1 ${rtl[*]} $src/models/*.sv tb/kit/ICGx1_ASAP7_75t_R.sv --top kdet_top
   hierarchy -top kdet_top
   proc
   bwmuxmap

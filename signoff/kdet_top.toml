@@ -1,28 +1,29 @@
 # bump sites of the power grid, generated (make bumps)
 include = ["signoff/kdet_top.limits.toml", "signoff/kdet_top.bumps.toml"]
-design = "designs/kdet_top_flush.json"
+design = "designs/kdet_top.json"
 
-# the flow's build folder and the sample-flush fix's; a trial build elsewhere
-# is judged with -D flow=PATH or -D flush=PATH
+# the flow's build folder and release 1.1's; a trial build elsewhere is
+# judged with -D flow=PATH or -D r11=PATH
 [vars]
 flow = "build/flow"
-flush = "build/flush"
+r11 = "build/r11"
 
-# the released top with the sample-flush fix of the dispatcher, as a
-# functional ECO of its routed database; files.synth is the patched RTL's
-# synthesis
+# release 1.1's top: release 1.0's routed top (built from rtl/) with the
+# fixes of eco/kdet_dispatch_flush.patch and eco/kdet_config_hold.patch as
+# a functional ECO of its routed database; files.synth is the synthesis of
+# the patched RTL
 [files]
-synth = "$flush/synth/results/asap7/kdet_top/base/1_2_yosys.v"
-odb = "$flush/top/6_final.odb"
-gds = "$flush/top/6_final.gds"
+synth = "$r11/synth/results/asap7/kdet_top/base/1_2_yosys.v"
+odb = "$r11/top/6_final.odb"
+gds = "$r11/top/6_final.gds"
 
-# The start is the database that release 1.0's sign-off judged. The new
-# register is a new sink of the dispatcher's clock leaf.
+# The start is release 1.0's routed top. The three new registers are new
+# sinks of existing clock leaves, each beside the register it works with.
 [frozen]
 start = "$flow/top/results/asap7/kdet_top/base/6_final.odb"
 keep = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-except = ["u_dispatch.flush_waiting*"]
-reason = "the ECO of the specification freezes the released placement and clock tree, and adds one register on an existing leaf of the dispatcher's clock"
+except = ["u_dispatch.flush_waiting*", "u_tables.u_ingress.chest_header*", "u_tables.u_ingress.config_taken*"]
+reason = "the ECO of the specification freezes the released placement and clock tree, and adds three registers on existing leaves of the dispatcher's and the table ingress's clock"
 
 # disturbance of the ECO, at most 200 cells added or moved
 [[goal]]
@@ -124,25 +125,25 @@ says = "FOURSTATE FAIL"
 [[fault]]
 name = "scan_enable_on_data"
 build = "sed -i '0,/\\.SE([^)]*)/s//.SE(llr_ready)/' build/flow/part/results/asap7/kdet_part/base/6_final.v"
-needs = ["build/flow/part/results/asap7/kdet_part/base/6_final.v", "build/flush/top/6_final.v"]
-command = "make scan-shift KDET_TOP_NETLIST=build/flush/top/6_final.v"
+needs = ["build/flow/part/results/asap7/kdet_part/base/6_final.v", "build/r11/top/6_final.v"]
+command = "make scan-shift KDET_TOP_NETLIST=build/r11/top/6_final.v"
 says = "SCAN_SHIFT FAIL"
 
 [[fault]]
 name = "lvt_turned_slvt"
 build = "sed -i 's/_ASAP7_75t_L /_ASAP7_75t_SL /' build/flow/part/results/asap7/kdet_part/base/6_final.v"
-needs = ["build/flow/part/results/asap7/kdet_part/base/6_final.v", "build/flush/top/6_final.v"]
-command = "make vt-share KDET_TOP_NETLIST=build/flush/top/6_final.v"
+needs = ["build/flow/part/results/asap7/kdet_part/base/6_final.v", "build/r11/top/6_final.v"]
+command = "make vt-share KDET_TOP_NETLIST=build/r11/top/6_final.v"
 says = "VT_SHARE FAIL"
 
 [[fault]]
 patch = "tests/faults/flat_timing_hold.patch"
-needs = ["build/flow/part/results/asap7/kdet_part/base/6_final.v", "build/flush/top/6_final.v", "build/flow/part/results/asap7/kdet_part/base/6_final.spef", "build/flush/top/6_final.spef"]
-command = "make flat-timing KDET_TOP_NETLIST=build/flush/top/6_final.v KDET_TOP_PARASITICS=build/signoff/kdet_top_flush/parasitics KDET_TOP_FLOW_SPEF=build/flush/top/6_final.spef"
+needs = ["build/flow/part/results/asap7/kdet_part/base/6_final.v", "build/r11/top/6_final.v", "build/flow/part/results/asap7/kdet_part/base/6_final.spef", "build/r11/top/6_final.spef"]
+command = "make flat-timing KDET_TOP_NETLIST=build/r11/top/6_final.v KDET_TOP_PARASITICS=build/signoff/kdet_top/parasitics KDET_TOP_FLOW_SPEF=build/r11/top/6_final.spef"
 says = "FLAT_TIMING FAIL"
 
 [[fault]]
 patch = "tests/faults/clock_tree_slew.patch"
-needs = ["build/flow/part/results/asap7/kdet_part/base/6_final.v", "build/flush/top/6_final.v", "build/flow/part/results/asap7/kdet_part/base/6_final.spef", "build/flush/top/6_final.spef"]
-command = "make clock-tree KDET_TOP_NETLIST=build/flush/top/6_final.v KDET_TOP_PARASITICS=build/signoff/kdet_top_flush/parasitics KDET_TOP_FLOW_SPEF=build/flush/top/6_final.spef"
+needs = ["build/flow/part/results/asap7/kdet_part/base/6_final.v", "build/r11/top/6_final.v", "build/flow/part/results/asap7/kdet_part/base/6_final.spef", "build/r11/top/6_final.spef"]
+command = "make clock-tree KDET_TOP_NETLIST=build/r11/top/6_final.v KDET_TOP_PARASITICS=build/signoff/kdet_top/parasitics KDET_TOP_FLOW_SPEF=build/r11/top/6_final.spef"
 says = "CLOCK_TREE FAIL"

@@ -1,32 +1,32 @@
 # bump sites of the power grid, generated (make bumps)
 include = ["signoff/kdet_top.limits.toml", "signoff/kdet_top.bumps.toml"]
-design = "designs/kdet_top_eco_flush.json"
+design = "designs/kdet_top_eco.json"
 
-# the flow's build folder and the fixed top's; a trial build elsewhere is
-# judged with -D flow=PATH, -D flush=PATH or -D flush_eco=PATH
+# the flow's build folder and release 1.1's; a trial build elsewhere is
+# judged with -D flow=PATH, -D r11=PATH or -D r11_eco=PATH
 [vars]
 flow = "build/flow"
 eco = "build/eco"
-flush = "build/flush"
-flush_eco = "build/flush_eco"
+r11 = "build/r11"
+r11_eco = "build/r11_eco"
 
-# The top's RTL is the same in both revisions of release 1.1 and reads the
-# partition as a macro, so the fixed top's synthesis serves both.
+# The top's RTL is the same in both revisions and reads the partition as a
+# macro, so release 1.1's base synthesis serves both.
 [files]
-synth = "$flush/synth/results/asap7/kdet_top/base/1_2_yosys.v"
-odb = "$flush_eco/top/6_final.odb"
-gds = "$flush_eco/top/6_final.gds"
+synth = "$r11/synth/results/asap7/kdet_top/base/1_2_yosys.v"
+odb = "$r11_eco/top/6_final.odb"
+gds = "$r11_eco/top/6_final.gds"
 
-# The fixed top takes the ECO partition's abstract and timing views in place
-# of the base ones, with its own cells, wires and clock tree as the sample-
-# flush ECO left them. The start is the released ECO revision's top, which
-# is release 1.0's routed top itself, so the comparison shows the sample-
-# flush ECO alone.
+# Release 1.1's top takes the ECO partition's abstract and timing views in
+# place of the base ones, with its own cells, wires and clock tree as its
+# functional ECO left them. The start is release 1.0's routed top, whose
+# database the released ECO revision's top also was, so the comparison shows
+# the functional ECO alone.
 [frozen]
 start = "$flow/top/results/asap7/kdet_top/base/6_final.odb"
 keep = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-except = ["u_dispatch.flush_waiting*"]
-reason = "the ECO of the specification freezes the released placement and clock tree, and adds one register on an existing leaf of the dispatcher's clock"
+except = ["u_dispatch.flush_waiting*", "u_tables.u_ingress.chest_header*", "u_tables.u_ingress.config_taken*"]
+reason = "the ECO of the specification freezes the released placement and clock tree, and adds three registers on existing leaves of the dispatcher's and the table ingress's clock"
 
 # disturbance of the ECO at this level, at most 200 cells added or moved
 [[goal]]
@@ -130,25 +130,25 @@ says = "FOURSTATE FAIL"
 [[fault]]
 name = "scan_enable_on_data"
 build = "sed -i '0,/\\.SE([^)]*)/s//.SE(llr_ready)/' build/eco/part/6_final.v"
-needs = ["build/eco/part/6_final.v", "build/flush_eco/top/6_final.v"]
-command = "make scan-shift KDET_PART_NETLIST=build/eco/part/6_final.v KDET_TOP_NETLIST=build/flush_eco/top/6_final.v"
+needs = ["build/eco/part/6_final.v", "build/r11_eco/top/6_final.v"]
+command = "make scan-shift KDET_PART_NETLIST=build/eco/part/6_final.v KDET_TOP_NETLIST=build/r11_eco/top/6_final.v"
 says = "SCAN_SHIFT FAIL"
 
 [[fault]]
 name = "lvt_turned_slvt"
 build = "sed -i 's/_ASAP7_75t_L /_ASAP7_75t_SL /' build/eco/part/6_final.v"
-needs = ["build/eco/part/6_final.v", "build/flush_eco/top/6_final.v"]
-command = "make vt-share KDET_PART_NETLIST=build/eco/part/6_final.v KDET_TOP_NETLIST=build/flush_eco/top/6_final.v"
+needs = ["build/eco/part/6_final.v", "build/r11_eco/top/6_final.v"]
+command = "make vt-share KDET_PART_NETLIST=build/eco/part/6_final.v KDET_TOP_NETLIST=build/r11_eco/top/6_final.v"
 says = "VT_SHARE FAIL"
 
 [[fault]]
 patch = "tests/faults/flat_timing_hold.patch"
-needs = ["build/eco/part/6_final.v", "build/flush_eco/top/6_final.v", "build/eco/part/6_final.spef", "build/flush_eco/top/6_final.spef"]
-command = "make flat-timing KDET_PART_NETLIST=build/eco/part/6_final.v KDET_TOP_NETLIST=build/flush_eco/top/6_final.v KDET_PART_PARASITICS=build/signoff/kdet_part_eco/parasitics KDET_TOP_PARASITICS=build/signoff/kdet_top_eco_flush/parasitics KDET_PART_FLOW_SPEF=build/eco/part/6_final.spef KDET_TOP_FLOW_SPEF=build/flush_eco/top/6_final.spef"
+needs = ["build/eco/part/6_final.v", "build/r11_eco/top/6_final.v", "build/eco/part/6_final.spef", "build/r11_eco/top/6_final.spef"]
+command = "make flat-timing KDET_PART_NETLIST=build/eco/part/6_final.v KDET_TOP_NETLIST=build/r11_eco/top/6_final.v KDET_PART_PARASITICS=build/signoff/kdet_part_eco/parasitics KDET_TOP_PARASITICS=build/signoff/kdet_top_eco/parasitics KDET_PART_FLOW_SPEF=build/eco/part/6_final.spef KDET_TOP_FLOW_SPEF=build/r11_eco/top/6_final.spef"
 says = "FLAT_TIMING FAIL"
 
 [[fault]]
 patch = "tests/faults/clock_tree_slew.patch"
-needs = ["build/eco/part/6_final.v", "build/flush_eco/top/6_final.v", "build/eco/part/6_final.spef", "build/flush_eco/top/6_final.spef"]
-command = "make clock-tree KDET_PART_NETLIST=build/eco/part/6_final.v KDET_TOP_NETLIST=build/flush_eco/top/6_final.v KDET_PART_PARASITICS=build/signoff/kdet_part_eco/parasitics KDET_TOP_PARASITICS=build/signoff/kdet_top_eco_flush/parasitics KDET_PART_FLOW_SPEF=build/eco/part/6_final.spef KDET_TOP_FLOW_SPEF=build/flush_eco/top/6_final.spef"
+needs = ["build/eco/part/6_final.v", "build/r11_eco/top/6_final.v", "build/eco/part/6_final.spef", "build/r11_eco/top/6_final.spef"]
+command = "make clock-tree KDET_PART_NETLIST=build/eco/part/6_final.v KDET_TOP_NETLIST=build/r11_eco/top/6_final.v KDET_PART_PARASITICS=build/signoff/kdet_part_eco/parasitics KDET_TOP_PARASITICS=build/signoff/kdet_top_eco/parasitics KDET_PART_FLOW_SPEF=build/eco/part/6_final.spef KDET_TOP_FLOW_SPEF=build/r11_eco/top/6_final.spef"
 says = "CLOCK_TREE FAIL"

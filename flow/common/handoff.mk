@@ -1,4 +1,5 @@
-# Hand-off views of both revisions and both levels, in build/handoff/<revision>/<level>
+# Hand-off views of both revisions and both levels of release 1.1, in
+# build/handoff/<revision>/<level>
 
 HANDOFF ?= $(CURDIR)/build/handoff
 HANDOFF_CORNERS = slow typical fast
@@ -8,9 +9,9 @@ HANDOFF_MODES = func shift
 # A folder given on the command line is taken as it stands. The default ones
 # are first brought up to date by the target that makes them.
 HANDOFF_PART_BASE ?= $(PART_RESULTS)
-HANDOFF_TOP_BASE ?= $(TOP_RESULTS)
+HANDOFF_TOP_BASE ?= $(R11_TOP_RESULTS)
 HANDOFF_PART_ECO ?= $(CURDIR)/build/eco/part
-HANDOFF_TOP_ECO ?= $(CURDIR)/build/eco/top
+HANDOFF_TOP_ECO ?= $(R11_ECO_TOP_RESULTS)
 HANDOFF_PART_BASE_GDS ?= $(HANDOFF_PART_BASE)/6_final.gds
 HANDOFF_TOP_BASE_GDS ?= $(HANDOFF_TOP_BASE)/6_final.gds
 HANDOFF_PART_ECO_GDS ?= $(HANDOFF_PART_ECO)/6_final.gds
@@ -84,11 +85,11 @@ handoff-eco: handoff-eco-part handoff-eco-top
 handoff-base-part: $(call handoff_built,HANDOFF_PART_BASE,part-final)
 	$(call handoff_part,base,$(HANDOFF_PART_BASE),$(HANDOFF_PART_BASE_GDS))
 
-handoff-base-top: handoff-base-part $(call handoff_built,HANDOFF_TOP_BASE,top-final)
+handoff-base-top: handoff-base-part $(call handoff_built,HANDOFF_TOP_BASE,r11-top)
 	$(call handoff_top,base,$(HANDOFF_TOP_BASE),$(HANDOFF_TOP_BASE_GDS))
 
 handoff-eco-part: $(call handoff_built,HANDOFF_PART_ECO,eco-part)
 	$(call handoff_part,eco,$(HANDOFF_PART_ECO),$(HANDOFF_PART_ECO_GDS))
 
-handoff-eco-top: handoff-eco-part $(call handoff_built,HANDOFF_TOP_ECO,eco-top)
+handoff-eco-top: handoff-eco-part $(call handoff_built,HANDOFF_TOP_ECO,r11-eco-top)
 	$(call handoff_top,eco,$(HANDOFF_TOP_ECO),$(HANDOFF_TOP_ECO_GDS))

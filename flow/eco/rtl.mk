@@ -1,18 +1,19 @@
 # RTL and partition synthesis of the ECO revision
 
-# Each revision is the frozen RTL with its own patches from eco/, in a copy
-# of its own: the half step (release 1.0's ECO revision), the sample-flush
-# fix of release 1.1, and both together for release 1.1's ECO revision.
-# Each copy is a folder named rtl, since the patches name their files so.
+# rtl/ is release 1.0's RTL, the source of the routed databases that the
+# ECOs start from. Each revision is that RTL with its own patches from eco/,
+# in a copy of its own: the half step alone (the ECO partition's synthesis),
+# release 1.1's top fixes (sample flush and configuration hold), and all
+# three for release 1.1's ECO revision. Each copy is a folder named rtl,
+# since the patches name their files so.
 ECO_RTL = $(CURDIR)/build/eco/rtl
 ECO_RTL_PATCHES = eco/kdet_richardson.patch
-FLUSH_RTL = $(CURDIR)/build/flush/rtl
-FLUSH_RTL_PATCHES = eco/kdet_dispatch_flush.patch
-FLUSH_ECO_RTL = $(CURDIR)/build/flush_eco/rtl
-FLUSH_ECO_RTL_PATCHES = eco/kdet_richardson.patch eco/kdet_dispatch_flush.patch
+R11_PATCHES = eco/kdet_dispatch_flush.patch eco/kdet_config_hold.patch
+R11_RTL = $(CURDIR)/build/r11/rtl
+R11_ECO_RTL = $(CURDIR)/build/r11_eco/rtl
 ECO_SYNTH_HOME = $(CURDIR)/build/eco/synth/part
 
-.PHONY: eco-rtl flush-rtl flush-eco-rtl eco-synth
+.PHONY: eco-rtl r11-rtl r11-eco-rtl eco-synth
 
 # The copy is made again only when the content of rtl/ or of its patches
 # changes, and each file keeps the date of its source, or of its patch if
@@ -48,11 +49,11 @@ endef
 eco-rtl:
 	$(call rtl_copy,$(ECO_RTL),$(ECO_RTL_PATCHES))
 
-flush-rtl:
-	$(call rtl_copy,$(FLUSH_RTL),$(FLUSH_RTL_PATCHES))
+r11-rtl:
+	$(call rtl_copy,$(R11_RTL),$(R11_PATCHES))
 
-flush-eco-rtl:
-	$(call rtl_copy,$(FLUSH_ECO_RTL),$(FLUSH_ECO_RTL_PATCHES))
+r11-eco-rtl:
+	$(call rtl_copy,$(R11_ECO_RTL),$(ECO_RTL_PATCHES) $(R11_PATCHES))
 
 # the partition's sources as in flow/part/config.mk, taken from the copy
 ECO_PART_VERILOG = $(ECO_RTL)/common/kdet_pkg.sv \
