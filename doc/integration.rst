@@ -253,7 +253,7 @@ Resets
      - ``clk_core``, the partitions included
      - 32 ``clk_core`` cycles
      - ``s_chest_tready`` at ``clk_core`` edge 13, ``s_smp_tready`` at
-       ``clk_smp`` edge 6 to 8
+       ``clk_smp`` edge 5 to 8
    * - ``rst_smp_n``
      - low
      - ``clk_smp``

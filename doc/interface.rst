@@ -94,7 +94,9 @@ Ports
      - AXI4-Stream handshake
 
 A transfer takes place on a rising edge of its clock where ``tvalid`` and
-``tready`` are both 1. ``tready`` may be 0 for any number of cycles.
+``tready`` are both 1. ``tready`` may be 0 for any number of cycles. With no
+tone or packet waiting inside the block, ``s_smp_tready`` and
+``s_chest_tready`` are 1.
 
 Samples
 =======
@@ -128,7 +130,8 @@ group the order of its tones.
 Channel estimates and configuration
 ===================================
 
-Every packet starts with a header beat, whose bits 63:60 give its type.
+Every packet starts with a header beat, whose bits 63:60 give its type. Bits
+that no field uses are ignored.
 
 .. list-table:: Configuration packet, one beat
    :header-rows: 1
@@ -164,7 +167,7 @@ Every packet starts with a header beat, whose bits 63:60 give its type.
 The header of an H packet is followed by exactly 96 beats, the last with
 ``s_chest_tlast``. Their 6,144 bits hold 256 entries of 24 bits, entry ``e``
 in bits ``24e+23 .. 24e`` (I in the lower 12 bits). Entry ``8a + u`` is
-``H[a][u]``. The port accepts at most 3 beats in 4 cycles.
+``H[a][u]``. The port accepts at most 3 beats in any 4 consecutive cycles.
 
 A slot becomes valid when both an H packet and a configuration packet for it
 have been accepted, and the Gram engine has finished the H packet.
@@ -239,32 +242,48 @@ breaking group carries the order flag. A group that is closed without its end
 of group tone is output without an end-of-group beat.
 
 A group also closes after its 54th tone, the size of a reorder ring, so the
-next tone of its slot opens a new group, which breaks the round rule. Slots 24
+next tone of its slot opens a new group, which breaks the round rule, even
+when it was the last open group of its round. Slots 24
 to 31 count as partition ``slot mod 4`` in this rule. A later tone
 of a group that a rule break has closed opens a new group. A tone with end of
 symbol also closes every group of its round. End of group
 is set on the output of each tone that carried it. End of symbol is set on the
-last tone output of the round in which a tone carried it.
+last tone output of the round in which a tone carried it. The merge outputs a
+tone of a group that is still open only once a later tone of that group has
+been detected or the group has closed, because until then it may be the
+round's last tone and carry end of symbol. So output stops at an open group
+until more input comes.
 
 Slots and table rewrites
 ------------------------
 
 A tone is detected with the slot's tables and configuration as they stood
 when the dispatcher sent it. The top counts the tones of each slot that are in
-flight. A configuration packet for slot ``s`` waits at the port while
-dispatch of ``s`` is held and its count drains to zero, and is then written.
+flight. A configuration packet for slot ``s`` is taken into the block,
+dispatch of ``s`` is held from the next cycle, and the port takes no further
+beat while the count of ``s`` drains to zero and the packet is written.
 An H packet is accepted into the top's staging memory whenever a staging half
 is free. When the Gram engine has finished it, dispatch of ``s`` is held, the
 copy into the partition waits until the count of ``s`` is zero, and dispatch
 of ``s`` resumes when the copy ends. When a dispatch and a packet for the same
 slot meet in one cycle, the dispatch goes first.
 
+Which configuration a tone gets therefore depends on when it is sent. With
+the FIFO empty, a staging credit free and no hold on its slot, the dispatcher
+sends a tone at most 14 core cycles after the port took its last beat, and
+its first word reaches the partition's pins a cycle later. With the Gram
+engine and the slot idle, the copy of an H packet ends with its last
+table-write beat at most 1,653 core cycles after the port took the packet's
+last beat.
+
 After each H packet or configuration packet the slot's partition measures the
 slot's LLR gains again, before the slot's next tone, which then leaves up to
-879 cycles later (``K = 3``). The upstream may send each partition at most two
-such table events in a symbol. At that rate the quarter carrier still keeps
-its rate: a symbol takes at most 35,328 of its 35,714 cycles in partition 0,
-and at most 31,904 cycles in the testbench's ``workload`` run.
+879 cycles later (``K = 3``, with ``LANES = 2``). The upstream may send each
+partition at most two such table events in a symbol. More are handled, but the
+symbol time is then not bounded. At two a symbol the quarter carrier still
+keeps its rate: with ``LANES = 2`` a symbol takes at most 35,328 of its 35,714
+cycles in partition 0, and at most 31,904 cycles in the testbench's
+``workload`` run.
 
 Malformed input
 ===============
@@ -275,7 +294,7 @@ Malformed input
    * - input
      - outcome
    * - a tone whose ``tlast`` comes before beat 11
-     - the missing samples are 0; sample flag
+     - the beats after ``tlast`` are taken as 0; sample flag
    * - a tone whose beat 11 has no ``tlast``
      - the tone ends at beat 11 and the beats up to ``tlast`` are dropped;
        sample flag
@@ -291,7 +310,8 @@ Malformed input
        above 4 for an active user
      - the slot's configuration is marked bad, so its tones get the table flag
    * - an H packet with fewer or more than 96 data beats
-     - the slot is invalid until it is loaded again; extra beats are dropped
+     - the slot is invalid until a good H packet for it is accepted, and keeps
+       its configuration; extra beats are dropped
    * - a packet header with slot 24 or more
      - dropped up to its ``tlast``
    * - ``N0`` of 0, or a diagonal of the Gram matrix that is 0 or below
@@ -337,10 +357,13 @@ in the sample FIFO are dropped without output. The sample side stops, drops
 the tone it is receiving and holds ``s_smp_tready`` at 0 until the core is out
 of reset. If the core reset interrupts a tone at the sample port, the ingress
 drops the rest of that tone, up to and including its ``s_smp_tlast``, once it
-runs again. The next tone is received normally.
+runs again. The next tone is received normally. After a core reset the first
+beat that ``s_chest_tready`` takes is read as a packet header, so a packet that
+the reset interrupted is sent again from its header.
 
-A sample reset clears the sample ingress. The tone being received and the
-tones waiting in the FIFO are dropped. A tone that the core had already
+A sample reset clears the sample ingress. The tone being received is dropped,
+and so are the tones waiting in the FIFO, except as described in Ports during
+and after a reset for a tone that ends just after the pin falls. A tone that the core had already
 started to read from the FIFO is completed. The core keeps its slots and the
 tones it has already dispatched, whose LLRs are output as usual. Groups that
 the dropped tones leave open are closed without end of group, as described in
@@ -358,9 +381,7 @@ tone does not hold the sample reset. Its words are already in the core, so
 the port takes the first beat of the fresh stream as after any sample reset
 (Minimum length, below), and the fresh tones wait in the FIFO, which fills
 and stops the port after four tones. The waiting tone is detected with its
-slot's tables as they stand when it is dispatched. Release 1.0 closed the
-groups at once and let the waiting tone open a round of its own, which the
-fresh stream then joined.
+slot's tables as they stand when it is dispatched.
 
 When both are asserted together the outcome is that of a core reset, and the
 sample ingress also starts afresh.
@@ -466,7 +487,7 @@ between the two.
      - last transfer at edge 5
      - last beat at edge 5
    * - ``rst_core_n`` rises
-     - first transfer at edge 6 to 8
+     - first transfer at edge 5 to 8
      - first transfer at edge 13
      - no beat until a tone has been detected
    * - ``rst_smp_n`` falls
@@ -481,11 +502,14 @@ between the two.
 After ``rst_core_n`` rises, ``s_smp_tready`` waits for the core side of the
 FIFO, and its edge depends on the phase between the clocks, hence the range.
 ``s_chest_tready`` waits until every partition has reported that it is out of
-reset. When both resets are asserted together, each port follows the later
-of its two rows.
+reset. When the two resets overlap, asserted together or not, each port follows
+the later of its two rows.
 
 A sample beat that is accepted after a reset pin falls and before
-``s_smp_tready`` goes to 0 belongs to the dropped tone. No port accepts a
+``s_smp_tready`` goes to 0 belongs to the dropped tone, except that a tone
+whose last beat is taken at edge 1 or 2 after ``rst_smp_n`` falls (3 with a
+late capture) may still enter the FIFO, where it is kept or dropped like the
+tones waiting there. No port accepts a
 transfer while the logic behind it is in reset.
 
 ECO revision
@@ -501,7 +525,7 @@ gain is measured with that half step. Such users are weak ones, received at
 a quarter of unit power or less, or users with a zero H column. The LLRs of
 these users, and of the users coupled to them, change when the slot has 2 or
 3 iterations. With 1 iteration they agree with the base revision up to
-rounding, and users with a zero H column keep LLRs of 0. The step field of
+rounding where ``inv`` does not clip, and users with a zero H column keep LLRs of 0. The step field of
 the configuration packet keeps its meaning, and the block halves it for each
 such user on its own. The specification's ECO revision section gives the
 exact rule.

@@ -232,9 +232,9 @@ configuration write changes the modulation, so it marks the slot stale too.
 
 A pass takes 29, 69 or 109 cycles in the Richardson unit for ``K`` of 1, 2
 or 3, and 23 cycles in post-detection, and the store is complete 112 cycles
-after the last pass. A tone that waits for its slot's passes leaves 319, 599
-or 879 cycles later than one that does not, so a reload costs the partition
-at most 9 tone slots, 1,152 cycles. A tone whose slot has not been written
+after the last pass. With ``LANES = 2`` a tone that waits for its slot's
+passes leaves 319, 599 or 879 cycles later than one that does not, so a
+reload costs the partition at most 9 tone slots, 1,152 cycles. A tone whose slot has not been written
 meets no pass.
 
 The upstream may send each partition at most two table events in a symbol,
@@ -242,8 +242,8 @@ an H packet or a configuration packet each, so the whole quarter carrier (18
 groups) can be reloaded every three symbols, well above the one reload of
 every group in each slot of 14 symbols that the block needs. Since a slot's
 passes wait for its next tone, a symbol can meet the passes of two events of
-the symbol before as well as its own. Partition 0 then needs at most 30,720 +
-4 x 1,152 = 35,328 of the 35,714 cycles of a symbol. The testbench's
+the symbol before as well as its own. With ``LANES = 2`` partition 0 then
+needs at most 30,720 + 4 x 1,152 = 35,328 of the 35,714 cycles of a symbol. The testbench's
 ``workload`` run measures 31,904 cycles in its slowest symbol with two
 reloads a partition, and at most 928 cycles of passes in a round.
 
@@ -936,7 +936,7 @@ At the ports the revision changes LLR values and nothing else. The users
 concerned are the active users with ``d[u] >= 0x4000`` and the users coupled
 to them through ``A``, whose estimates and gains each step mixes. With ``K = 1`` the
 half step scales a user's estimate and its measured gain alike, so the LLRs
-agree with the base revision up to rounding. A user with a zero H column
+agree with the base revision up to rounding where ``inv`` does not clip. A user with a zero H column
 keeps an estimate of 0 whatever its step, so its LLRs do not change either.
 There is no new port or field, and the flags, the output order, the latency,
 the cycle counts and the cost of a reload are those of the base revision. The
