@@ -538,9 +538,7 @@ break of the round rule) is not closed a second time. The first tone of the
 fresh stream therefore starts a new round in every case, as C4 of the design
 review fixed it for the tones left in the FIFO. Like every tone, the waiting
 tone is detected with its slot's tables as they stand at its commit, so a
-slot that is reloaded while it waits gives it the new tables. In release 1.0
-the flush closed the round at once, and a held tone committed later opened a
-round of its own that the fresh stream joined.
+slot that is reloaded while it waits gives it the new tables.
 
 Each reset pin passes ``kdet_reset_sync`` and then a reset tree of a root
 register and one register for each unit. A partition's reset passes one more
