@@ -250,3 +250,30 @@ Not checked
   FIFO and the form would pass without reaching the race. Nothing at the
   ports shows how many tones were dispatched.
 - Only seed 5 and ``ready`` always 1 (apart from the hold) were run.
+
+Mutant 8 after the window moved
+===============================
+
+Mutant 8 of sign-off's top draw (the matched filter's ``idle`` true in the
+cycle a tone starts) had been caught by the window's first cycle, 552 against
+553 (bench 02). With the window at 552 to 580 it survived: the mutant only
+differs when a tone enters the filter exactly in the cycle that a gain pass
+would start, and the 58 grid offsets of seed 2 never put a tone there in
+partitions 0 and 1, because the tone arrives on a sample edge. The ``corners``
+run now also calls ``check_pass_edge``. For each partition whose grid never
+left at 580 it sends the tones beside the grid's drop from 579 to 552 again,
+each after a chosen phase of the sample clock (six phases), until one leaves
+at 580, and it fails if none does or if any leaves outside 552 to 580. On the
+mutant (partition 0 only, as in the draw)::
+
+    ERROR 244965.771 ns test=corners case=corners: partition 0: tone of slot 0 sent 10 cycles after its configuration write at sample phase 0/6 left 551 cycles after it, outside 552 to 580
+
+``signoff run signoff/kdet_top.toml --only lock,design,bench,mutants`` then
+caught mutant 8 (``test=corners,seed=2``), leaving 94 and 98. Seeds 3, 5 and
+17 also fail on the mutant and pass on release 1.1; seeds 1, 4, 7, 11, 23 and
+42 pass on release 1.1 (Verilator builds of the bench). The run grows from
+244,305 to 245,641 cycles at seed 2, and by at most about 31,000 cycles if
+every partition needed all twelve tones, which no seed tried did. Reaching
+580 rests on the six phases covering the pass boundary, which held on every
+seed tried but is not proved for every clock start.
+

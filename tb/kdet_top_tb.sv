@@ -1992,6 +1992,9 @@ module kdet_top_tb;
   localparam int GRID_LAST    = 580;
   localparam int GRID_FIRST   = GRID_LAST - GRID_PASS + 1;
 
+  int grid_slot [4];
+  int grid_left [4][GRID_OFFSETS];
+
   task automatic check_pass_grid();
     int     slot;
     int     line;
@@ -2016,6 +2019,7 @@ module kdet_top_tb;
       line = config_line(slot);
       low = 0;
       high = 0;
+      grid_slot[part] = slot;
 
       for (int offset = 0; offset < GRID_OFFSETS; offset++) begin
         chest_second = 1'b0;
@@ -2049,6 +2053,7 @@ module kdet_top_tb;
         end
 
         left = picked_cycle[0] - written;
+        grid_left[part][offset] = int'(left);
         if (offset == 0 || left < low) begin
           low = int'(left);
         end
@@ -2064,6 +2069,119 @@ module kdet_top_tb;
 
       $display("passes: partition %0d, tones of slot %0d left %0d to %0d cycles after its configuration write",
                part, slot, low, high);
+    end
+  endtask
+
+  // A tone that enters the matched filter in the very cycle a pass would
+  // start holds that pass back and leaves on the last cycle of the window.
+  // The grid steps in core cycles but the tone arrives on a sample edge, so
+  // it can jump over that cycle. Each partition whose grid missed it sends
+  // the tones on both sides of the first drop again, with the packet taken
+  // at other phases of the sample clock, until one leaves on GRID_LAST.
+  localparam int EDGE_PHASES = 6;
+
+  task automatic send_grid_tone(input int part, input int offset, input real phase, output int left);
+    int     line;
+    int     waited;
+    real    since_edge;
+    longint written;
+    longint start;
+    line = config_line(grid_slot[part]);
+
+    // wait for the sample clock's phase
+    waited = 0;
+    forever begin
+      @(posedge clk_core);
+      since_edge = now_ns() - smp_start;
+      since_edge = since_edge / smp_period - $floor(since_edge / smp_period);
+      if (waited >= 4 * GRID_PASS || (since_edge >= phase && since_edge < phase + 0.02)) begin
+        break;
+      end
+      waited++;
+    end
+
+    chest_second = 1'b0;
+    chest_index = line;
+    chest_count = line + 1;
+    chest_presenting = 1'b0;
+    chest_gap_left = 0;
+    chest_active = 1'b1;
+    while (chest_active) begin
+      @(posedge clk_core);
+    end
+    written = chest_taken_cycle;
+    core_cycles(offset);
+
+    picked_count = 0;
+    void'(pick_tone(grid_slot[part]));
+    picked_sent = 0;
+    picked_done = 0;
+    smp_source = FROM_PICKED;
+    smp_index = 0;
+    smp_presenting = 1'b0;
+    smp_gap_left = 0;
+    smp_active = 1'b1;
+    start = core_cycle;
+    while (picked_done < picked_count) begin
+      if (core_cycle - start > watchdog_cycles) begin
+        fail_now($sformatf("tone of slot %0d did not come out within %0d cycles of its configuration write",
+                           grid_slot[part], watchdog_cycles));
+      end
+      @(posedge clk_core);
+    end
+    left = int'(picked_cycle[0] - written);
+    core_cycles(50);
+  endtask
+
+  task automatic check_pass_edge();
+    int  drop;
+    int  left;
+    int  high;
+    int  tries;
+    bit  reached;
+    ready_mode = READY_ALWAYS;
+    check_mode = CHECK_PICKED;
+    for (int part = 0; part < 4; part++) begin
+      reached = 1'b0;
+      high = 0;
+      drop = -1;
+      for (int offset = 0; offset < GRID_OFFSETS; offset++) begin
+        reached |= grid_left[part][offset] == GRID_LAST;
+        if (drop < 0 && offset > 0 && grid_left[part][offset] < grid_left[part][offset - 1] - GRID_PASS / 2) begin
+          drop = offset;
+        end
+      end
+      if (drop < 0) begin
+        report($sformatf("partition %0d: the tones of the grid never left a pass period earlier than the tone before",
+                         part));
+        continue;
+      end
+
+      tries = 0;
+      for (int phase = 0; phase < EDGE_PHASES && !reached; phase++) begin
+        for (int offset = drop - 1; offset <= drop && !reached; offset++) begin
+          send_grid_tone(part, offset, real'(phase) / EDGE_PHASES, left);
+          tries++;
+          if (left > high) begin
+            high = left;
+          end
+          if (left < GRID_FIRST || left > GRID_LAST) begin
+            report($sformatf("partition %0d: tone of slot %0d sent %0d cycles after its configuration write at sample phase %0d/%0d left %0d cycles after it, outside %0d to %0d",
+                             part, grid_slot[part], offset, phase, EDGE_PHASES, left, GRID_FIRST, GRID_LAST));
+            reached = 1'b1;
+          end
+          reached |= left == GRID_LAST;
+        end
+      end
+      if (reached && tries == 0) begin
+        $display("pass edge: partition %0d, the grid reached cycle %0d", part, GRID_LAST);
+      end else if (reached) begin
+        $display("pass edge: partition %0d, %0d tones sent again at offsets %0d and %0d to reach cycle %0d",
+                 part, tries, drop - 1, drop, GRID_LAST);
+      end else begin
+        report($sformatf("partition %0d: no tone of slot %0d left on cycle %0d, so none entered the matched filter in the cycle a pass would start (latest %0d)",
+                         part, grid_slot[part], GRID_LAST, high));
+      end
     end
   endtask
 
@@ -2448,6 +2566,7 @@ module kdet_top_tb;
         if (test_name == "corners") begin
           check_timeline();
           check_pass_grid();
+          check_pass_edge();
         end
         if (test_name == "malformed") begin
           check_burst_pace();
