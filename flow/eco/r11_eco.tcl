@@ -483,8 +483,11 @@ kdet_eco_read_spef $::env(KDET_ECO_BASE)/6_final.spef
 kdet_eco_report "with the new cells (placement estimate on new nets)"
 
 # Hold at the changed D pins, on the placement estimate for the new nets:
-# each pin under the closure's target of 15 ps gets a hold buffer in front
-# of it, up to three, as the closure ECO does.
+# each pin under 0 ps gets a hold buffer in front of it, up to three. The
+# estimate reads these short nets about 20 ps worse than the route (the
+# ready register's pin: 24.1 ps with three buffers, 43.6 ps routed), so the
+# closure's target of 15 ps put three buffers there and left 2.7 ps of setup
+# at SS (r11 top 01).
 proc d_pin {inst} {
     foreach name [list [string map {\\ {}} [$inst getName]] [$inst getName]] {
         set pin [sta::find_pin "$name/D"]
@@ -509,7 +512,7 @@ foreach flop $changed_flops {
     for {set round 1} {$round <= 3} {incr round} {
         set slack [d_slack $flop min]
         puts "r11_eco: [$flop getName]/D hold [format %.1f $slack] ps, setup [format %.1f [d_slack $flop max]] ps"
-        if {$slack >= 15.0} break
+        if {$slack >= 0.0} break
         set d [$flop findITerm D]
         set source [$d getNet]
         set buffered [add_net "[$source getName]_eco_hold_$round"]
