@@ -91,8 +91,11 @@ proc add_cell {master_name name anchor pins} {
     return $inst
 }
 
+# Nets take a suffix of their own, since a netlist reader takes a net and a
+# cell of one name for a clash.
 proc add_net {name} {
     upvar ::block block
+    set name ${name}_net
     if {[$block findNet $name] ne "NULL"} {
         error "r11_eco.tcl: net $name exists"
     }
@@ -102,7 +105,7 @@ proc add_net {name} {
 # A register's true output: the scan flops give QN alone.
 proc true_output {flop} {
     set name "[string map {\\ {} $ _ [ _ ] _} [$flop getName]]_eco_q"
-    set net [[ord::get_db_block] findNet $name]
+    set net [[ord::get_db_block] findNet ${name}_net]
     if {$net eq "NULL"} {
         set net [add_net $name]
         add_cell INVx1 ${name}_inv $flop [list A [[$flop findITerm QN] getNet] Y $net]
