@@ -8,7 +8,9 @@ partition ``kdet_part`` (``u_part0`` to ``u_part3``, west to east), and runs
 on a 1.0 GHz core clock and a 491.52 MHz sample clock. Two revisions ship,
 the base and the ECO. The ECO is made on the base database with its
 placement and clock tree frozen, so both revisions have the same pins,
-outline, power grid and bump sites. These notes give what the chip's top
+outline, power grid and bump sites. Release 1.1, described in Changes at
+release 1.1, is release 1.0 with two functional fixes of the top, made as an
+ECO of its routed top in both revisions. These notes give what the chip's top
 level needs to place, connect, time and power the block. What the ports
 carry is in the Kilauea-DET interface, and the design behind it in the
 Kilauea-DET specification.
@@ -96,35 +98,45 @@ arrival, and the exceptions name the final netlist's instances.
    * - revision
      - level
      - database
-     - state
    * - base
      - ``kdet_part``
-     - make 02's partition (kdet_part 10's figures)
-     - Written by ``make handoff`` from the database that ``make`` built in
-       run make 02 from a clean clone, released in run release 01
-       (``SIGNOFF PASS kdet_part`` under ``--release``): its three models,
-       abstract and latency files are identical to those the flow wrote for
-       the top.
+     - the flow's routed partition (``make part-final``), the same layout as
+       release 1.0's
    * - base
      - ``kdet_top``
-     - make 02's top (kdet_top 15's sixth closure)
-     - Written by ``make handoff`` from make 02's top, released in run
-       release 01 (``SIGNOFF PASS kdet_top``), on the base partition's
-       hand-off models.
+     - release 1.1's top (``make r11-top``): release 1.0's routed top with
+       the functional ECO of run ECO 04
    * - eco
      - ``kdet_part``
-     - make 02's ECO partition (ECO 03's figures)
-     - Written by ``make handoff`` from ``make eco-part`` in make 02,
-       released in run release 01 (``SIGNOFF PASS kdet_part_eco``, 12 cells
-       added and none moved); its models are identical to those of ``make
-       eco-part-views``.
+     - the ECO partition (``make eco-part``), the same layout as release
+       1.0's
    * - eco
      - ``kdet_top``
-     - make 02's ECO top
-     - Written by ``make handoff`` from ``make eco-top`` in make 02: the
-       base top with its placement, tree and wires unchanged, timed on the
-       ECO partition's views and with its GDS, released in run release 01
-       (``SIGNOFF PASS kdet_top_eco``, 0 cells added or moved).
+     - release 1.1's top timed on the ECO partition's views and with its GDS
+       (``make r11-eco-top``), with no cell, wire or pin of its own changed
+
+Changes at release 1.1
+======================
+
+The ports, pins, outline, power grid, bump sites, partition layouts and
+every place and clock of release 1.0's top are unchanged. Two fixes change
+what the top does:
+
+* A tone that the dispatcher popped before a sample reset and commits after
+  it, for lack of a staging credit, joins the round of the stream before the
+  reset, and the fresh stream starts a new round (interface, What each reset
+  does).
+* A configuration packet holds its slot's dispatch from the cycle after the
+  port takes it, and the port takes no further beat until it is written, so
+  a tone sent after the port took the packet gets that configuration
+  (interface, Slots and table rewrites).
+
+Both are one functional ECO of release 1.0's routed top (run ECO 04): 27
+cells added, 3 of them registers on existing clock leaves and scan chains,
+none moved, and 82 nets routed again. The top's own chains grow by three
+flip-flops and stay within a partition's length. The views that change are
+the top's netlist, GDS, extraction, timing models and SDC of both revisions;
+the partitions' views are those of release 1.0.
 
 Pins
 ====

@@ -89,11 +89,23 @@ Runs
      - 82
      - 0
      - +11.0 ps, +10.3 ps
+     - sign-off's electrical check failed: 7 pins over the slew limit of 320
+       ps at SS, on ``smp_first``'s output, which the script had taken about
+       110 um to the flush logic from the flip-flop's QN and an INVx1
+       beside it (worst 358.8 ps at ``flush_waiting_eco_term/B2``); the run
+       was stopped there
+   * - 4
+     - a BUFx4 beside ``smp_first`` drives the long net, and the true value
+       is made at the far end
+     - RUN4_CELLS
+     - RUN4_NETS
+     - RUN4_VIOL
+     - RUN4_SLACK
      - signed off below
 
 In run 1 the placement estimate read the new short nets about 20 ps worse than
 the route (``s_chest_tready``: 24.1 ps estimated with three buffers, 43.6 ps
 routed), so the hold target on the estimate is now 0 ps. The worst figures of
-the whole top are those of release 1.0 in runs 2 and 3; the changed pins'
+the whole top are those of release 1.0 in runs 2 to 4; the changed pins'
 worst are ``config_taken`` at 17.8 ps of hold and ``s_chest_tready`` at 43.9
 ps of setup (run 3, the flow's extraction). Run 3 took 14 minutes.

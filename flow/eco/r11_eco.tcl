@@ -261,12 +261,19 @@ global_route -start_incremental
 
 set fifo_flush_n [[$fifo_flush findITerm QN] getNet]
 set tone_held_n [[$tone_held findITerm QN] getNet]
-set smp_first_n [[$smp_first findITerm QN] getNet]
 set waiting_d [add_net u_dispatch/flush_waiting_eco_d]
 set waiting [add_register [synth_name u_dispatch/flush_waiting] $flush_pending $waiting_d]
 set waiting_n [[$waiting findITerm QN] getNet]
 set tone_held_p [true_output $tone_held]
-set smp_first_p [true_output $smp_first]
+
+# smp_first sits about 110 um from flush_pending: a buffer beside it drives
+# the long net, and the true value is made at the far end. Driven from its
+# QN and an INVx1 there, the net read 359 ps of slew at SS, over the 320 ps
+# limit (r11 top 03).
+set smp_first_n [add_net u_dispatch/smp_first_eco_far_n]
+add_cell BUFx4 u_dispatch/smp_first_eco_far_n $smp_first [list A [[$smp_first findITerm QN] getNet] Y $smp_first_n]
+set smp_first_p [add_net u_dispatch/smp_first_eco_far]
+add_cell INVx1 u_dispatch/smp_first_eco_far $flush_pending [list A $smp_first_n Y $smp_first_p]
 
 # The new terms, in the polarity in which the reset gate reads fifo_flush:
 #   !pending_term = (!fifo_flush | tone_held) & (!flush_waiting | !smp_first)
