@@ -68,9 +68,19 @@ than the final DEF. ORFS's ``finish`` merges it again on every call, which
 gave a signed-off partition GDS new bytes with the same layout, and the
 top's ``levels`` check then found no run that had judged it.
 
+``rtl/`` is release 1.0's RTL, the source of the routed databases that the
+ECOs start from. ``make`` applies the patches in ``eco/`` to copies of it:
+the half step alone for the ECO partition's synthesis (``build/eco/rtl``),
+release 1.1's two top fixes (``build/r11/rtl``) and all three
+(``build/r11_eco/rtl``). The shipped configurations read those copies.
+
 ``make signoff`` builds the partition and its views first. The partition's
-sign-off then runs beside the top's build, which finds the partition up to
-date. The own checks run last, and also when a level failed. ``make
+sign-off then runs beside the top's build and release 1.1's ECO of it
+(``make r11-top``), which find the partition up to date. The ECO revision
+follows: the ECO partition, its views and sign-off, then release 1.1's top
+on those views and its sign-off, since the ECO partition's route (28 GB)
+does not fit beside a top's sign-off. The own checks run last on both
+revisions, and also when a level failed. ``make
 handoff`` writes the views of both revisions and both levels (see the
 integration notes, Hand-off views). It builds each database it needs
 unless a folder is given on the command line, which it then takes as it
@@ -82,13 +92,15 @@ Landing checks
 ``bash .ci/run`` runs the model's own checks and compares the committed
 cases with the model. It tests the flat-timing join of crossing nets on
 small SPEFs (``scripts/test_spef_crossing.py``, bad inputs included) and
-runs the four-state reset simulation. Sign-off runs ``--only
-lock,design,bench,coverage,mutants`` on both levels. The partition's flow
-runs through global placement with its checks (scan chains included), and
-``signoff run --early`` runs on the partition's placed database and on the
-top's synthesized netlist, whose partition views come from that placed
-database (``VIEWS_FROM=gp``). The script ends with a line ``N passed, N
-failed``.
+runs the four-state reset simulation on the RTL of both revisions of release
+1.1. Sign-off runs ``--only lock,design,bench,coverage,mutants`` on
+``kdet_part`` and ``kdet_top`` and ``--only lock,design,bench`` on the ECO
+revision's two configurations. The partition's flow runs through global
+placement with its checks (scan chains included), and ``signoff run
+--early`` runs on the partition's placed database and on the top's
+synthesized netlist (release 1.1's RTL), whose partition views come from
+that placed database (``VIEWS_FROM=gp``). The script ends with a line ``N
+passed, N failed``.
 
 The partition's flow, the top's synthesis and the two early checks run as
 one strand beside the two function runs, since neither reads the other's

@@ -131,9 +131,9 @@ what the top does:
   a tone sent after the port took the packet gets that configuration
   (interface, Slots and table rewrites).
 
-Both are one functional ECO of release 1.0's routed top (run ECO 04): 27
+Both are one functional ECO of release 1.0's routed top (run ECO 04): 28
 cells added, 3 of them registers on existing clock leaves and scan chains,
-none moved, and 82 nets routed again. The top's own chains grow by three
+none moved, and 83 nets routed again. The top's own chains grow by three
 flip-flops and stay within a partition's length. The views that change are
 the top's netlist, GDS, extraction, timing models and SDC of both revisions;
 the partitions' views are those of release 1.0.

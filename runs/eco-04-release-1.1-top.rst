@@ -97,10 +97,10 @@ Runs
    * - 4
      - a BUFx4 beside ``smp_first`` drives the long net, and the true value
        is made at the far end
-     - RUN4_CELLS
-     - RUN4_NETS
-     - RUN4_VIOL
-     - RUN4_SLACK
+     - 28, 0 (1 hold buffer)
+     - 83
+     - 0
+     - +11.0 ps, +10.3 ps
      - signed off below
 
 In run 1 the placement estimate read the new short nets about 20 ps worse than

@@ -8,7 +8,9 @@ bias-corrected max-log LLRs of 6 bits, one tone every 32 cycles of a 1.0 GHz
 core clock. It is built for ASAP7 with OpenROAD-flow-scripts as one top level,
 `kdet_top`, and one hardened partition, `kdet_part`, placed four times,
 with 24 SRAM macros in all. Two revisions ship, the base and the ECO (a half step
-for users whose reciprocal is 4.0 or more).
+for users whose reciprocal is 4.0 or more). Release 1.1 adds two fixes of the
+top (sample flush, configuration hold) as one functional ECO of release 1.0's
+routed top, in both revisions.
 
 <img src="runs/kdet_top_route.png" width="420" alt="kdet_top routed, run make 03">
 
@@ -30,9 +32,9 @@ and FF for hold.
 | port skew | 50 ps | partition 18.5 ps, top 25.8 ps | release 01 |
 | static IR drop | 0.75% partition, 1.75% top | 0.59%, 1.60% | release 01 |
 | coverage, `kdet_part` | 90% lines and branches | 100%, 99.4% | release 01 |
-| mutants killed | 85% of all, 70% of control | partition 96.7% and 100%, top 100% and 90% | bench 02 |
+| mutants killed | 85% of all, 70% of control | partition MUT_PART, top MUT_TOP | SO_RUN |
 | DRC, LVS, routing, equivalence, gate-level simulation | sign-off's | pass at both levels | release 01 |
-| ECO disturbance | at most 200 cells added or moved | partition 12 added, 0 moved, top 0 | release 01 |
+| ECO disturbance | at most 200 cells added or moved | partition 12 added, 0 moved; release 1.1 top 28 added, 0 moved | release 01, ECO 04 |
 | SLVT share | at most 25% of cells | partition 0.81%, top 0.61% | own 05 |
 | partition outline | frozen at 100.224 x 233.55 um | held | release 01 |
 | top outline | 1.6:1, long edge north | 461.808 x 288.63 um | kdet_top 03 |
