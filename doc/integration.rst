@@ -483,21 +483,19 @@ Open items
 Release 1.0 is signed off: ``signoff run --release`` gives ``SIGNOFF
 PASS`` on both levels in both revisions (run release 01, with the project's
 tree at commit 1a1d0b8), on the layouts that ``make`` built from a clean
-clone (run make 02), and flat timing over all levels on the same netlists
-and extraction passes (own 05). The list gives what is still open; the
-project's pending list keeps each sign-off miss with its figure.
+clone (run make 02). Release 1.1's configurations were signed off with
+``signoff run`` (run R11 01); the README gives each verdict. The list gives
+what is still open; the project's pending list keeps each sign-off miss with
+its figure.
 
 * The SINR of the gain passes leaves out the noise that the Richardson steps
   carry over from other users, so the LLRs of strongly coupled users at two
   or more iterations are too large, though their signs are right.
-* After a sample reset in mid-traffic, a tone that the core popped before
-  the reset but dispatched after it, for lack of a staging credit, opens a
-  new round that the first tones after the reset join. The testbench does
-  not reach this case.
-* The build has not been run in one piece from a clean checkout (``make
-  signoff`` and ``make handoff``): make 02 built every level from a clean
-  clone, taken up once after a fault of the Makefile, and the views above
-  were written by ``make handoff`` from its built levels.
+* Release 1.1 has no ``--release`` run, and its hand-off views have not been
+  written by ``make handoff``; the views that change are listed in Changes
+  at release 1.1.
+* Flat timing over all levels and the clock-tree check of release 1.1's
+  netlists have run only inside sign-off's planted faults.
 * Sign-off's RTL comparison rests on 20,000 random cycles, not on a proof,
   for 5 of the partition's 24,931 compare points (7 in the ECO revision)
-  and 2 of the top's 33,610.
+  and 2 of the top's 33,619.

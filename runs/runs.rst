@@ -688,6 +688,78 @@ the landing checks are kept in Release 1.0 and the runs behind it.
      - n/a
      - n/a
      - this table
+   * - bench 03
+     - sample reset swept around the commit of a tone held for a staging
+       credit (``resets``): release 1.0 puts the fresh stream's first tone
+       out with the order flag, release 1.1 passes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - n/a
+     - n/a
+     - bench-03-sample-flush
+   * - bench 04
+     - unused LLR bits on every beat and every used position nonzero in the
+       partition bench; both seeds pass, mutant 26 not visible at the ports
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - n/a
+     - n/a
+     - bench-04-unused-llr-bits
+   * - bench 05
+     - three forms of a configuration packet taken while an earlier one
+       waits (``rewrite``): 7 errors on release 1.0, release 1.1 passes;
+       gain-pass window 552 to 580 and a pass-edge check that catches
+       mutant 8 again
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - n/a
+     - n/a
+     - bench-05-config-hold
+   * - ECO 04
+     - release 1.1's two top fixes as a functional ECO of release 1.0's
+       routed top (rebuilt by ``make top-final`` with release 1.0's
+       figures), fourth run: 28 cells added, 0 moved, 83 nets rerouted
+       alone, 0 router violations
+     - +11.0 (flow, SS)
+     - 0
+     - +10.3 (flow, FF)
+     - n/a
+     - 0 router violations
+     - n/a
+     - n/a
+     - eco-04-release-1.1-top
+   * - R11 01
+     - ``signoff run --record`` on release 1.1: SIGNOFF PASS kdet_part
+       (28), kdet_part_eco (29), kdet_top (31, faults 5 of 5, 28 cells
+       added and 0 moved); kdet_top_eco stopped after 27 passing groups
+     - +11.0 (sign-off, SS, top); +14.6 (partition)
+     - 0
+     - +10.3 (sign-off, FF, top); +15.4 (partition)
+     - n/a
+     - 0 router markers, DRC and LVS pass (kdet_top, kdet_part)
+     - 7,654 (top), 11,310 (partition), sign-off
+     - n/a
+     - r11-01-sign-off
+   * - CI 20
+     - ``.ci/run`` from a clean clone of b504d1e, empty HOME, beside the
+       layout builds and three sign-offs: 14 passed (about 1 h 50 min)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - n/a
+     - n/a
+     - this table
 
 Run CI 10 ran ``.ci/run`` from a clean clone of commit 4e547b4 while a
 partition's routing and a sign-off run shared the machine: model, cases,

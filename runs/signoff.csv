@@ -36,19 +36,20 @@ kdet_top,bench_cycles,215525
 kdet_top,bench_reload_cycles,928
 kdet_top,bench_symbol_cycles,31904
 kdet_top,bench_tone_interval_cycles,32
-kdet_top,cell_area_um2,7651.23
+kdet_top,cell_area_um2,7654.31
 kdet_top,core_area_um2,131675
 kdet_top,die_area_um2,133292
+kdet_top,eco_cells_added_moved,28
 kdet_top,excepted_endpoints,44
 kdet_top,exceptions,10
 kdet_top,hold_slack_ns,0.010265
 kdet_top,max_delays_ns,1
 kdet_top,period_ns,1
-kdet_top,power_mw,209.863
+kdet_top,power_mw,209.869
 kdet_top,setup_slack_ns,0.011025
-kdet_top,synth_cells,42340
-kdet_top,timed_endpoints,45880
-kdet_top,wire_length_um,456595
+kdet_top,synth_cells,41996
+kdet_top,timed_endpoints,45892
+kdet_top,wire_length_um,457223
 kdet_top_eco,bench_cycles,215525
 kdet_top_eco,bench_reload_cycles,928
 kdet_top_eco,bench_symbol_cycles,31904
