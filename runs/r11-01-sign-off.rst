@@ -45,7 +45,7 @@ and that top on the ECO partition's views (``make r11-eco-top``).
      - ``[frozen]`` and equivalence pass; mutants pass with survivors 94,
        98 and 107 (the SINR divider's count, not analysed)
 
-The first run of ``kdet_part`` in this session was started beside the
+The first run of ``kdet_part`` was started beside the
 builds and lost one routing tile to the kernel's out-of-memory killer
 (``openroad exited with -9``); it was stopped, and the run above is a whole
 run of its own. The first runs of ``kdet_top`` found the two faults of ECO 04
