@@ -39,11 +39,21 @@ and that top on the ECO partition's views (``make r11-eco-top``).
        mutants 100% of all, 90% of control (survivors 94, 98); 209.9 mW;
        IR 1.60%; figures written to ``runs/signoff.csv``
    * - ``kdet_top_eco``
-     - no verdict: 27 groups passed, then stopped in DRC and the planted
-       faults to land
-     - +11.0 ps, +10.3 ps (sign-off's slack group)
-     - ``[frozen]`` and equivalence pass; mutants pass with survivors 94,
-       98 and 107 (the SINR divider's count, not analysed)
+     - SIGNOFF PASS, 31 checks
+     - +11.0 ps, +10.3 ps
+     - 28 cells added, 0 moved; ``[frozen]`` and equivalence pass; planted
+       faults 5 of 5; mutants 100% of all, 85% of control (survivors 94,
+       98 and 107); 209.9 mW; IR 1.60%; figures written to
+       ``runs/signoff.csv``
+
+Survivor 107 of ``kdet_top_eco``'s draw holds the SINR divider's
+``count != 0`` at 1 in the quotient's register, so the quotient goes on
+shifting once the division has ended. By the RTL of the post-detection
+unit this is not visible: the divider's result is read only in the cycle
+that ``finished`` is high, into ``first_a``, whose product is written to the
+gain store only from ``kk_valid``, two cycles after ``finished``; the next
+``start`` loads the quotient again. Survivors 94 and 98 are the ones of
+``kdet_top``'s draw.
 
 The first run of ``kdet_part`` was started beside the
 builds and lost one routing tile to the kernel's out-of-memory killer

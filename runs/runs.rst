@@ -740,12 +740,12 @@ the landing checks are kept in Release 1.0 and the runs behind it.
    * - R11 01
      - ``signoff run --record`` on release 1.1: SIGNOFF PASS kdet_part
        (28), kdet_part_eco (29), kdet_top (31, faults 5 of 5, 28 cells
-       added and 0 moved); kdet_top_eco stopped after 27 passing groups
+       added and 0 moved), kdet_top_eco (31, faults 5 of 5)
      - +11.0 (sign-off, SS, top); +14.6 (partition)
      - 0
      - +10.3 (sign-off, FF, top); +15.4 (partition)
      - n/a
-     - 0 router markers, DRC and LVS pass (kdet_top, kdet_part)
+     - 0 router markers, DRC and LVS pass (all four)
      - 7,654 (top), 11,310 (partition), sign-off
      - n/a
      - r11-01-sign-off

@@ -54,17 +54,17 @@ kdet_top_eco,bench_cycles,215525
 kdet_top_eco,bench_reload_cycles,928
 kdet_top_eco,bench_symbol_cycles,31904
 kdet_top_eco,bench_tone_interval_cycles,32
-kdet_top_eco,cell_area_um2,7651.23
+kdet_top_eco,cell_area_um2,7654.31
 kdet_top_eco,core_area_um2,131675
 kdet_top_eco,die_area_um2,133292
-kdet_top_eco,eco_cells_added_moved,0
+kdet_top_eco,eco_cells_added_moved,28
 kdet_top_eco,excepted_endpoints,44
 kdet_top_eco,exceptions,10
 kdet_top_eco,hold_slack_ns,0.010265
 kdet_top_eco,max_delays_ns,1
 kdet_top_eco,period_ns,1
-kdet_top_eco,power_mw,209.873
+kdet_top_eco,power_mw,209.879
 kdet_top_eco,setup_slack_ns,0.011025
-kdet_top_eco,synth_cells,42340
-kdet_top_eco,timed_endpoints,45880
-kdet_top_eco,wire_length_um,456595
+kdet_top_eco,synth_cells,41996
+kdet_top_eco,timed_endpoints,45892
+kdet_top_eco,wire_length_um,457223

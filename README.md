@@ -32,7 +32,7 @@ and FF for hold.
 | port skew | 50 ps | partition 18.5 ps, top 25.8 ps | release 01 |
 | static IR drop | 0.75% partition, 1.75% top | 0.59%, 1.60% | release 01 |
 | coverage, `kdet_part` | 90% lines and branches | 100%, 99.4% | release 01 |
-| mutants killed | 85% of all, 70% of control | partition 96.7% and 100%, release 1.1 top 100% and 90% | R11 01 |
+| mutants killed | 85% of all, 70% of control | partition 96.7% and 100%, release 1.1 top 100% and 90%, its ECO revision 100% and 85% | R11 01 |
 | DRC, LVS, routing, equivalence, gate-level simulation | sign-off's | pass at both levels | release 01 |
 | ECO disturbance | at most 200 cells added or moved | partition 12 added, 0 moved; release 1.1 top 28 added, 0 moved | release 01, R11 01 |
 | SLVT share | at most 25% of cells | partition 0.81%, top 0.61% | own 05 |
@@ -70,20 +70,18 @@ changes only the top:
   +10.3 ps in the flow.
 
 Closed at release 1.1 (R11 01): `SIGNOFF PASS` for `kdet_part` (28 checks),
-`kdet_part_eco` (29) and `kdet_top` (31, planted faults 5 of 5, equivalence
-with the patched RTL's synthesis, `[frozen]` against release 1.0's top).
-`kdet_top_eco` passed 27 groups, mutants included, and was stopped in its
-DRC and planted faults, so it has no verdict. CI passes on the new make
+`kdet_part_eco` (29), `kdet_top` and `kdet_top_eco` (31 each, planted
+faults 5 of 5, equivalence with the patched RTL's synthesis, `[frozen]`
+against release 1.0's top). CI passes on the new make
 targets (CI 20).
 
 Open (`signoff/pending` lists each sign-off miss with its figure):
 
 - `gain_noise`: the SINR of the gain passes leaves out the noise that the
   steps carry over from other users (design review G2).
-- `kdet_top_eco`'s whole sign-off run, then `--release` runs and a tag for
-  release 1.1. It has no hand-off views yet, and
-  `make signoff` and `make handoff` have not run over it from a clean
-  checkout in one piece. The make targets and CI cover all four
+- `--release` runs and a tag for release 1.1, and its hand-off views.
+  `make signoff` and `make handoff` have not run over release 1.1 from a
+  clean checkout in one piece. The make targets and CI cover all four
   configurations.
 - Sign-off's RTL comparison rests on 20,000 random cycles for a few compare
   points (5 of the partition's 24,931, 7 of the ECO partition's, 2 of the
@@ -91,7 +89,8 @@ Open (`signoff/pending` lists each sign-off miss with its figure):
 - Mutants 94 and 98 of the top's draw and 25 of the partition's survive; by
   the RTL and by simulation none can change a port with legal inputs
   (bench 02, bench 03). Survivor 107 of the ECO top's draw (the SINR
-  divider's count) has not been analysed. Mutant 26 of the partition's draw, when drawn, is
+  divider's count) changes the quotient only after it has been read, by
+  the RTL (R11 01). Mutant 26 of the partition's draw, when drawn, is
   not visible at the ports either (bench 04).
 - The `resets` sweep of bench 03 puts the flush in the last cycles of the
   credit wait, not in each of its cycles (over 350), and checks only waits
