@@ -473,7 +473,9 @@ the derate (0.90 early, 1.10 late). This has four consequences:
   check inside them.
 * Sign-off times the top on the partition's models. Flat timing over all
   levels on the final layouts (own 04: kdet_top 15's sixth closure with
-  kdet_part 10; own 05: the released layouts, the same figures) gives the same worst setup and hold as sign-off, +11.0 ps
+  kdet_part 10; own 05: the released layouts, the same figures; own 06:
+  release 1.1 in both revisions, the same figures) gives the same worst
+  setup and hold as sign-off, +11.0 ps
   and +10.3 ps, both on the top's own paths, and +15.4 ps of hold inside
   the partitions; paths through the SRAMs remain estimates there too.
 
@@ -483,19 +485,18 @@ Open items
 Release 1.0 is signed off: ``signoff run --release`` gives ``SIGNOFF
 PASS`` on both levels in both revisions (run release 01, with the project's
 tree at commit 1a1d0b8), on the layouts that ``make`` built from a clean
-clone (run make 02). Release 1.1's configurations were signed off with
-``signoff run`` (run R11 01); the README gives each verdict. The list gives
+clone (run make 02). Release 1.1 is signed off in the same way (run
+release 03, tree at commit f460c1e), on the layouts that ``make`` built in
+the project's build folder (run R11 01). The list gives
 what is still open; the project's pending list keeps each sign-off miss with
 its figure.
 
 * The SINR of the gain passes leaves out the noise that the Richardson steps
   carry over from other users, so the LLRs of strongly coupled users at two
   or more iterations are too large, though their signs are right.
-* Release 1.1 has no ``--release`` run, and its hand-off views have not been
-  written by ``make handoff``; the views that change are listed in Changes
-  at release 1.1.
-* Flat timing over all levels and the clock-tree check of release 1.1's
-  netlists have run only inside sign-off's planted faults.
+* ``make signoff`` and ``make handoff`` have not run over release 1.1 from
+  a clean checkout in one piece; its hand-off views come from ``make
+  handoff`` on the build folder of run R11 01 (run release 03).
 * Sign-off's RTL comparison rests on 20,000 random cycles, not on a proof,
   for 5 of the partition's 24,931 compare points (7 in the ECO revision)
   and 2 of the top's 33,619.

@@ -749,6 +749,43 @@ the landing checks are kept in Release 1.0 and the runs behind it.
      - 7,654 (top), 11,310 (partition), sign-off
      - n/a
      - r11-01-sign-off
+   * - release 03
+     - ``signoff run --release`` on release 1.1 (R11 01's layouts), tree
+       at f460c1e: SIGNOFF PASS kdet_part (29), kdet_part_eco (30),
+       kdet_top (32, faults 5 of 5), kdet_top_eco (32, faults 5 of 5);
+       every record item passed; ``make handoff`` of both revisions
+     - +11.0 (sign-off, SS, top); +14.6 (partition)
+     - 0
+     - +10.3 (sign-off, FF, top); +15.4 (partition)
+     - n/a
+     - 0 router markers, DRC and LVS pass (all four)
+     - 7,654 (top), 11,310 (partition), sign-off
+     - n/a
+     - release-03-release-1.1
+   * - own 06
+     - ``make own-checks`` on release 1.1's signed-off netlists and
+       extraction, both revisions: scan shift, flat timing (across edges
+       +26.2 base, +25.9 ECO), clock tree and SLVT share pass
+     - +11.0 (flat, SS)
+     - n/a
+     - +10.3 (flat, FF)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release-03-release-1.1
+   * - CI 21
+     - ``.ci/run`` from a clean clone of f460c1e, empty HOME, beside the
+       release runs of both tops and the own checks: 14 passed, 0 failed
+       (65 min)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - n/a
+     - n/a
+     - this table
    * - CI 20
      - ``.ci/run`` from a clean clone of b504d1e, empty HOME, beside the
        layout builds and three sign-offs: 14 passed (about 1 h 50 min)

@@ -25,23 +25,23 @@ and FF for hold.
 | symbol time, two reloads a partition | 35,714 cycles | 31,904 | bench `workload` |
 | coupled users (design review C1) | level 7 decided at K = 2, SINR 4 after one step | both, bit-exact with model | bench `coupled` |
 | setup and hold, `kdet_part` | 0 ps | +14.6 ps, +15.4 ps | release 01 |
-| setup and hold, `kdet_top` | 0 ps | +11.0 ps, +10.3 ps (release 1.1 the same) | release 01, R11 01 |
+| setup and hold, `kdet_top` | 0 ps | +11.0 ps, +10.3 ps (release 1.1 the same) | release 01, release 03 |
 | setup and hold, ECO revision | 0 ps | partition +15.6 ps, +16.8 ps, top +11.0 ps, +10.3 ps | release 01 |
-| flat timing, all levels | 0 ps | setup +11.0 ps, hold +10.3 ps (across edges +26.2 ps) | own 05 |
+| flat timing, all levels | 0 ps | setup +11.0 ps, hold +10.3 ps (across edges +26.2 ps; ECO revision +25.9 ps) | own 05, own 06 |
 | clock-pin slew at TT | 60 ps | partition 22.3 ps, top 48.4 ps | release 01 |
 | port skew | 50 ps | partition 18.5 ps, top 25.8 ps | release 01 |
 | static IR drop | 0.75% partition, 1.75% top | 0.59%, 1.60% | release 01 |
 | coverage, `kdet_part` | 90% lines and branches | 100%, 99.4% | release 01 |
-| mutants killed | 85% of all, 70% of control | partition 96.7% and 100%, release 1.1 top 100% and 90%, its ECO revision 100% and 85% | R11 01 |
+| mutants killed | 85% of all, 70% of control | partition 96.7% and 100%, release 1.1 top 100% and 90%, its ECO revision 100% and 85% | R11 01, release 03 |
 | DRC, LVS, routing, equivalence, gate-level simulation | sign-off's | pass at both levels | release 01 |
-| ECO disturbance | at most 200 cells added or moved | partition 12 added, 0 moved; release 1.1 top 28 added, 0 moved | release 01, R11 01 |
-| SLVT share | at most 25% of cells | partition 0.81%, top 0.61% | own 05 |
+| ECO disturbance | at most 200 cells added or moved | partition 12 added, 0 moved; release 1.1 top 28 added, 0 moved | release 01, release 03 |
+| SLVT share | at most 25% of cells | partition 0.81%, top 0.61% | own 05, own 06 |
 | partition outline | frozen at 100.224 x 233.55 um | held | release 01 |
 | top outline | 1.6:1, long edge north | 461.808 x 288.63 um | kdet_top 03 |
 | channel between partitions | at most 12 um | 10.03 um | kdet_top 03 |
 | scan chain length | a partition's at most | partition 2,012, top 1,506 at most | kdet_part 09, kdet_top 13 |
 | power at TT | reported | partition 43.2 mW, top 209.9 mW with partitions | release 01 |
-| cells at synthesis | about 118,000 | 75,096 a partition, 42,340 at the top | release 01 |
+| cells at synthesis | about 118,000 | 75,096 a partition, 42,340 at the top (release 1.1 41,996) | release 01, release 03 |
 
 Release 01 ran `signoff run --release` with the tree at commit 1a1d0b8 on
 the layouts that run make 02 built from a clean clone of commit ccab5bf (top
@@ -49,7 +49,9 @@ taken up at 9b6b2a9), and own 05 on the same netlists. Release 1.1's rows
 (ECO 04, R11 01) come from `make` in this repository's build folder at
 commit 4002692 (the partitions' runs at 924503a and 46b2048, which differ from it only in `flow/eco/r11_eco.tcl`): release 1.0's partition and top rebuilt from synthesis
 with the same figures, the ECO on that top, and `signoff run --record` on
-each configuration. Paths through the SRAMs are estimates, since their views
+each configuration; release 03 ran `signoff run --release` on those layouts
+with the tree at commit f460c1e, and own 06 the own checks on their
+netlists. Paths through the SRAMs are estimates, since their views
 are typical only. The full table of release 1.0 is in
 [Release 1.0 and the runs behind it](runs/history.rst).
 
@@ -69,20 +71,23 @@ changes only the top:
   cells added, none moved, 83 nets routed again, setup +11.0 ps and hold
   +10.3 ps in the flow.
 
-Closed at release 1.1 (R11 01): `SIGNOFF PASS` for `kdet_part` (28 checks),
-`kdet_part_eco` (29), `kdet_top` and `kdet_top_eco` (31 each, planted
-faults 5 of 5, equivalence with the patched RTL's synthesis, `[frozen]`
-against release 1.0's top). CI passes on the new make
-targets (CI 20).
+Closed at release 1.1 (release 03, `signoff run --release`): `SIGNOFF
+PASS` for `kdet_part` (29 checks), `kdet_part_eco` (30), `kdet_top` and
+`kdet_top_eco` (32 each, planted faults 5 of 5, equivalence with the patched
+RTL's synthesis, `[frozen]` against release 1.0's top), every recorded
+figure within its tolerance. Scan shift, flat timing, the clock tree and the
+SLVT share pass on both revisions' netlists (own 06). `make handoff` wrote
+both revisions' views, and the tag `release-1.1` marks the released tree.
+CI passes on the make targets of every shipped configuration (CI 21).
 
 Open (`signoff/pending` lists each sign-off miss with its figure):
 
 - `gain_noise`: the SINR of the gain passes leaves out the noise that the
   steps carry over from other users (design review G2).
-- `--release` runs and a tag for release 1.1, and its hand-off views.
-  `make signoff` and `make handoff` have not run over release 1.1 from a
-  clean checkout in one piece. The make targets and CI cover all four
-  configurations.
+- `make signoff` and `make handoff` have not run over release 1.1 from a
+  clean checkout in one piece (estimated at about 5 h 40 min from the stage
+  times of make 03 and R11 01); each of
+  their targets ran in the build folder (R11 01, release 03).
 - Sign-off's RTL comparison rests on 20,000 random cycles for a few compare
   points (5 of the partition's 24,931, 7 of the ECO partition's, 2 of the
   top's 33,610 at release 1.0).
@@ -105,8 +110,8 @@ four-state reset simulation of both revisions' RTL, sign-off's function
 groups on `kdet_part` and `kdet_top` and its bench on the ECO revision, the
 partition's flow through global placement with its checks and sign-off's
 early checks, and ends with `N passed, N failed`. On a clean clone of commit
-b504d1e with an empty HOME, beside the layout builds and three sign-offs, 14
-steps passed in about 1 hour 50 minutes (CI 20); release 1.0's eleven steps
+f460c1e with an empty HOME, beside two sign-off runs of the tops and the own
+checks, 14 steps passed in 65 minutes (CI 21); release 1.0's eleven steps
 took 19.2 minutes on an idle machine (CI 18).
 
 `make signoff` took 3 hours 39 minutes for release 1.0's base revision from
